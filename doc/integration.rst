@@ -136,7 +136,7 @@ crossing between partition and top is one full ``core_clk`` cycle of wire.
      - 17
      - north
      - The reverse port's ``partner_out``, registered once at the top.
-   * - ``event[15:0]``
+   * - ``event_pulse[15:0]``
      - out
      - 16
      - north
