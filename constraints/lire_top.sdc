@@ -1,0 +1,95 @@
+# CORE CLOCK
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# REGISTER CLOCK
+# cfg_clk is core_clk divided by two at the source, with rising edges aligned, so paths between
+# the two clocks are timed as they stand and need no synchronizer.
+create_clock -name cfg_clk -period 1882 -waveform {0 941} [get_ports cfg_clk]
+set_clock_uncertainty -setup 56.5 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# FABRIC CLOCK
+create_clock -name fab_clk -period 1000 [get_ports fab_clk]
+set_clock_uncertainty -setup 30 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# RECEIVE CLOCKS
+foreach port {0 1 2 3} {
+  create_clock -name rx_fclk$port -period 940.9 [get_ports "rx_fclk\[$port\]"]
+  set_clock_uncertainty -setup 28.3 [get_clocks rx_fclk$port]
+  set_clock_uncertainty -hold 8 [get_clocks rx_fclk$port]
+}
+
+# TRANSMIT CLOCKS
+foreach port {0 1 2 3} {
+  create_generated_clock -name tx_fclk$port -source [get_ports core_clk] -divide_by 1 -invert [get_ports "tx_fclk\[$port\]"]
+  set_clock_uncertainty -setup 28.3 [get_clocks tx_fclk$port]
+  set_clock_uncertainty -hold 8 [get_clocks tx_fclk$port]
+}
+
+# FUNCTIONAL MODE
+# Scan mode off, so every clock select passes its functional clock and every synchronized reset follows its pin.
+set_case_analysis 0 [get_ports scan_mode]
+# Shift off, so the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# Outside test the scan inputs are held low, and with scan_en low no flop takes them.
+set_case_analysis 0 [get_ports scan_in*]
+
+source [file join [file dirname [info script]] lire_electrical.sdc]
+
+# MEMORIES
+# The memories have a typical view only, so their delays and checks take twice the cells' derate.
+foreach macro {fakeram_256x128 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
+}
+
+source /opt/signoff/sdc.tcl
+
+# RECEIVE INTERFACES
+foreach port {0 1 2 3} {
+  set rx_inputs [get_ports "rx${port}_*"]
+  set_input_delay -clock rx_fclk$port -max 470 $rx_inputs
+  set_input_delay -clock rx_fclk$port -min 110 $rx_inputs
+}
+
+# TRANSMIT INTERFACES
+foreach port {0 1 2 3} {
+  set tx_outputs [get_ports "tx${port}_*"]
+  set_output_delay -clock tx_fclk$port -max 300 $tx_outputs
+  set_output_delay -clock tx_fclk$port -min -300 $tx_outputs
+}
+
+# REGISTER INTERFACE
+set cfg_edge [at_mean_arrival cfg_clk]
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]
+set_input_delay {*}$cfg_edge -max 940 $axi_inputs
+set_input_delay {*}$cfg_edge -min 0 $axi_inputs
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_output_delay {*}$cfg_edge -max 940 $axi_outputs
+set_output_delay {*}$cfg_edge -min 0 $axi_outputs
+
+# FABRIC INTERFACE
+set fab_edge [at_mean_arrival fab_clk]
+set_input_delay {*}$fab_edge -max 450 [get_ports fab_in*]
+set_input_delay {*}$fab_edge -min 0 [get_ports fab_in*]
+set_output_delay {*}$fab_edge -max 450 [get_ports fab_out*]
+set_output_delay {*}$fab_edge -min 0 [get_ports fab_out*]
+
+# SCAN OUTPUTS
+# Outside test the scan outputs show the chains' last registers, which only the tester reads.
+# They get the partitions' north budget against core_clk, so every chain must end on a core_clk register.
+set core_edge [at_mean_arrival core_clk]
+set_output_delay {*}$core_edge -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# RESETS
+# The reset pins are asynchronous and reach only the clear pins of the reset synchronizers, here
+# and in the partitions, which absorb any phase. The bound keeps the wire within one core period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
+# Removal on a synchronizer's first stage has no meaning, since the second stage resolves it.
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
