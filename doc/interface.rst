@@ -572,14 +572,16 @@ inactive.
        rules and counters are unaffected. No access is accepted until both
        sides of the bridge are idle.
 
-Every accepted AXI access gets exactly one response, its own. No interface
+Every accepted AXI access gets exactly one response, its own, except an
+access cancelled by ``cfg_rst_n``, whose master is reset with the slave. No interface
 accepts a transfer while the logic behind it is in reset: ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` stay low, and a receive side writes
 nothing.
 
-After ``rx_rst_n[p]`` or ``core_rst_n`` rises, the receive side needs a few
-cycles of both ``rx_fclk[p]`` and ``core_clk`` before it leaves reset: both
-clocks must run during and after a reset.
+After ``rx_rst_n[p]`` or ``core_rst_n`` rises, the receive side needs cycles
+of both ``rx_fclk[p]`` and ``core_clk`` to leave reset, so both clocks must
+run during and after a reset. A ``start`` that arrives 32 or more
+``rx_fclk[p]`` cycles after the later of the two resets has risen is taken.
 
 Scan
 ----
@@ -587,4 +589,4 @@ Scan
 With ``scan_mode`` = 1 every clock domain runs on ``scan_clk``. With
 ``scan_en`` = 1 each chain shifts one bit per ``scan_clk`` cycle from its
 ``scan_in`` to its ``scan_out``. Chains stay inside one clock domain, or are
-joined by a lockup latch. The chain lengths are given in the plan.
+joined by a lockup latch.

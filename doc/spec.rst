@@ -1,0 +1,937 @@
+Halmahera-LIRE plan
+===================
+
+Halmahera-LIRE is a link-retry impairment engine with four one-way ports of
+200 Gb/s. On the fabric exerciser test chip it sits between two pairs of link
+endpoints and proves their link-level retry by dropping, corrupting,
+duplicating or holding frames under programmed rules. Every frame that no rule
+touches passes at a fixed latency. Each port is a hardened partition, and the
+top holds the replay buffer that the four ports share, the register slave and a
+pass-through bus for a neighbouring block.
+
+Ports 0 and 1 carry one link and ports 2 and 3 the other, so the reverse port
+of port ``p`` is ``p ^ 1``. What is seen at the pins and in the registers is
+specified in the *Halmahera-LIRE interface*. The partition's pins and the rules
+that partition and top keep between them are in the *Integration notes*.
+Figures marked (est.) are estimates and are replaced by measured ones as the
+flow produces them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Routing layers
+     - Sign-off name
+   * - Partition
+     - ``lire_port``
+     - ``u_port0`` to ``u_port3``, all R0, along the south edge
+     - M1 to M5
+     - ``lire_port``
+   * - Top
+     - ``lire_top``
+     - one
+     - M1 to M7
+     - ``lire_top``
+
+The sizing parameter is ``RULE_COUNT`` in ``lire_pkg`` (planned 8, accepted 4
+to 12). The partition is instantiated with no parameter override, so the
+package holds the value for all four copies.
+
+SRAMs, clock gates, synchronizers, reset synchronizers and clock selects are
+reached only through the wrappers ``lire_sram_256x128``, ``lire_rf_64x64``,
+``lire_clock_gate``, ``lire_sync``, ``lire_reset_sync`` and
+``lire_clock_select``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Source
+     - Period (ps)
+     - Setup / hold uncertainty (ps)
+     - Mode
+   * - ``core_clk``
+     - pin ``core_clk``, north centre, chip PLL
+     - 941
+     - 28.3 / 8
+     - func
+   * - ``cfg_clk``
+     - pin ``cfg_clk``, north, ``core_clk`` divided by 2
+     - 1,882
+     - 56.5 / 8
+     - func
+   * - ``fab_clk``
+     - pin ``fab_clk``, west, from the neighbour
+     - 1,000
+     - 30.0 / 8
+     - func
+   * - ``rx_fclk`` (partition), ``rx_fclk0`` to ``rx_fclk3`` (top)
+     - pins ``rx_fclk[3:0]``, south, from the PHY adapters
+     - 940.9 (+200 ppm)
+     - 28.3 / 8
+     - func
+   * - ``tx_fclk`` (partition), ``tx_fclk0`` to ``tx_fclk3`` (top)
+     - generated on each ``tx_fclk`` output from ``core_clk``, inverted
+     - 941
+     - 28.3 / 8
+     - func
+   * - ``scan_clk``
+     - pin ``scan_clk``, north, tester
+     - 10,000
+     - 300 / 8
+     - shift
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps throughout.
+The clocks relate as follows:
+
+* ``cfg_clk`` and ``core_clk`` come from one source with aligned rising edges.
+  A path between them is timed as one core period and needs no synchronizer.
+* Each ``rx_fclk[p]`` is asynchronous to ``core_clk`` and to the other receive
+  clocks. Its only crossings are the elastic FIFO's Gray pointers and reset
+  flags, through ``lire_sync``, and the FIFO entries, which the read side reads
+  only once the synchronized write pointer shows them written. Those paths are
+  bounded by a maximum delay rather than declared false.
+* ``fab_clk`` is asynchronous, and the pass-through never meets another
+  domain, so it has no crossing at all.
+* ``tx_fclk`` is ``core_clk`` inverted at the partition's output, which puts
+  its rising edge in the middle of the transmit data eye.
+* ``scan_clk`` replaces every clock in shift, through one
+  ``lire_clock_select`` per clock root.
+
+Modes
+-----
+
+We have two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1, every domain runs on ``scan_clk`` and every synchronized
+reset is held inactive. Setup is closed at SS (0.63 V, 100 °C) and hold at SS
+and FF.
+
+Port partition
+--------------
+
+Each partition takes its port's receive stream, crosses it to ``core_clk``,
+classifies and impairs frames, and sends the result out on the transmit pins.
+The 272-bit word and the link-retry header are defined in the
+*Halmahera-LIRE interface*, section Words and frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lire_rx_capture``
+     - ``rx_fclk``
+     - Capture flops at the pins, frame tracking, parity check, and one word
+       of look-ahead that tags each word with its bytes before the FCS
+   * - ``lire_elastic_fifo``
+     - ``rx_fclk`` and ``core_clk``
+     - 16 words with Gray pointers, the read lead and the insertion room, and
+       the reset handshake
+   * - ``lire_frame_parser``
+     - ``core_clk``
+     - Word count, header fields and the frame's class
+   * - ``lire_retry_window``
+     - ``core_clk``
+     - ``oldest`` and ``next``, from the port's own DATA frames and the
+       reverse port's acknowledgements
+   * - ``lire_rule_engine``
+     - ``core_clk``
+     - ``RULE_COUNT`` rules with every-Nth counts, lowest firing index wins
+   * - ``lire_impair``
+     - ``core_clk``
+     - Drop, corrupt, the store tap and the merge of inserted frames
+   * - ``lire_crc32``
+     - ``core_clk``
+     - FCS check of every outgoing frame and restamp of modified ones
+   * - ``lire_insert_buffer``
+     - ``core_clk``
+     - Eight word slots and two descriptors for stored frames sent again
+   * - ``lire_tx_launch``
+     - ``core_clk``
+     - Parity, launch flops at the pins and the ``tx_fclk`` inverter
+   * - ``lire_port_regs``
+     - ``core_clk``
+     - Port and rule registers behind the register bus, and the copy of
+       ``TIME``
+
+Pipeline
+~~~~~~~~
+
+An unimpaired word takes exactly 10 ``core_clk`` edges from the FIFO read to
+the transmit pins, counting the read edge as the first and the launch edge as
+the tenth. A live word never waits once it has been read. Every pause that an
+insertion needs is made at the FIFO read, where waiting words add no latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work ahead of the edge
+   * - 1
+     - read
+     - FIFO read mux into the read register, or a stored word sent into a gap
+   * - 2
+     - parse
+     - word count, header fields of word 0, class against the retry window
+   * - 3
+     - match
+     - type and class masks and the modular sequence range, one bit per rule
+   * - 4
+     - select
+     - every-Nth counts, lowest firing index, length and credit checks,
+       credit spend, store decision
+   * - 5
+     - apply
+     - drop, corrupt mask, store tap to ``store_*``
+   * - 6
+     - CRC data
+     - stored words merged into removed slots, bytes after the data masked
+       to zero, the data term ``D`` as four partial sums
+   * - 7
+     - CRC state
+     - state loop ``S' = A32·S ⊕ D``
+   * - 8
+     - fold forward
+     - state after the fold word stepped forward by ``k mod 8`` bytes
+   * - 9
+     - fold back, FCS insert
+     - state stepped back by ``32 - 8·(k/8)`` bytes, FCS written into its
+       bytes for a restamp
+   * - 10
+     - launch
+     - parity and launch flops, and beside them the FCS check of each
+       frame as it leaves
+
+Here ``k`` is the number of data bytes in the *fold word*, the first word of
+the frame with fewer than 32 data bytes. It is the end word, or the word before
+it when the FCS runs over into the end word.
+
+The stage count follows from the dependencies. The class needs the header and
+the window, the match needs the class, and the choice of rule, the credit check
+and the store decision need every rule's match. The CRC must cover the bytes
+that are sent, so it starts after apply. Its data term is one stage (each of
+the 32 bits is an XOR over four groups of up to 64 bits, about six XOR levels)
+and its state loop another. The fold is a chain of up to four 32 × 32 matrix
+steps ahead of the FCS byte insert, which is too deep for one stage, so it
+takes two (est.). Counted from read to launch this gives ten stages. That is
+the requirement's limit, so the pipeline has no spare stage and later work has
+to fit inside an existing one.
+
+The two single-cycle loops are kept minimal:
+
+* **CRC state.** Only the state term ``A32·S`` (each bit an XOR of about half
+  the 32 state bits), the sum of the four partial data terms from stage 6 and
+  the load of the initial value at a frame's first word sit in the loop.
+* **Bank arbiter.** Offer, accept and pointer update, described under
+  `Replay buffer`_.
+
+The fold sits after the loop. Every word, the fold word included, goes
+through the loop with its bytes after the data masked to zero, so after the
+fold word the loop register holds the frame's CRC advanced by ``32 - k`` zero
+bytes. Stage 8 steps it forward by ``k mod 8`` bytes (steps of 1, 2 and 4
+bytes) and stage 9 back by ``32 - 8·(k/8)`` bytes (one of four inverse steps),
+which leaves the CRC of the frame itself wherever the fold word falls. The FCS
+is written in the same stage into the bytes that follow the data. When the end
+word holds fewer than four bytes, the FCS begins in the fold word and ends in
+the end word one cycle later, from a copy kept for it.
+
+Rules and RULE_COUNT
+~~~~~~~~~~~~~~~~~~~~
+
+Match produces one bit per rule. Select applies the lowest firing index,
+advances the every-Nth counts of every matching rule and spends a store credit
+for a duplicate or hold. Each rule has 133 register bits: ``RULE_CTRL`` 15,
+``RULE_SEQ`` 32, ``RULE_NTH`` 24, ``RULE_CORRUPT`` 14, ``RULE_MASK`` 32 and a
+16-bit count. Going from 8 to 12 rules adds 532 bits, 192 µm² of scan flops,
+or about 2.5 µm of partition height at 58% before the match logic (est.). More
+rules widen the match stage without deepening it, and the priority in select
+grows by one gate level at most.
+
+Stored and inserted frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Duplicate and hold apply only to frames of at most 8 words (256 bytes by the
+header's ``length``), so a stored frame fits one page and the port's eight
+insert slots. At apply the original words are copied to ``store_*``. A stored
+frame that reaches a ninth word (its ``length`` was wrong) is abandoned with
+``store_abort``.
+
+A stored frame is due when the port's count of sent live frames reaches its
+``store_release_at``, which is the count at the store plus the rule's
+``release`` for a hold and plus 0 for a duplicate. Stored frames of one port
+leave in store order and a waiting head blocks the frames behind it. The top
+prefetches the frames at the head of the queue whole into the insert buffer, at
+most two at a time, and the port sends a due frame in one of two places:
+
+* In the slots of a removed (dropped or held) live frame whose span is at least
+  the stored frame's length. The span is the number of the frame's words
+  visible in the FIFO when its first word is read, up to 8, and the exact
+  length when its end is among them, so it never exceeds the true length. The
+  stored words replace the idle slots at the input of stage 6.
+* In a gap made by pausing the FIFO read between frames for as many cycles as
+  the stored frame has words, only while the FIFO has room for it (see
+  `Elastic FIFO`_). The stored words take the place of FIFO words in the read
+  register and go down the whole pipeline.
+
+Inserted words carry an ``inserted`` flag to the pins. The rule match, the
+every-Nth counts and the retry window ignore flagged words, so an inserted
+frame is never impaired or stored again. The transmit end counts inserted
+frames, checks their FCS and reports the ACK and NAK frames among them to the
+reverse port.
+
+The retry window classifies live DATA frames at parse. Its acknowledgements come
+from the reverse port's transmit side, through ``partner_out`` and one
+register at the top, so the window follows what the endpoint receives.
+
+Elastic FIFO
+~~~~~~~~~~~~
+
+The FIFO holds 16 words of ``fifo_word_t`` (273 bits) with 5-bit Gray pointers
+through two-stage ``lire_sync``. A pointer seen through its synchronizer lags
+by up to 3 cycles of the reading clock, one to be sampled and two stages. Only
+words inside frames are written.
+
+*Read lead.* Between frames the read side starts a frame only once 3 of its
+words, or its end, are visible. From then on it reads one word every cycle,
+and each word must be visible when it is read. The synchronizer can show a
+word one cycle later than the word before it, and a receive clock 200 ppm slow
+falls behind by 2,048 × 200 ppm = 0.41 word over the longest frame that the
+length field allows (65,535 bytes, 2,048 words). Three words leave at least
+one visible word at every read, so no live frame is read with a gap. A frame
+that still runs dry (a stopped receive clock or a receive reset) is ended with
+an all-zero end word with ``error`` set.
+
+*Drift.* With the receive clock 200 ppm fast the writer gains
+4,096 × 200 ppm = 0.82 word in 4,096 cycles. The interface asks for one idle
+word in every 4,096, and idle words are not written, so each lets the reader
+win back a word. The fill never builds up by more than one word. The rule
+covers a relative offset of up to 1 / 4,096 = 244 ppm between the receive clock
+and ``core_clk``, which leaves 44 ppm for the core clock's own error.
+
+*Insertion room.* The read side reports ``rd_room = 16 - 4 - visible fill``
+and the port makes a gap of ``L`` cycles only when ``rd_room >= L``. The margin
+of 4 covers the words that may be written but not yet visible (two synchronizer
+stages and one cycle of sampling phase) and the cycle between sampling
+``rd_room`` and the first paused read. During the gap the writer adds at most
+``L`` words on top of these, so the FIFO cannot overflow. At a frame boundary
+with the usual 3 visible words and one word of drift, ``rd_room`` is
+16 - 4 - 4 = 8, which just covers the longest stored frame.
+
+.. list-table:: FIFO depth
+   :header-rows: 1
+
+   * - Words held at the peak of a gap
+     - Words
+   * - read lead of the next frame
+     - 3
+   * - drift between idle words
+     - 1
+   * - room margin (not yet visible, and the sampling cycle)
+     - 4
+   * - longest inserted frame
+     - 8
+   * - total, against a depth of 16
+     - 16
+
+The depth has no spare word at this peak, so the room margin must not shrink.
+The writer sees the read pointer up to 3 cycles late, but a gap starts after
+the last reads of the frame before it, so the writer's view is current again
+before the fill peaks. After a gap the extra words stay in the FIFO until idle
+words drain them. Under back-to-back traffic another gap is then not possible
+for a while, and releases go out in the slots of removed frames.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lire_replay_bank`` x4
+     - ``core_clk``
+     - 512 × 256 bits in four ``lire_sram_256x128``, two deep by two wide,
+       with registers on the macro side
+   * - ``lire_bank_arbiter`` x4
+     - ``core_clk``
+     - Read grants on the cycles that no store takes, round robin
+   * - ``lire_crossbar``
+     - ``core_clk``
+     - Store data to the banks and read data to the ports, registered
+   * - ``lire_replay_manager`` x4
+     - ``core_clk``
+     - Descriptor queue in a ``lire_rf_64x64``, store admission, release,
+       prefetch into the port, page free and credit return
+   * - ``lire_page_list``
+     - ``core_clk``
+     - 256 free pages of 8 words, 64 kept for each port
+   * - ``lire_counters``
+     - ``core_clk``
+     - 16 counters of 32 bits per port, from the ports' event pulses
+   * - ``lire_axi_slave``
+     - ``cfg_clk``
+     - AXI4-Lite slave and the bridge to the core-clock register bus
+   * - ``lire_fabric_pipe``
+     - ``fab_clk``
+     - 512-bit pass-through, two register stages, no reset
+   * - ``lire_clock_select`` x3
+     - 
+     - shift-mode selection of ``core_clk``, ``cfg_clk`` and ``fab_clk``
+
+Replay buffer
+~~~~~~~~~~~~~
+
+The replay buffer has four banks of 512 rows of 256 bits. Each bank is four
+256 × 128 macros, two deep and two wide, with input registers (address, write
+enable and data) and output registers beside the macros. The macro's read is
+registered, and its clock-to-output is 218 ps at the typical corner, 240 ps
+with the 10% derate that a typical-only view gets (est.).
+
+*Pages.* A page holds one stored frame of up to 8 words, in two rows of each
+bank. Word ``w`` of page ``n`` lies in row ``2n + w/4`` of bank
+``(start + w) mod 4``. The 256 pages are kept as 64 for each port.
+
+*Fixed store slot.* Stores cannot wait, because the live pipeline never
+stalls. A word stored by port ``p`` in top cycle ``t`` goes to bank
+``(t + p) mod 4``, so the four ports never meet on a bank and consecutive words
+of a frame rotate over the banks. The frame's start bank goes into its
+descriptor.
+
+*Read staging.* Each port stages at most one read per bank, up to four words
+ahead of its prefetch. A bank offers its free cycles (those no store takes)
+round robin to the ports with a staged read for it. A port offered several
+banks in one cycle accepts one, since one read word a cycle reaches it, and
+only an accepted offer moves the bank's pointer. Offer, accept and pointer
+update form the arbiter's single-cycle loop, a two-level pick on a one-hot
+pointer.
+
+*Descriptors and credits.* Each port's descriptor queue is a 64-entry
+``lire_rf_64x64``, written at the frame's last word with its page, start bank,
+word count, end-word ``empty`` and ``error``, and ``release_at``. A descriptor
+is read only after its frame's last word is written, so a read never passes its
+own store. The port holds 64 credits, one for each descriptor and each of its
+pages. A credit is spent at select and comes back when the page is freed,
+after the copy's last word has been taken or after ``store_abort``. A store is
+therefore never refused, and a frame that finds no credit passes unimpaired.
+
+*Throughput.* Every stored word is read once, so in steady state a port's
+reads equal its stores. The four banks give 4 accesses a cycle, which allows
+stores of half a word per port and cycle. A workload that holds every other
+frame with a release of 1 on all four ports at line rate offers
+4 × (0.5 + 0.5) = 4.0 accesses a cycle. The requirement is 3.5, or 87.5% of the
+banks' cycles, and the staged reads are what let the arbiters fill the cycles
+that stores leave free.
+
+Port budgets and windows
+------------------------
+
+Receive
+~~~~~~~
+
+Data changes at the pins 110 to 470 ps after each ``rx_fclk`` rising edge,
+measured against the ``rx_fclk`` pin. With capture-clock insertion ``L`` and a
+pin-to-flop data delay ``d``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Condition
+     - Bound on ``d``
+   * - setup
+     - 470 + d + t_setup <= 940.9 + L - 28.3
+     - d <= L + 442.6 - t_setup
+   * - hold
+     - 110 + d >= L + 8 + t_hold
+     - d >= L - 102 + t_hold
+
+Every picosecond of capture-clock insertion above 102 ps must be matched by the
+same delay on each of 272 data paths, so we keep ``L`` small. The clock select
+stands next to the ``rx_fclk`` pin inside the partition, the 272 bits go from
+their pins straight into flops with no logic between, and the capture flops
+take the first tap of the receive tree. The look-ahead word and the FIFO
+entries hang on later branches.
+
+Transmit
+~~~~~~~~
+
+The launch flops stand in a row along the partition's south-east edge next to
+their pins, and ``tx_fclk`` is made by one inverter from ``core_clk`` near
+them. The receiver captures on the rising edge of ``tx_fclk``, half a period
+(470.5 ps) after the launch. With output delays of +300 and -300 ps against the
+``tx_fclk`` pin, each data bit must change within this window, measured from
+the ``tx_fclk`` falling edge at the pins, which is the edge that matches the
+launch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Arithmetic
+     - Data change at the pins
+   * - late (setup, +300 ps)
+     - 470.5 - 300 - 28.3
+     - at most 142.2 ps after the falling edge
+   * - early (hold, -300 ps)
+     - 470.5 - 300 - 8
+     - at most 162.5 ps before it
+
+The requirement's 80 ps window for all 272 bits is shared between the launch
+flops' clock spread and the spread of their paths to the pins, 40 ps each.
+Data and clock both start from the same ``core_clk`` leaves, so the data leads
+or trails the falling edge by about a clock-to-output less an inverter delay,
+well inside both bounds (est.).
+
+Register and fabric ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are measured from the mean register arrival of their clock.
+
+* AXI4-Lite enters and leaves on the north edge with 940 ps outside, leaving
+  1,882 - 940 - 56.5 = 885.5 ps inside the 1,882 ps ``cfg_clk`` period in
+  each direction.
+* The 512-bit fabric bus enters west and leaves east exactly two ``fab_clk``
+  cycles later, with 450 ps outside at each side. The segment from the west
+  pin to the first stage and the one from the second stage to the east pin each
+  have 1,000 - 450 - 30 = 520 ps, and the middle segment 970 ps.
+
+Partition north pins
+~~~~~~~~~~~~~~~~~~~~
+
+Every north output of the partition comes from a flop, every north input
+reaches flops through at most two gate levels, and the top registers each of
+these signals once on its side. Each crossing is therefore one full core cycle
+of wire. The partition's and the top's own constraints give each side about
+half a period, and flat timing checks the whole path.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew or spread
+     - Over
+   * - ``core_clk``
+     - 595 ps at most
+     - 100 ps at most
+     - every core register of the top and the four partitions, flat
+   * - ``rx_fclk[p]``
+     - 350 ps at most, from the pin
+     - 80 ps at most
+     - the 272 capture flops of port ``p``
+   * - ``fab_clk``
+     - 350 ps at most
+     - 80 ps at most
+     - the pass-through's two stages
+   * - ``tx_fclk[p]``
+     - forwarded with its data
+     - 272 bits within 80 ps at the pins
+     - port ``p``'s launch flops and pins
+
+``core_clk`` enters at the north centre, and most of its registers sit in the
+partitions, below the SRAM row and the crossbar band. Our first allocation of
+the flat limits is:
+
+* each partition's own tree, from its ``core_clk`` pin, 300 ps of insertion
+  and 50 ps of skew
+* the top's tree, 295 ps from the ``core_clk`` pin to the four partition pins,
+  which it balances to each other and to its own registers within the
+  remaining 50 ps
+
+``cfg_clk`` has no limit of its own. Its paths to and from ``core_clk`` are
+timed with the skew that the two trees actually have. The ``fab_clk`` tree stays
+inside the pass-through's two regions and must reach both from the west pin.
+
+Resets
+------
+
+Each of ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n[p]`` is asynchronous at
+its pin and is synchronized by ``lire_reset_sync`` in every domain and level
+that uses it. The synchronizer is two flops with an asynchronous clear,
+released on the clock and forced inactive by ``scan_mode``. These are the only
+flops with an asynchronous reset. All other control flops take the synchronized
+reset synchronously, and wide data registers have no reset. The pass-through
+has no reset.
+
+What each reset does alone is specified in the *Halmahera-LIRE interface*,
+section Resets. It is implemented this way:
+
+* ``rx_rst_n[p]`` resets port ``p``'s receive side and reaches its core side
+  only as a synchronized flag, through the FIFO handshake below. Rules,
+  counters, the retry window, stored frames and the other ports are
+  unaffected.
+* ``core_rst_n`` resets the core side of every port and of the top. The
+  launch flops' ``start``, ``end`` and ``error`` are reset so the transmit
+  streams go idle. Each FIFO goes through the handshake, so the receive sides
+  drop their open frames and wait for a ``start``.
+* ``cfg_rst_n`` resets the AXI slave and both sides of its bridge.
+
+Elastic FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO is reset as one unit, because moving one Gray pointer alone lets the
+other side sample a pointer that jumps several bits at once. Each side raises a
+flag that the other sees through ``lire_sync``, so a reset reaches the other
+domain only as a synchronous level.
+
+Write side (``rx_fclk``):
+
+#. On its own reset, or on seeing the read side's flag, it stops writing at
+   once and raises its own flag.
+#. It clears the write pointer only once it sees the read side in reset, so
+   the pointer never moves while the read side samples it.
+#. It keeps its flag up for three more cycles with the pointer clear, and at
+   least until its own reset has ended. This stretches a short reset so the
+   read side cannot miss it, and lets the read side see the clear pointer
+   before the flag falls.
+#. It then drops its flag, waits until it sees the read side out of reset, and
+   takes nothing until the next ``start``.
+
+Read side (``core_clk``):
+
+#. On seeing the write side's flag it finishes a frame it has begun, with the
+   visible words and then the all-zero end word with ``error`` set. On its own
+   reset it goes on at once, since the pipeline behind it is reset too.
+#. It enters reset, with the read pointer at 0 and the synchronized write
+   pointer ignored, and raises its own flag once the flag has been low for 3
+   cycles, so the write side always sees the low. The pipeline sees the reset
+   through ``rd_in_reset`` and reads nothing.
+#. It leaves reset only when its own reset is low and it has seen the write
+   side's flag rise and fall during this reset.
+
+A read flag that gets no answer within 15 cycles is dropped and raised again.
+This matters only after power-up, when the two sides may start in states that
+do not match.
+
+Both clocks must run for the handshake to finish, during and after a reset.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+``cfg_clk`` and ``core_clk`` are related, so the bridge needs no synchronizer
+and each reset reaches the other side as a timed path. A core reset completes
+an accepted access with SLVERR. A cfg reset also clears the bridge's core side,
+so an answer in flight there is dropped and never returned to a later access.
+The slave accepts nothing while either side is in reset or busy, and every
+accepted access gets exactly one response.
+
+DFT
+---
+
+The design has full scan. Flops are swapped for ASAP7 scan flops after
+synthesis, which is why the datapath uses synchronous resets (the scan flops
+have no asynchronous reset). The reset synchronizer flops and the synchronizer
+stages stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+     - Length
+   * - Partition
+     - 8 per copy
+     - ``scan_in[7:0]`` and ``scan_out[7:0]``, which are chains ``8p`` to
+       ``8p+7`` at the top
+     - about 10,700 / 8 = 1,340 flops (est.)
+   * - Top
+     - 8
+     - chains 32 to 39
+     - top flops / 8, matched to the partitions' where possible
+
+A full load at 100 MHz then takes about 1,340 × 10 ns = 13.4 µs. The chains are
+stitched in the layout, so ``scan_out`` is tied to 0 in the RTL.
+
+* A chain stays inside one clock domain or crosses with a lockup latch. In
+  shift every domain runs on ``scan_clk`` but through its own select and tree.
+  About 4,900 of a partition's flops (est.) are on ``rx_fclk``, in the capture
+  and look-ahead registers and the 16 FIFO entries, so about four of its chains
+  are receive-only.
+* No chain ends on a synchronizer's first stage.
+* ASAP7's scan flop has only an inverting output, so data alternates in
+  polarity along a chain. The shift simulation through every chain expects
+  that.
+* Clock gates are ``lire_clock_gate`` (an ICG cell) with the test enable on
+  ``scan_en``, so every gated flop shifts. They sit on the FIFO entries, the
+  rule registers, the insert buffer, the SRAM-side and crossbar registers and
+  the counters.
+* Clock selects are one per root. The top selects ``core_clk``, ``cfg_clk``
+  and ``fab_clk``. Each partition selects its own ``rx_fclk`` next to its pin,
+  so the top adds no cell to the receive clock. ``tx_fclk`` follows
+  ``core_clk``.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Cell area at the plan's estimate:
+
+* 10,700 scan flops × 0.36 µm² = 3,852 µm²
+* 13,300 other cells × 0.12 µm² = 1,596 µm²
+* 5,448 µm² in all, which at 58% needs 9,393 µm²
+
+The width is held at 130 µm, because four partitions and three channels of
+10 µm (4 × 130 + 3 × 10 = 550 µm) fill the top's 560 µm south edge with 5 µm
+at each end. The core then needs a height of 9,393 / 130 = 72.3 µm. With the
+core set 0.54 µm in from the sides and about 1 µm from the top and bottom, the
+die is 130 × 75 µm and the core 128.92 × 72.90 µm (270 rows, 9,398 µm²), on
+which the estimate sits at 58.0%. If the first synthesis needs more, the
+height grows and the width stays.
+
+Data flows as a U. The receive pins and capture flops sit in the south-west,
+the FIFO and the pipeline run east, and the launch flops form a row along the
+south-east edge next to their pins. The ``insert_*`` pins stand over the FIFO
+read point and the insert buffer, and the ``store_*`` pins over the apply
+stage.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Average pitch
+   * - south, west half
+     - 274 (receive word, ``rx_fclk`` in its middle, ``rx_rst_n``)
+     - M3, M5
+     - 65 / 274 = 0.237 µm
+   * - south, east half
+     - 273 (transmit word, ``tx_fclk`` in its middle)
+     - M3, M5
+     - 65 / 273 = 0.238 µm
+   * - north
+     - 720 (all others)
+     - M3, M5
+     - 130 / 720 = 0.181 µm
+
+On the south edge, pins that alternate between the two layers stand 0.47 µm
+apart on each, 13 M3 tracks or 10 M5 tracks. The north edge has 0.36 µm
+between pins on one layer, 10 M3 or 7 M5 tracks.
+
+Top outline
+~~~~~~~~~~~
+
+The outline is 560 × 225 µm (126,000 µm²). Utilisation counts standard cells,
+macros and partitions over the core:
+
+* partitions, 4 × 130 × 75 = 39,000 µm²
+* SRAMs, 16 × 16.72 × 84 = 22,472 µm²
+* register files, 4 × 8.36 × 28 = 936 µm²
+* 62,408 µm² in all
+
+At 52% the core holds 65,520 µm², which leaves 3,112 µm² for the top's own
+cells, 18,000 cells at an average of 0.17 µm² (est.). This is tight, because
+the top is rich in flops (1,024 in the pass-through, 2,048 counter bits, the
+bank and crossbar registers). At the partition's average of 0.23 µm² the top
+would start at 52.8%. The width is fixed by the south edge, so the height is
+the free dimension, and each micron of it adds 291 µm² of cell room at 52%.
+
+The top is built in bands from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+     - Height
+   * - partitions
+     - ``u_port0`` to ``u_port3``, R0, with channels of at most 10 µm
+     - 75 µm
+   * - crossbar
+     - crossbar, bank arbiters, replay managers, page list
+     - 66 µm with the north band
+   * - SRAM row
+     - the 16 SRAMs and 4 register files
+     - 84 µm
+   * - north
+     - AXI slave and bridge, counters, the ``core_clk`` entry
+     - 
+
+Bank ``p`` sits above port ``p``, so a port reaches its own bank vertically and
+only cross traffic runs east and west. The SRAM's pins are all on one side
+edge, on M4. Each bank is two face-to-face pairs, an MY macro and an R0 macro
+with their pins facing a shared channel. The channel holds the bank's input
+and output registers and the hold buffers, about two on each of the 2,208 SRAM
+inputs at the fast corner against the macro's 50 ps hold (est., typical-only
+model), with room left for five. Port ``p``'s register file stands in the same
+row above its port, where M1 to M4 are blocked anyway.
+
+The busiest cut is the one between columns 1 and 2. Every port's store data
+reaches every bank and every bank's read data reaches every port, so
+8 × 256 = 2,048 crossbar bits cross it. With the 512-bit pass-through and
+about 90 control lines that makes about 2,650 wires. East-west wires run on M4
+(0.048 µm pitch) and M6 (0.064 µm). M6 is free over the whole height, since
+the partitions route only up to M5, and M4 is free outside the SRAM row and the
+partitions.
+
+.. list-table:: Tracks across the middle cut
+   :header-rows: 1
+
+   * - Layer
+     - Height crossed
+     - Tracks
+   * - M6
+     - 225 µm
+     - 3,516
+   * - M4
+     - 66 µm (crossbar and north bands)
+     - 1,375
+   * - both
+     - 
+     - 4,891
+
+At the 70% target 2,650 wires need 3,786 tracks, which leaves about 1,100
+(23%) for power straps and blockages. The global route of the first top
+floorplan gives the real demand on each layer, and the crossbar band grows if
+M4 or M6 is above 70% across the cut.
+
+The pass-through runs east and west on M6 over the SRAM row, where its 512
+wires take 39% of the 1,312 tracks. Its two register stages stand in regions
+reserved by the floorplan script, placed so that each edge segment fits its
+520 ps, and the ``fab_clk`` tree is kept inside them.
+
+The top's south edge carries 4 × 547 = 2,188 pins, each group directly under
+its partition. The west edge has 513 (``fab_in`` and ``fab_clk``) and the east
+edge 512, about 0.44 µm apart on the horizontal layers. The north edge has the
+other 207.
+
+Power grid
+----------
+
+There is one supply, ``VDD`` and ``VSS``. The partition's grid has the cell
+rails on M1 and M2 and straps on M5, and those straps are its supply pins. The
+top's grid runs on M6 and M7 over the whole die, joins the partitions' M5
+straps, and reaches the M4 supply pins of the SRAMs and register files through
+M5. The chip's bumps are the top's feed points.
+
+Static IR drop is limited to 3% of the supply, and the drops of the two levels
+add, so we share the limit:
+
+* 1.0% in the partition, measured from its own M5 straps
+* 2.0% at the top, from the bumps to every top cell, macro and partition strap
+
+The top takes the larger share because it carries the whole block's current
+over the longest distances. The macros alone draw 16 × 2.5 + 4 × 1.0 = 44 mW
+in the SRAM row, about 63 mA at 0.70 V.
+
+Protocol models
+---------------
+
+Because replay ordering is a main job of the block, two small Murphi models are
+checked before the RTL they describe, with ``make model``. One covers the retry
+protocol of one link with the block between its endpoints, and the other the
+replay manager's pipeline cycle by cycle (pages, descriptors, credits,
+admission, release and insertion). They check ownership, data, order and
+deadlock. Their findings, the decisions their writer had to make, what they
+leave out and the testbench case made from each counterexample are recorded
+with the models.
+
+Verification
+------------
+
+One self-checking testbench drives the top from the interface and checks all
+four partitions where they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``smoke``
+     - unimpaired frames byte for byte on all ports, fixed latency, the
+       two-cycle pass-through
+   * - ``rules``
+     - every action, every-Nth, lowest index, modular ranges, masks, counters
+   * - ``fcs_split``
+     - restamped FCS for every frame length from 64 to 96 bytes
+   * - ``hold_dup``
+     - holds and duplicates at full load, release counts, long frames
+   * - ``reinsert``
+     - inserted frames are never matched again
+   * - ``bank_stress``
+     - four ports storing while all four read, every frame compared
+   * - ``window``
+     - acknowledgements as sent on the reverse port
+   * - ``credit``
+     - the 65th store passes unimpaired, then every held frame is released
+   * - ``resets``
+     - each reset alone in mid-traffic and an access right after it
+   * - ``axi``
+     - register map, strobes, SLVERR, write before read
+   * - ``workload``
+     - all ports at line rate with the replay buffer busy
+   * - ``framing``
+     - parity errors, misplaced markers, FIFO overflow, short frames
+
+The ``workload`` run prints three figures with these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - ``replay_accesses_per_cycle``
+     - at least 3.5
+   * - ``unimpaired_latency_cycles``
+     - at most 10
+   * - ``unimpaired_latency_spread_cycles``
+     - 0
+
+Size at first synthesis
+-----------------------
+
+The figures below are entered from the first synthesis of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - partition cells
+     - 24,000 (est.)
+     - to be measured
+   * - partition flops
+     - 10,700 (est.)
+     - to be measured
+   * - partition cell area
+     - 5,448 µm² (est.)
+     - to be measured
+   * - partition utilisation of the 128.92 × 72.90 µm core
+     - 58.0% (est.)
+     - to be measured
+   * - top cells, partitions excluded
+     - 18,000 (est.)
+     - to be measured
+   * - top cell area
+     - 3,112 µm² of room at 52%
+     - to be measured
+   * - top utilisation on 560 × 225 µm
+     - 52%
+     - to be measured
+   * - SLVT share of cells
+     - 25% at most
+     - to be measured
+   * - scan chain length, partition
+     - 1,340 (est.)
+     - to be measured
+   * - scan chain length, top
+     - top flops / 8
+     - to be measured
