@@ -156,7 +156,8 @@ Store and insert rules
   the next one. The top writes word ``w`` of the next frame into slot ``w``
   only after the port has taken word ``w`` of the frame before it, as the
   count of ``insert_take`` pulses shows, so it never writes over a word that
-  has not been sent.
+  has not been sent. Where the frame before has no word ``w``, the slot may
+  be written at once.
 * The port counts live frames that it sends (passed, corrupted or
   duplicated) in a 16-bit count. ``store_release_at`` is that count, before
   the frame itself is counted, plus ``release`` for a hold and plus 0 for a

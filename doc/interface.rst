@@ -236,8 +236,16 @@ number). Both are unknown after reset.
 * A new DATA frame advances ``next`` by one. Retransmissions and out-of-window
   frames change nothing.
 * An acknowledgement ``n`` from the reverse port moves ``oldest`` to ``n``
-  when ``(n - oldest) mod 2^16 <= (next - oldest) mod 2^16``, and is ignored
-  otherwise.
+  when ``(n - oldest) mod 2^16 <= (next - oldest) mod 2^16``.
+* An acknowledgement beyond ``next``, with ``0 < (n - next) mod 2^16 <
+  2^15``, shows that the sender has sent every frame before ``n``, so it sets
+  both ``oldest`` and ``next`` to ``n``. This relearns a window that was
+  learnt from a retransmission after a reset. Other acknowledgements are
+  ignored, and so is any acknowledgement while the window is unknown.
+* A retransmission that arrives after its acknowledgement has left the
+  reverse port is classed out of window.
+* No bound is given on how many live frames pass a due stored frame while the
+  FIFO has no room for a gap and no removed frame is long enough.
 
 The acknowledgements come from the reverse port's transmit side: an ACK or
 NAK frame that leaves the reverse port's transmit pins with a good FCS and
