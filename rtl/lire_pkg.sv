@@ -1,6 +1,9 @@
 // Shared sizes and codes of the link-retry impairment engine.
 package lire_pkg;
 
+  // Each level uses its own part of the package
+  /* verilator lint_off UNUSEDPARAM */
+
   // SIZING
   localparam int RULE_COUNT = 8;
   localparam int PORT_COUNT = 4;
@@ -83,5 +86,26 @@ package lire_pkg;
     logic overflow;
     logic rx_error;
   } fifo_word_t;
+
+  // CORE PIPELINE
+  localparam int STORE_CREDITS = 64;
+  localparam int WORD_INDEX_BITS = 12;
+  localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
+
+  // WORD TAGS IN THE CORE PIPELINE
+  // Frame tags (empty, error) are valid on the last word only.
+  typedef struct packed {
+    logic valid;
+    logic inserted;  // a stored frame sent again
+    logic first;
+    logic last;
+    logic [4:0] empty;
+    logic [5:0] data_bytes;
+    logic error;
+    logic runt;  // frame shorter than 12 bytes
+    logic restamp;
+  } word_tag_t;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
