@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+BUILD := build
+LEVELS := lire_port lire_top
+# Each level reads the RTL that its design description lists.
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: all ci ci-place ci-signoff model check-floorplan check-floorplan-fails FORCE \
+	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
+
+all: place-lire_top
+
+# STAGES
+# A stage runs again only when the digest of its inputs changes. Each digest
+# takes in the one before it, so a change restarts the flow from its stage.
+# $(call run,LEVEL,STAGE,COMMAND) logs the command and its run time.
+define run
+@mkdir -p $(BUILD)/$(1)
+@echo "$(1): $(2)"
+@start=$$(date +%s); \
+  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).sdc RTL_FILES="$(call rtl_files,$(1))" \
+  $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtimes.txt
+endef
+
+define level_rules
+$(BUILD)/$(1)/synth.sha: FORCE
+	@flow/stamp.sh $$@ $(call rtl_files,$(1)) flow/synth.tcl flow/asap7.tcl flow/asap7_wrappers.v \
+	  SYNTHESIS@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	$$(call run,$(1),synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.sha $(2) FORCE
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/synth.sha $(2) $(CONSTRAINTS) flow/load.tcl flow/floorplan.tcl \
+	  flow/scan_swap.tcl flow/pins.tcl $(filter-out %/settings.tcl,$(wildcard flow/$(1)/*.tcl)) \
+	  FLOORPLAN@flow/$(1)/settings.tcl PINS@flow/$(1)/settings.tcl MACROS@flow/$(1)/settings.tcl \
+	  REGIONS@flow/$(1)/settings.tcl "POWER GRID@flow/$(1)/settings.tcl"
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha | $(BUILD)/$(1)/synth.v $(3)
+	$$(call run,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/$(1)/global_place.sha: $(BUILD)/$(1)/floorplan.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/place.tcl PLACEMENT@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.sha | $(BUILD)/$(1)/floorplan.odb
+	$$(call run,$(1),global_place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/$(1)/placed.sha: $(BUILD)/$(1)/global_place.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/repair.tcl REPAIR@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.sha | $(BUILD)/$(1)/global_place.odb
+	$$(call run,$(1),repair,$(OPENROAD) flow/repair.tcl)
+
+$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/placed.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/route.tcl ROUTING@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha | $(BUILD)/$(1)/placed.odb
+	$$(call run,$(1),global_route,$(OPENROAD) flow/route.tcl)
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+	@cat $(BUILD)/$(1)/synth_vt.txt
+place-$(1): $(BUILD)/$(1)/global_route.odb check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/placed.odb
+	LEVEL=$(1) SETTINGS=flow/$(1)/settings.tcl DATABASE=$$< SYNCHRONIZERS=$(BUILD)/$(1)/synchronizers.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+endef
+
+# The top is placed with the partition's abstract, written from its placed
+# database at the slow corner.
+$(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/placed.sha FORCE
+	@flow/stamp.sh $@ $< flow/abstract.tcl
+$(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/placed.odb
+	$(call run,lire_port,abstract,$(OPENROAD) flow/abstract.tcl)
+
+$(eval $(call level_rules,lire_port,,))
+$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef))
+
+# CONTINUOUS INTEGRATION
+# The partition through global placement, held to its constraints, macros and
+# supplies, then to its floorplan targets.
+ci-place: $(BUILD)/lire_port/global_place.odb
+	$(call run,lire_port,check_place,$(OPENROAD) flow/check_place.tcl)
+	LEVEL=lire_port SETTINGS=flow/lire_port/settings.tcl DATABASE=$< \
+	  SYNCHRONIZERS=$(BUILD)/lire_port/synchronizers.txt $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# The floorplan check must fail on a settings file that allows M6, and for
+# that reason.
+check-floorplan-fails: $(BUILD)/lire_port/global_place.odb
+	@if LEVEL=lire_port SETTINGS=tests/cases/lire_port_layer_m6.tcl DATABASE=$< \
+	    SYNCHRONIZERS=$(BUILD)/lire_port/synchronizers.txt $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/lire_port/check_floorplan_fails.log 2>&1; then \
+	  echo "check_floorplan passed a bad input"; exit 1; \
+	fi
+	grep "^MISS routing layer setting: M6 against M5" $(BUILD)/lire_port/check_floorplan_fails.log
+
+ci: ci-place check-floorplan-fails
+
+# The sign-off command on the sources, the partition's CI placement and the
+# top's netlist.
+ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
+	signoff run signoff/lire_top.toml --only lock,design,bench
+	signoff run signoff/lire_port.toml --only lock,design
+	signoff run signoff/lire_port.toml --early $(BUILD)/lire_port/global_place.odb
+	signoff run signoff/lire_top.toml --early $(BUILD)/lire_top/synth.v
+
+model:
+	$(MAKE) -C model
+
+FORCE:

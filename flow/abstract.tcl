@@ -1,0 +1,89 @@
+# The SDC leaves out its driving cells, which the timing model would count
+# into every arc of the clock pins, and the forwarded clock.
+set timing_view 1
+set input $::env(BUILD_DIR)/placed.odb
+source flow/load.tcl
+estimate_parasitics -placement
+
+# FORWARDED CLOCK
+# The model cannot carry tx_fclk as a clock that passes through, so its path
+# is measured from the forwarding inverter to the pin, one delay a
+# transition, and written below as a plain inverting arc from core_clk.
+set forward {}
+foreach edge {fall rise} {
+  set points [get_property [find_timing_paths -unconstrained -${edge}_from [get_ports core_clk] \
+    -to [get_ports tx_fclk]] points]
+  dict set forward $edge [expr {[get_property [lindex $points end] arrival]
+    - [get_property [lindex $points 1] arrival]}]
+}
+set forward_slew [list [get_property [get_ports tx_fclk] slew_max_rise] \
+  [get_property [get_ports tx_fclk] slew_max_fall]]
+
+# TIMING MODEL
+# Written from one corner only, so that no arc takes another corner's delay.
+set_clock_latency -source 0 [all_clocks]
+set model $build/${top}_slow.lib
+write_timing_model -library_name ${top}_slow -cell_name $top $model
+
+# Index just past the brace that closes the group opened at start
+proc group_end {text start} {
+  set depth 0
+  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        incr depth -1
+        if {$depth == 0} {
+          return [expr {$index + 1}]
+        }
+      }
+    }
+  }
+  error "unbalanced Liberty group at $start"
+}
+
+# No clock tree is built yet, so the model keeps no insertion delay of its own
+# and the top is timed with ideal clocks like the partition.
+set file [open $model]
+set text [read $file]
+close $file
+set start 0
+while {[set start [string first "timing() \{" $text $start]] >= 0} {
+  set end [group_end $text $start]
+  if {[string match *clock_tree_path* [string range $text $start $end]]} {
+    set text [string replace $text $start [expr {$end - 1}] ""]
+  } else {
+    set start $end
+  }
+}
+
+# The forwarded clock pin gets its inverting arc from core_clk.
+set start [string first "pin(\"tx_fclk\") \{" $text]
+set arc [format {pin("tx_fclk") {
+      direction : output;
+      capacitance : 0.0000;
+      timing() {
+        related_pin : "core_clk";
+        timing_sense : negative_unate;
+        timing_type : combinational;
+        cell_rise(scalar) {
+          values("%.5f");
+        }
+        rise_transition(scalar) {
+          values("%.5f");
+        }
+        cell_fall(scalar) {
+          values("%.5f");
+        }
+        fall_transition(scalar) {
+          values("%.5f");
+        }
+      }
+    }} [dict get $forward fall] [lindex $forward_slew 0] [dict get $forward rise] [lindex $forward_slew 1]]
+set text [string replace $text $start [expr {[group_end $text $start] - 1}] $arc]
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $build/$top.lef

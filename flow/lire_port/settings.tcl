@@ -1,0 +1,47 @@
+# SYNTHESIS
+set top lire_port
+set black_boxes {}
+set synth_period 941   ;# ps, core_clk
+set block_lefs {}
+set block_libs {}
+
+# FLOORPLAN
+# Synthesis gives about 6,400 um2 with 12,200 flops. The scan swap adds
+# 0.073 um2 a flop, and port buffers and taps about 140 um2, so the floorplan
+# starts with about 7,450 um2. At 58% that needs 12,850 um2 of core, which the
+# fixed width of 130 um holds in 370 rows (99.9 um), with 1.08 um above and
+# below for the pins.
+set utilisation 58   ;# percent, starting figure
+set die_width 130.0
+set die_height 102.06
+set core_area {0.54 1.08 129.46 100.98}
+set floorplan_steps {}
+set cell_steps {edge_flops}
+set tap_distance 25
+set macro_halo 0
+set min_routing_layer M2
+set max_routing_layer M5
+
+# PINS
+set pin_layers {M5 M3}
+set south_west_span {1.0 64.0}
+set south_east_span {66.0 129.0}
+set north_span {1.0 129.0}
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+
+# PLACEMENT
+set place_options {-timing_driven -routability_driven}
+set place_density 0.68
+set routing_adjustment 0.25
+
+# REPAIR
+
+# ROUTING
+set route_fanout_limit 1000
+set route_iterations 50

@@ -1,0 +1,71 @@
+# SYNTHESIS
+set top lire_top
+set black_boxes {lire_port}
+set synth_period 941   ;# ps, core_clk
+set block_lefs {build/lire_port/lire_port.lef}
+set block_libs {build/lire_port/lire_port_slow.lib}
+
+# FLOORPLAN
+# Utilisation counts standard cells, memories and partitions over the core.
+# The first floorplan holds 82,980 um2: 23,390 um2 of memories, four
+# partitions of 13,270 um2 each and 6,500 um2 of the top's own cells after the
+# scan swap, port buffers and taps. At 52% that needs 159,600 um2 of core,
+# which the 559 um width set by the partitions and their channels holds in
+# 1,058 rows (285.7 um).
+set utilisation 52   ;# percent, starting figure
+set die_width 560.0
+set die_height 287.82
+set core_area {0.54 1.08 559.44 286.74}
+set floorplan_steps {macros regions}
+set cell_steps {}
+set tap_distance 25
+set min_routing_layer M2
+set max_routing_layer M7
+
+# MACROS
+# Partitions stand along the south edge with 9.968 um channels, above a
+# strip of rows for the top's port buffers. Their x positions are multiples of
+# 0.432 um, where the M3 and M5 tracks and the sites of both levels meet, so
+# each partition pin lies on a track of the top.
+set partition_x 5.184
+set partition_y 4.32
+set partition_pitch 139.968
+set partition_halo 0.54
+# Each bank is two face-to-face pairs above its port, from the west: an MY
+# and an R0 memory across a channel, the same again, then the register file
+# with its pins facing a narrower channel. The memory row stands as high as
+# the AXI slave and the pins of the north edge allow, because the crossbar
+# band below it carries the 2,048 crossbar bits across the middle of the die.
+set ram_row_y 194.67
+set ram_offset 13.4   ;# um from the west edge of the port below
+set ram_channel 10.0
+set ram_channel_limit 12.0   ;# widest channel that still counts as a pair
+set ram_pair_gap 2.0
+set regfile_channel 6.0
+set macro_halo 1.0
+
+# REGIONS
+# The pass-through's first stage sits at the west end of the memory row,
+# next to its input pins, and its second stage at the east end.
+set fabric_region_width 8.0
+
+# PINS
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set north_span {180.0 380.0}
+
+# POWER GRID
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
+set m7_strap {width 0.544 spacing 0.128 pitch 10.8 offset 5.4}
+
+# PLACEMENT
+set place_options {-timing_driven}
+set place_density 0.45
+set routing_adjustment 0.25
+
+# REPAIR
+
+# ROUTING
+set route_fanout_limit 1000
+set route_iterations 10

@@ -1,0 +1,61 @@
+set input $::env(BUILD_DIR)/global_place.odb
+source flow/load.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+estimate_parasitics -placement
+
+# RELEASE SCRIPTED CELLS
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ELECTRICAL REPAIR
+# The functional SDC holds scan_en at 0, so repair sees no slew on its net,
+# which reaches the SE pin of every flop. The case is lifted for this step
+# only, so that the net gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+# SETUP REPAIR
+repair_timing -setup -repair_tns 100 -verbose
+
+# DETAILED PLACEMENT
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build/placed_endpoints.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $build/placed_paths.rpt
+report_wns
+report_tns
+report_worst_slack -max
+report_design_area
+report_cell_usage
+
+# THRESHOLD FLAVOURS
+# Counted over cells, without taps, ties and macros.
+set counts {}
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+    dict incr counts $flavour
+    incr cells
+  }
+}
+dict for {flavour count} $counts {
+  utl::info FLW 9 [format "%-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+write_db $build/placed.odb
