@@ -202,13 +202,19 @@ module lire_impair
     end
   end
 
+  word_tag_t tag_5;
+
+  always_comb begin
+    tag_5 = s4_tag;
+    tag_5.restamp = live & corrupt_now & restamp_now;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s5_tag <= '0;
       s5_removed <= 1'b0;
     end else begin
-      s5_tag <= s4_tag;
-      s5_tag.restamp <= live & corrupt_now & restamp_now;
+      s5_tag <= tag_5;
       s5_removed <= live & remove_now;
     end
   end

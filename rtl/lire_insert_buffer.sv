@@ -174,14 +174,7 @@ module lire_insert_buffer
 
   // Due once (sent - release_at) mod 2^16 < 2^15
   assign late = 1'((sent_count - head_release_at) >> 15);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      due <= 1'b0;
-    end else begin
-      due <= head_valid & ~late;
-    end
-  end
+  assign due = head_valid & ~late;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -196,7 +189,6 @@ module lire_insert_buffer
   // or into a gap made by holding the FIFO read between live frames, when the
   // FIFO has room for the frame on top of its fill. Both starts are decided a
   // cycle ahead, so the wide selects downstream come straight from flops.
-  logic       primed;
   logic       active;
   logic       gap_mode;
   logic [2:0] active_index;
@@ -208,8 +200,8 @@ module lire_insert_buffer
 
   assign slot_candidate = removed_first & (head_words <= known_words);
   assign room = rd_in_reset | (rd_room >= {1'b0, head_words});
-  assign slot_start = primed & due & ~active & slot_candidate;
-  assign gap_start = primed & due & ~active & ~slot_candidate & ~read_open_next & room;
+  assign slot_start = ready & due & ~active & slot_candidate;
+  assign gap_start = ready & due & ~active & ~slot_candidate & ~read_open_next & room;
 
   assign send_last = active & ({1'b0, active_index} == head_words - 4'd1);
   assign pop = send_last;
@@ -218,16 +210,15 @@ module lire_insert_buffer
   assign slot_valid = active & ~gap_mode;
   assign rd_hold = gap_valid;
 
-  // The even and odd registers hold slots 0 and 1 whenever no frame is being
-  // sent, so a frame is primed one cycle after all its words are in.
+  // The even and odd registers load slots 0 and 1 whenever no frame is being
+  // sent. A slot's occupancy bit rises a cycle after its write, so a frame
+  // found ready has its first two words in those registers when it starts.
   always_ff @(posedge clk) begin
     if (rst) begin
-      primed <= 1'b0;
       active <= 1'b0;
       gap_mode <= 1'b0;
       active_index <= '0;
     end else begin
-      primed <= ready & ~active;
       if (gap_start || slot_start) begin
         active <= 1'b1;
         gap_mode <= gap_start;
