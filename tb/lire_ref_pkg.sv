@@ -221,7 +221,13 @@ package lire_ref_pkg;
     endfunction
 
     function void acknowledge(logic [15:0] n);
-      if (known && 16'(n - oldest) <= 16'(next_seq - oldest)) oldest = n;
+      if (!known) return;
+      if (16'(n - oldest) <= 16'(next_seq - oldest)) begin
+        oldest = n;
+      end else if (16'(n - next_seq) != 16'd0 && 16'(n - next_seq) < 16'h8000) begin
+        oldest = n;
+        next_seq = n;
+      end
     endfunction
   endclass
 

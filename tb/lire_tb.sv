@@ -1316,8 +1316,8 @@ module lire_tb;
     drain(6000, 0, pair);
     reg_read(port_addr(a, OFFSET_WINDOW));
 
-    // Acknowledgements outside the window, with a bad FCS or with error are ignored
-    send_frame(b, make_frame(24, TYPE_ACK, s + 16'd15), 2);
+    // Acknowledgements behind the window, with a bad FCS or with error are ignored
+    send_frame(b, make_frame(24, TYPE_ACK, s - 16'd20), 2);
     drain(6000, 0, pair);
     send_frame(b, make_frame(24, TYPE_ACK, s + 16'd3), 2);
     drain(6000, 0, pair);
@@ -1350,6 +1350,14 @@ module lire_tb;
     send_frame(a, make_frame(60, TYPE_DATA, s + 16'd12), 2);
     send_frame(a, make_frame(60, 3'd3, 16'($urandom)), 2);
     send_frame(a, make_frame(60, TYPE_DATA, s + 16'd13), 2);
+    drain(6000, 0, pair);
+    reg_read(port_addr(a, OFFSET_WINDOW));
+
+    // An acknowledgement beyond next relearns the window
+    send_frame(b, make_frame(24, TYPE_ACK, s + 16'd40), 2);
+    drain(6000, 0, pair);
+    reg_read(port_addr(a, OFFSET_WINDOW));
+    send_frame(a, make_frame(60, TYPE_DATA, s + 16'd40), 2);
     drain(6000, 0, pair);
     reg_read(port_addr(a, OFFSET_WINDOW));
     for (int r = 0; r < 3; r++) begin
