@@ -274,10 +274,13 @@ prefetches the frames at the head of the queue whole into the insert buffer, at
 most two at a time, and the port sends a due frame in one of two places:
 
 * In the slots of a removed (dropped or held) live frame whose span is at least
-  the stored frame's length. The span is the number of the frame's words
-  visible in the FIFO when its first word is read, up to 8, and the exact
-  length when its end is among them, so it never exceeds the true length. The
-  stored words replace the idle slots at the input of stage 6.
+  the stored frame's length. The span is taken when the frame's first word is
+  at select. It counts the frame's words in stages 1 to 4 and those visible in
+  the FIFO behind them, up to 8, and is the exact length when the end is among
+  them, so it never exceeds the true length. Under back-to-back traffic the
+  read lead keeps 4 words visible, so the span of a removed 8-word frame
+  reaches 8 and the longest stored frame fits it. The stored words replace the
+  idle slots at the input of stage 6.
 * In a gap made by pausing the FIFO read between frames for as many cycles as
   the stored frame has words, only while the FIFO has room for it (see
   `Elastic FIFO`_). The stored words take the place of FIFO words in the read
@@ -301,13 +304,15 @@ through two-stage ``lire_sync``. A pointer seen through its synchronizer lags
 by up to 3 cycles of the reading clock, one to be sampled and two stages. Only
 words inside frames are written.
 
-*Read lead.* Between frames the read side starts a frame only once 3 of its
+*Read lead.* Between frames the read side starts a frame only once 4 of its
 words, or its end, are visible. From then on it reads one word every cycle,
 and each word must be visible when it is read. The synchronizer can show a
 word one cycle later than the word before it, and a receive clock 200 ppm slow
 falls behind by 2,048 × 200 ppm = 0.41 word over the longest frame that the
-length field allows (65,535 bytes, 2,048 words). Three words leave at least
-one visible word at every read, so no live frame is read with a gap. A frame
+length field allows (65,535 bytes, 2,048 words). Three words would leave at
+least one visible word at every read, so no live frame is read with a gap. We
+use 4 because the removed-frame span above needs 4 visible words at select, and
+the lead adds no fixed latency, which is counted from the FIFO read. A frame
 that still runs dry (a stopped receive clock or a receive reset) is ended with
 an all-zero end word with ``error`` set.
 
@@ -318,37 +323,36 @@ win back a word. The fill never builds up by more than one word. The rule
 covers a relative offset of up to 1 / 4,096 = 244 ppm between the receive clock
 and ``core_clk``, which leaves 44 ppm for the core clock's own error.
 
-*Insertion room.* The read side reports ``rd_room = 16 - 4 - visible fill``
+*Insertion room.* The read side reports ``rd_room = 16 - 6 - visible fill``
 and the port makes a gap of ``L`` cycles only when ``rd_room >= L``. The margin
-of 4 covers the words that may be written but not yet visible (two synchronizer
-stages and one cycle of sampling phase) and the cycle between sampling
-``rd_room`` and the first paused read. During the gap the writer adds at most
-``L`` words on top of these, so the FIFO cannot overflow. At a frame boundary
-with the usual 3 visible words and one word of drift, ``rd_room`` is
-16 - 4 - 4 = 8, which just covers the longest stored frame.
+of 6 covers both pointer crossings. Up to 3 words may be written but not yet
+visible to the reader, and the writer sees the read pointer up to 3 cycles
+late, so the last reads before the gap still count as held on its side. During
+the gap the writer adds at most ``L`` words on top of these, so the FIFO cannot
+overflow.
 
 .. list-table:: FIFO depth
    :header-rows: 1
 
    * - Words held at the peak of a gap
      - Words
-   * - read lead of the next frame
+   * - visible fill when the longest gap starts, at most
+     - 2
+   * - written but not yet visible to the reader
      - 3
-   * - drift between idle words
-     - 1
-   * - room margin (not yet visible, and the sampling cycle)
-     - 4
+   * - reads not yet seen by the writer
+     - 3
    * - longest inserted frame
      - 8
    * - total, against a depth of 16
      - 16
 
 The depth has no spare word at this peak, so the room margin must not shrink.
-The writer sees the read pointer up to 3 cycles late, but a gap starts after
-the last reads of the frame before it, so the writer's view is current again
-before the fill peaks. After a gap the extra words stay in the FIFO until idle
-words drain them. Under back-to-back traffic another gap is then not possible
-for a while, and releases go out in the slots of removed frames.
+At a frame boundary under back-to-back traffic the read lead leaves 4 visible
+words, or 5 with a word of drift, so ``rd_room`` is 5 or 6 and only short
+stored frames fit a gap. The longest ones go out in the slots of removed
+frames, or in a gap once idle input has drained the FIFO. After a gap the
+extra words stay in the FIFO until idle words drain them.
 
 Top
 ---
@@ -415,6 +419,15 @@ banks in one cycle accepts one, since one read word a cycle reaches it, and
 only an accepted offer moves the bank's pointer. Offer, accept and pointer
 update form the arbiter's single-cycle loop, a two-level pick on a one-hot
 pointer.
+
+*Refill of shared slots.* The second frame in the port uses the insert slots of
+the frame before it. The port flags each take in the cycle its word is sent,
+and once a frame's first word is taken the rest follow one a cycle. A granted
+read reaches its slot four cycles later, so word ``w`` of the second frame is
+granted as soon as the takes seen at the top show ``w - 3`` words taken (and at
+least one). Its write still lands after word ``w`` has been sent, and the
+second frame is complete in the slots about 13 cycles after the first one
+starts, when no bank is busy.
 
 *Descriptors and credits.* Each port's descriptor queue is a 64-entry
 ``lire_rf_64x64``, written at the frame's last word with its page, start bank,

@@ -64,29 +64,17 @@ module lire_insert_buffer
     assign slot[i] = word;
   end
 
-  // Slot occupancy, one cycle behind the slot write
-  logic             write_valid;
-  logic [2:0]       write_index;
+  // SLOT OCCUPANCY
+  // A slot's bit rises with its write. The top writes a slot no earlier than
+  // the cycle its old word is sent, so a write wins over the clear.
   logic [SLOTS-1:0] full;
   logic [SLOTS-1:0] sent_slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= insert_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_index <= insert_index;
-  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (rst) begin
         full[i] <= 1'b0;
-      end else if (write_valid && write_index == 3'(i)) begin
+      end else if (slot_write[i]) begin
         full[i] <= 1'b1;
       end else if (sent_slot[i]) begin
         full[i] <= 1'b0;
@@ -211,8 +199,7 @@ module lire_insert_buffer
   assign rd_hold = gap_valid;
 
   // The even and odd registers load slots 0 and 1 whenever no frame is being
-  // sent. A slot's occupancy bit rises a cycle after its write, so a frame
-  // found ready has its first two words in those registers when it starts.
+  // sent, so a frame found ready has its first two words there when it starts.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
@@ -236,11 +223,13 @@ module lire_insert_buffer
     end
   end
 
+  // The take is flagged in the cycle its word is sent, so the top can refill
+  // the slot a cycle sooner.
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_take <= 1'b0;
     end else begin
-      insert_take <= active;
+      insert_take <= gap_start | slot_start | (active & ~send_last);
     end
   end
 

@@ -20,7 +20,7 @@ package lire_pkg;
   // ELASTIC FIFO
   localparam int FIFO_DEPTH = 16;
   localparam int FIFO_PTR_BITS = 5;
-  localparam int FIFO_READ_LEAD = 3;
+  localparam int FIFO_READ_LEAD = 4;
 
   // REPLAY BUFFER
   localparam int BANK_COUNT = 4;

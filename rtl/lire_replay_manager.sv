@@ -262,10 +262,13 @@ module lire_replay_manager #(
 
   // READ SEQUENCER
   // Words are staged in order, one per bank, as soon as the bank's stage is
-  // empty. A word of the second frame in the port may be read only once the
-  // port has taken word w of the oldest frame, since both use insert slot w.
-  // Whether a staged word may be read is prepared a cycle ahead, and a take
-  // arriving in the current cycle frees the word it waits for at once.
+  // empty. Word w of the second frame in the port shares insert slot w with
+  // the oldest frame. Once the port has taken the oldest frame's first word it
+  // takes one word every cycle, and a read reaches the slot four cycles after
+  // its grant, so word w may be granted once takes show w - 3 words taken.
+  // Its write then lands after word w has been sent. Whether a staged word may
+  // be read is prepared a cycle ahead, and a take arriving in the current
+  // cycle frees the words it waits for at once.
   logic [7:0]      read_page;
   logic [1:0]      read_start;
   logic [3:0]      read_words;
@@ -335,8 +338,9 @@ module lire_replay_manager #(
       end else begin
         staged[b] <= fill | (staged[b] & ~read_accept[b]);
         waits[b] <= waits_next;
-        free[b] <= ~waits_next | ({1'b0, index_next} >= oldest_words_next) | ({1'b0, index_next} < oldest_taken_next);
-        take_frees[b] <= waits_next & ({1'b0, index_next} == oldest_taken_next);
+        free[b] <= ~waits_next | ({1'b0, index_next} >= oldest_words_next)
+                   | ((oldest_taken_next != 4'd0) & ({2'b00, index_next} <= {1'b0, oldest_taken_next} + 5'd3));
+        take_frees[b] <= waits_next & ({2'b00, index_next} <= {1'b0, oldest_taken_next} + 5'd4);
       end
     end
 

@@ -58,16 +58,24 @@ module lire_retry_window
   assign class_out_of_window = known & ~is_next & ~in_window;
 
   // ACKNOWLEDGEMENT
-  logic ack_from_oldest;
-  logic ack_to_next;
-  logic ack_accepted;
+  logic                ack_from_oldest;
+  logic                ack_to_next;
+  logic                ack_in_window;
+  logic [SEQ_BITS-1:0] ack_ahead;
+  logic                ack_accepted;
+  logic                ack_relearn;
 
   assign ack_from_oldest = ack >= oldest;
   assign ack_to_next = ack <= next;
-  assign ack_accepted = ack_valid & known & (wraps ? (ack_from_oldest | ack_to_next) : (ack_from_oldest & ack_to_next));
+  assign ack_in_window = wraps ? (ack_from_oldest | ack_to_next) : (ack_from_oldest & ack_to_next);
+  assign ack_ahead = ack - next;
+  assign ack_accepted = ack_valid & known & ack_in_window;
+  assign ack_relearn = ack_valid & known & ~ack_in_window & ~ack_ahead[SEQ_BITS-1] & (ack_ahead != '0);
 
   // UPDATE
   // A frame classed in the cycle of an acknowledgement used the window before it.
+  // An acknowledgement beyond next covers a new frame of the same cycle, so it
+  // takes next along with oldest.
   always_ff @(posedge clk) begin
     if (rst) begin
       known <= 1'b0;
@@ -77,6 +85,9 @@ module lire_retry_window
       known <= 1'b1;
       oldest <= seq;
       next <= seq + 16'd1;
+    end else if (ack_relearn) begin
+      oldest <= ack;
+      next <= ack;
     end else begin
       if (classify && is_next) begin
         next <= seq + 16'd1;
