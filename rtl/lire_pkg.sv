@@ -5,7 +5,7 @@ package lire_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // SIZING
-  localparam int RULE_COUNT = 8;
+  localparam int RULE_COUNT = 4;
   localparam int PORT_COUNT = 4;
 
   // WORD AND FRAME

@@ -153,6 +153,18 @@ module lire_top (
     .rst_n_sync  (cfg_rst_n_sync)
   );
 
+  // The AXI ready outputs are timed against cfg_clk, so the core reset that
+  // gates them is synchronized a second time on cfg_clk. A core_clk register
+  // would launch them half a cfg period late.
+  logic core_rst_n_cfg;
+
+  lire_reset_sync u_core_reset_cfg_sync (
+    .clk         (cfg_clock),
+    .rst_n_async (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (core_rst_n_cfg)
+  );
+
   assign rst = ~core_rst_n_sync;
   assign cfg_rst = ~cfg_rst_n_sync;
 
@@ -596,7 +608,7 @@ module lire_top (
   lire_axi_slave u_axi_slave (
     .clk             (cfg_clock),
     .rst             (cfg_rst),
-    .released        (cfg_rst_n_sync & core_rst_n_sync),
+    .released        (cfg_rst_n_sync & core_rst_n_cfg),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
