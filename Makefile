@@ -11,7 +11,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*))
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: all ci ci-place ci-signoff model check-floorplan check-floorplan-fails FORCE \
+.PHONY: all ci ci-place ci-floorplan ci-signoff model check-floorplan check-floorplan-fails FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
 
 all: place-lire_top
@@ -80,9 +80,11 @@ $(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and
-# supplies, then to its floorplan targets.
+# supplies, and to its floorplan targets.
 ci-place: $(BUILD)/lire_port/global_place.odb
 	$(call run,lire_port,check_place,$(OPENROAD) flow/check_place.tcl)
+
+ci-floorplan: $(BUILD)/lire_port/global_place.odb
 	LEVEL=lire_port SETTINGS=flow/lire_port/settings.tcl DATABASE=$< \
 	  SYNCHRONIZERS=$(BUILD)/lire_port/synchronizers.txt $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -98,15 +100,14 @@ check-floorplan-fails: $(BUILD)/lire_port/global_place.odb
 	fi
 	grep "^MISS routing layer setting: M6 against M5" $(BUILD)/lire_port/check_floorplan_fails.log
 
-ci: ci-place check-floorplan-fails
-
-# The sign-off command on the sources, the partition's CI placement and the
-# top's netlist.
+# The sign-off command on the sources and the top's bench, then early on the
+# partition's CI placement and on the top's netlist.
 ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
 	signoff run signoff/lire_top.toml --only lock,design,bench
-	signoff run signoff/lire_port.toml --only lock,design
 	signoff run signoff/lire_port.toml --early $(BUILD)/lire_port/global_place.odb
 	signoff run signoff/lire_top.toml --early $(BUILD)/lire_top/synth.v
+
+ci: ci-place ci-floorplan check-floorplan-fails ci-signoff
 
 model:
 	$(MAKE) -C model

@@ -4,11 +4,32 @@ set block [ord::get_db_block]
 set misses 0
 
 # UNCONSTRAINED ENDPOINTS
+# A port that is the source of a generated clock (tx_fclk) carries the clock
+# itself and is no data endpoint, so it is left out.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set report [utl::teeStringEnd]
-if {[regexp {([0-9]+) unconstrained endpoint} $report -> count] && $count > 0} {
-  puts "MISS unconstrained endpoints: $count"
+set unconstrained {}
+set listing 0
+foreach line [split $report "\n"] {
+  if {[string match "*unconstrained endpoint*" $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {$name ni $clock_sources} {
+      lappend unconstrained $name
+    }
+  } else {
+    set listing 0
+  }
+}
+if {[llength $unconstrained] > 0} {
+  puts "MISS unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 4]"
   incr misses
 }
 

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set ram_height [[[lindex [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {set inst} else continue
 }] 0] getMaster] getHeight]
@@ -51,12 +50,11 @@ proc port_flops {pattern} {
 }
 
 # FENCES
-# The pass-through's first stage is fenced at the west end of the memory row,
-# with the fab_clk select, and its second stage at the east end.
+# The first stage is fenced with the fab_clk select, the second stage alone.
 set clock_select {}
 foreach iterm [[[$block findBTerm fab_clk] getNet] getITerms] {
   lappend clock_select [$iterm getInst]
 }
-fence fabric_in [$core xMin] $y0 [expr {[$core xMin] + $width}] $y1 \
-  [concat [port_flops fab_in*] $clock_select]
-fence fabric_out [expr {[$core xMax] - $width}] $y0 [$core xMax] $y1 [port_flops fab_out*]
+lassign [lmap x $fabric_region_x {expr {round(($x - $fabric_region_width / 2) * 1000)}}] west east
+fence fabric_in $west $y0 [expr {$west + $width}] $y1 [concat [port_flops fab_in*] $clock_select]
+fence fabric_out $east $y0 [expr {$east + $width}] $y1 [port_flops fab_out*]

@@ -45,8 +45,12 @@ set regfile_channel 6.0
 set macro_halo 1.0
 
 # REGIONS
-# The pass-through's first stage sits at the west end of the memory row,
-# next to its input pins, and its second stage at the east end.
+# The pass-through's 560 um are shared out in proportion to the time that
+# each leg has: 550 ps from the west pins to the first stage, 1,000 ps
+# between the stages and 550 ps to the east pins, which puts the stages about
+# 147 um and 414 um from the west edge. Their regions take the gaps in the
+# memory row between banks 0 and 1 and between banks 2 and 3.
+set fabric_region_x {140.17 420.1}   ;# um, centres
 set fabric_region_width 8.0
 
 # PINS

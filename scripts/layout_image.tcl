@@ -1,0 +1,2 @@
+read_db $::env(DB)
+save_image -resolution $::env(RES) $::env(OUT)
