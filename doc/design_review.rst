@@ -71,7 +71,7 @@ the ``+test=`` runs of the top-level testbench.
      - The receive side looks one word ahead and tags each word with its
        bytes before the FCS. The CRC folds the last data word after its loop,
        and the FCS insert writes across the last two words. The FIFO starts a
-       frame only once 3 of its words or its end are visible, so a live frame
+       frame only once 4 of its words or its end are visible, so a live frame
        has no gap.
      - bench ``fcs_split``
    * - R6
@@ -173,5 +173,22 @@ One point was noted that is not a fault. With the typical-only SRAM view, the
 macro's 50 ps input hold needs about two buffers on each of about 2,200 SRAM
 inputs at the fast corner (est.), which the top's estimate of 18,000 cells does
 not include.
+
+State of the covering runs
+--------------------------
+
+On the commit that sets ``RULE_COUNT`` to 4, all twelve bench runs pass,
+including every run named above. The first top global route (run
+``top-route-1`` in ``runs/``) covers R6: the crossbar band reached 80 to 90%
+of its horizontal tracks and the route overflowed in 249 tiles, so the
+crossbar and pass-through are to be moved up to M7 over the partitions. R8
+has no run yet, because flat timing needs the clock trees.
+
+Two further cases came from the retry model (*Protocol models*) after the
+second review. A window learnt from a retransmission after a core reset
+stayed wrong for up to 2^16 frames; an acknowledgement beyond ``next`` now
+relearns it, covered by bench ``window``. A retransmission sent before its
+acknowledgement reaches the endpoint is classed out of window, which the
+interface note now states.
 
 A later change to the architecture is reviewed the same way and added here.

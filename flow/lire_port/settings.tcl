@@ -6,15 +6,15 @@ set block_lefs {}
 set block_libs {}
 
 # FLOORPLAN
-# Synthesis gives about 6,400 um2 with 12,200 flops. The scan swap adds
-# 0.073 um2 a flop, and port buffers and taps about 140 um2, so the floorplan
-# starts with about 7,450 um2. At 58% that needs 12,850 um2 of core, which the
-# fixed width of 130 um holds in 370 rows (99.9 um), with 1.08 um above and
-# below for the pins.
+# With 4 rules, synthesis gives about 5,880 um2 with 11,700 flops. The scan
+# swap adds 0.073 um2 a flop, and port buffers and taps about 140 um2, so the
+# floorplan starts with about 6,870 um2. At 58% that needs 11,850 um2 of core,
+# which the fixed width of 130 um holds in 340 rows (91.8 um), with 1.08 um
+# above and below for the pins.
 set utilisation 58   ;# percent, starting figure
 set die_width 130.0
-set die_height 102.06
-set core_area {0.54 1.08 129.46 100.98}
+set die_height 93.96
+set core_area {0.54 1.08 129.46 92.88}
 set floorplan_steps {}
 set cell_steps {edge_flops}
 set tap_distance 25

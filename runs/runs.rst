@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV derate and the locked uncertainties, with
+ideal clocks, since no clock tree is built yet. Hold is not repaired before
+the clock tree, so its column is left empty. Area is the placed standard-cell
+area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - GR overflow
+     - DRC
+     - Area (um2)
+   * - `port-place-1 <port-place-1.rst>`_
+     - 30ff0e7
+     - lire_port
+     - global route
+     - +4.8 placed, -23.3 routed
+     - 0 placed, -484 routed
+     - not run
+     - 0
+     - not run
+     - 7,607 (59%)
+   * - `top-route-1 <top-route-1.rst>`_
+     - 30ff0e7
+     - lire_top
+     - global route
+     - -240 placed, -225 routed
+     - -666 placed, -2,326 routed
+     - not run
+     - 199, then 249, then 0 (see record)
+     - not run
+     - 83,962 (53%)
+   * - `top-place-2 <top-place-2.rst>`_
+     - fd11ab0
+     - lire_top
+     - placement
+     - -213
+     - -628
+     - not run
+     - not run
+     - not run
+     - see record
