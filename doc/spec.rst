@@ -706,7 +706,9 @@ at each end. The core then needs a height of 9,393 / 130 = 72.3 µm. With the
 core set 0.54 µm in from the sides and about 1 µm from the top and bottom, the
 die is 130 × 75 µm and the core 128.92 × 72.90 µm (270 rows, 9,398 µm²), on
 which the estimate sits at 58.0%. If the first synthesis needs more, the
-height grows and the width stays.
+height grows and the width stays. It did: at 4 rules the partition starts
+with about 6,870 µm² after the scan swap, and the outline is 130 × 93.96 µm
+(340 rows) at 58% (see `Size at first synthesis`_).
 
 Data flows as a U. The receive pins and capture flops sit in the south-west,
 the FIFO and the pipeline run east, and the launch flops form a row along the
@@ -755,6 +757,8 @@ the top is rich in flops (1,024 in the pass-through, 2,048 counter bits, the
 bank and crossbar registers). At the partition's average of 0.23 µm² the top
 would start at 52.8%. The width is fixed by the south edge, so the height is
 the free dimension, and each micron of it adds 291 µm² of cell room at 52%.
+The first synthesis took the top to 560 × 279.72 µm (see `Size at first
+synthesis`_).
 
 The top is built in bands from south to north:
 
@@ -910,41 +914,57 @@ The ``workload`` run prints three figures with these goals:
 Size at first synthesis
 -----------------------
 
-The figures below are entered from the first synthesis of each level.
+The first synthesis of each level, with ``RULE_COUNT`` at 8, was far above
+the plan's estimates. Each rule costs about 1,000 partition cells, so the
+accepted range of 4 to 12 cannot bring the design near its planned 114,000
+cells, and ``RULE_COUNT`` was set to 4, the nearest. Neither function was cut
+nor logic added to reach a size. The largest partition units are the CRC-32
+unit (8,300 cells), the elastic FIFO (7,400), the insert buffer (7,000) and
+the port registers (5,500). At the top they are the counters (10,300) and the
+crossbar (9,900).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Measured
+     - ``RULE_COUNT`` 8
+     - ``RULE_COUNT`` 4
    * - partition cells
      - 24,000 (est.)
-     - to be measured
-   * - partition flops
+     - 38,119
+     - 34,590
+   * - partition flip-flops after the scan swap
      - 10,700 (est.)
-     - to be measured
-   * - partition cell area
+     - 12,229
+     - 11,689
+   * - partition cell area after synthesis
      - 5,448 µm² (est.)
-     - to be measured
-   * - partition utilisation of the 128.92 × 72.90 µm core
-     - 58.0% (est.)
-     - to be measured
+     - 6,324 µm²
+     - 5,875 µm²
+   * - partition outline at 58% starting utilisation
+     - 130 × 75 µm
+     - 130 × 102.06 µm
+     - 130 × 93.96 µm
    * - top cells, partitions excluded
      - 18,000 (est.)
-     - to be measured
-   * - top cell area
-     - 3,112 µm² of room at 52%
-     - to be measured
-   * - top utilisation on 560 × 225 µm
-     - 52%
-     - to be measured
-   * - SLVT share of cells
+     - 36,428
+     - about 36,400
+   * - top outline
+     - 560 × 225 µm at 52%
+     - 560 × 287.82 µm at 52%
+     - 560 × 279.72 µm at 50.8%
+   * - whole design, cells
+     - about 114,000
+     - about 189,000
+     - about 174,800
+   * - SLVT share of cells after repair
      - 25% at most
-     - to be measured
-   * - scan chain length, partition
-     - 1,340 (est.)
-     - to be measured
-   * - scan chain length, top
-     - top flops / 8
-     - to be measured
+     - under 0.1%
+     - not yet placed
+
+The top's outline at 4 rules keeps the crossbar band of the 8-rule floorplan,
+whose global route had no overflow, and moves the memory row and the north
+edge down with the shorter partitions, so it starts at 50.8%. The chains are
+not stitched yet, so their lengths are not given here.
+

@@ -31,7 +31,7 @@ area of the level.
      - not run
      - 7,607 (59%)
    * - `top-route-1 <top-route-1.rst>`_
-     - 30ff0e7
+     - 30ff0e7 to fd11ab0
      - lire_top
      - global route
      - -240 placed, -225 routed

@@ -4,8 +4,10 @@ top-route-1: first placement and global route of the top (R6)
 The top was synthesized (36,380 cells, with the partitions as black boxes),
 floorplanned with the four partition abstracts along the south edge, the
 sixteen SRAMs and four register files in the SRAM row, and placed, repaired
-and globally routed on the commit 30ff0e7 RTL. Three global routes were made
-on this RTL as the floorplan changed. The first, with the SRAM row lower and
+and globally routed. Three global routes were made as the floorplan changed,
+on the RTL of the working tree between commits 30ff0e7 and fd11ab0 (the
+changes in that span touched the port's insertion, the retry window and the
+replay manager's refill, none of the paths below). The first, with the SRAM row lower and
 the crossbar band narrower, ended with 199 overflowing tiles and a WNS of
 -381 ps (TNS -5,634 ps). This record is of the second, with the fabric
 register stages at the die's east and west ends.
