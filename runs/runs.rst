@@ -41,12 +41,12 @@ area of the level.
      - not run
      - 83,962 (53%)
    * - `top-place-2 <top-place-2.rst>`_
-     - fd11ab0
+     - 92ffb30
      - lire_top
      - placement
-     - -213
-     - -628
+     - -0.02
+     - -0.02
      - not run
      - not run
      - not run
-     - see record
+     - 84,071 (53%)

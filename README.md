@@ -13,7 +13,7 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Top after placement](runs/img/lire_top_placed.png)
+![Top after placement](runs/img/lire_top_placed_2.png)
 
 **The design is not signed off.** It has been synthesized at full size and
 placed at both levels. Clock trees, scan stitching, routing, GDS and the full
@@ -34,7 +34,8 @@ through the sign-off command's timing, layout or deck checks yet.
 | Protocol models | no error, no deadlock | both pass (3.5 and 1.3 million states) | `make model`, ad2d126 |
 | Partition setup at placement | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Partition setup at global route | | -23.3 ps, TNS -484 ps | `port-place-1`, 30ff0e7 |
-| Top setup at placement | WNS no worse than -47 ps | **-213 ps, missed** (AXI ready outputs, fixed in 92ffb30, not yet re-placed) | `top-route-1`, 30ff0e7 to fd11ab0 |
+| Top setup at placement | WNS no worse than -47 ps | -0.02 ps, TNS -0.02 ps | `top-place-2`, 92ffb30 |
+| Top setup at global route | | -225 ps (AXI ready outputs, fixed since) | `top-route-1`, 30ff0e7 to fd11ab0 |
 | Top global route overflow | 0 | 0 | `top-route-1`, 30ff0e7 to fd11ab0 |
 | Partition starting utilisation | 58% | 58% (130 x 93.96 um) | floorplan check, 3ea6199 |
 | Top starting utilisation | 52% | 50.8% (560 x 279.72 um) | settings, 3ea6199 |
@@ -86,10 +87,11 @@ supply checks, the floorplan check and its failing case, and
   least the requirements accept. The FIFO, the insert buffer and the CRC-32
   data term are the largest units of the partition, and the counters and
   crossbar of the top.
-- The top's AXI ready outputs missed setup by 213 ps at placement. The fix
-  (a `cfg_clk` synchronizer of the core reset) is in the RTL but the top has
-  not been placed with it yet. The store slot phase, which fans out to about
-  2,200 crossbar selects, is the next worst path (-89 ps at global route).
+- The top's AXI ready outputs missed setup by 213 ps at placement until a
+  `cfg_clk` synchronizer of the core reset gated them (`top-place-2`). The
+  top has not been globally routed with 4 rules yet. The store slot phase,
+  which fans out to about 2,200 crossbar selects, was the next worst path at
+  global route (-89 ps).
 - Coverage and mutants are not measured yet. They join CI from the next
   landing and from RTL freeze.
 - RTL freeze is not declared.
