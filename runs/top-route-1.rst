@@ -82,3 +82,10 @@ bank would remove it.
      - 0
      - -225
      - -2,326
+
+The third global route's per-layer usage and horizontal usage map are kept
+beside this record as ``top-route-1-layers.txt`` and
+``top-route-1-congestion.txt``, copied from the build folder, where
+``flow/route.tcl`` writes them. The map is the flow's own estimate from the
+route guides and leaves out macro blockages, so it reads high in the middle
+of the crossbar band where the router reports no overflow.
