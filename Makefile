@@ -100,10 +100,10 @@ check-floorplan-fails: $(BUILD)/lire_port/global_place.odb
 	fi
 	grep "^MISS routing layer setting: M6 against M5" $(BUILD)/lire_port/check_floorplan_fails.log
 
-# The sign-off command on the sources and the top's bench, then early on the
+# The sign-off command on the sources, the top's bench and its mutants, then early on the
 # partition's CI placement and on the top's netlist.
 ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
-	signoff run signoff/lire_top.toml --only lock,design,bench
+	signoff run signoff/lire_top.toml --only lock,design,bench,mutants
 	signoff run signoff/lire_port.toml --early $(BUILD)/lire_port/global_place.odb
 	signoff run signoff/lire_top.toml --early $(BUILD)/lire_top/synth.v
 

@@ -70,7 +70,7 @@ under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 | `make model` | Both Murphi models (about 4 minutes each) |
 | `signoff run signoff/lire_top.toml` | The sign-off command on the top |
 
-`make ci` runs `signoff run --only lock,design,bench` on the top, the
+`make ci` runs `signoff run --only lock,design,bench,mutants` on the top, the
 partition's flow through global placement with its constraint, macro and
 supply checks, the floorplan check and its failing case, and
 `signoff run --early` on both levels.
