@@ -757,7 +757,7 @@ the top is rich in flops (1,024 in the pass-through, 2,048 counter bits, the
 bank and crossbar registers). At the partition's average of 0.23 µm² the top
 would start at 52.8%. The width is fixed by the south edge, so the height is
 the free dimension, and each micron of it adds 291 µm² of cell room at 52%.
-The first synthesis took the top to 560 × 287.82 µm (see `Size at first
+The first synthesis took the top to 560 × 279.72 µm (see `Size at first
 synthesis`_).
 
 The top is built in bands from south to north:
@@ -953,7 +953,7 @@ crossbar (9,900).
    * - top outline
      - 560 × 225 µm at 52%
      - 560 × 287.82 µm at 52%
-     - 560 × 287.82 µm at 52.0%
+     - 560 × 279.72 µm at 50.8%
    * - whole design, cells
      - about 114,000
      - about 189,000
@@ -963,8 +963,9 @@ crossbar (9,900).
      - under 0.1%
      - not yet placed
 
-At 4 rules the top keeps the outline and the memory row of the 8-rule
-floorplan, whose global route had no overflow, so the crossbar band gains the
-8.1 µm by which the partitions shrank, and the top starts at 52.0%. The chains are
+At 4 rules the top keeps the crossbar band of the 8-rule floorplan, whose
+global route had no overflow, and moves the memory row and the north edge
+down with the 8.1 µm shorter partitions, so it starts at 50.8%, within the
+floorplan check's 2 points of the 52% target. The chains are
 not stitched yet, so their lengths are not given here.
 

@@ -6,7 +6,10 @@ outputs with a synchronizer of ``core_rst_n`` on ``cfg_clk``, the fix that
 ``top-route-1`` called for. Both levels were synthesized and placed again in
 a scratch build folder with ``make BUILD=... build/.../lire_top/placed.odb``,
 still on the partition outline of 8 rules (130 x 102.06 um), which the next
-commit shrinks.
+commit shrinks. The top's settings named the partition's views by a fixed
+path in the main build folder, which still held the placed 8-rule partition,
+so this run's partition boundary is the 8-rule one. The settings have since
+been changed to read the partition of their own build folder.
 
 .. image:: img/lire_top_placed_2.png
    :width: 700

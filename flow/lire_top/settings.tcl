@@ -2,22 +2,25 @@
 set top lire_top
 set black_boxes {lire_port}
 set synth_period 941   ;# ps, core_clk
-set block_lefs {build/lire_port/lire_port.lef}
-set block_libs {build/lire_port/lire_port_slow.lib}
+# The partition's views come from its own folder beside this level's, so a
+# build folder other than build/ reads its own partition.
+set partition_build "[expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : {build}}]/lire_port"
+set block_lefs [list $partition_build/lire_port.lef]
+set block_libs [list $partition_build/lire_port_slow.lib]
 
 # FLOORPLAN
 # Utilisation counts standard cells, memories and partitions over the core.
-# The floorplan holds about 83,000 um2: 23,390 um2 of memories, four
+# The floorplan holds about 78,800 um2: 23,390 um2 of memories, four
 # partitions of 12,215 um2 each (130 x 93.96 um with 4 rules) and about
-# 10,700 um2 of the top's own cells after the scan swap, port buffers and taps.
-# At 52% that needs 159,600 um2 of core, which the 559 um width set by the
-# partitions and their channels holds in 1,058 rows (285.7 um). The memory row
-# stays where the 8-rule floorplan had it, so the crossbar band gains the
-# 8.1 um by which the partitions shrank.
+# 6,500 um2 of the top's own cells after the scan swap, port buffers and taps.
+# The outline was first set at 52% with the 102 um partitions of 8 rules.
+# When the partitions shrank by 8.1 um, the memory row and the north edge
+# moved down with them, so the crossbar band keeps its height and the core has
+# 1,028 rows (277.56 um) at about 51%.
 set utilisation 52   ;# percent, starting figure
 set die_width 560.0
-set die_height 287.82
-set core_area {0.54 1.08 559.44 286.74}
+set die_height 279.72
+set core_area {0.54 1.08 559.44 278.64}
 set floorplan_steps {macros regions}
 set cell_steps {}
 set tap_distance 25
@@ -38,7 +41,7 @@ set partition_halo 0.54
 # with its pins facing a narrower channel. The memory row stands as high as
 # the AXI slave and the pins of the north edge allow, because the crossbar
 # band below it carries the 2,048 crossbar bits across the middle of the die.
-set ram_row_y 194.67
+set ram_row_y 186.57
 set ram_offset 13.4   ;# um from the west edge of the port below
 set ram_channel 10.0
 set ram_channel_limit 12.0   ;# widest channel that still counts as a pair
