@@ -38,7 +38,7 @@ through the sign-off command's timing, layout or deck checks yet.
 | Top setup at global route | | -225 ps (AXI ready outputs, fixed since) | `top-route-1`, 30ff0e7 to fd11ab0 |
 | Top global route overflow | 0 | 0 | `top-route-1`, 30ff0e7 to fd11ab0 |
 | Partition starting utilisation | 58% | 58% (130 x 93.96 um) | floorplan check, 3ea6199 |
-| Top starting utilisation | 52% | 50.8% (560 x 279.72 um, within the check's -2 points) | floorplan check, next commit |
+| Top starting utilisation | 52% | 50.8% (560 x 279.72 um, within the check's -2 points) | floorplan check, 7b8680b |
 | SLVT share | at most 25% of cells | under 0.1% (all LVT but a few repaired cells) | `port-place-1`, `top-route-1` |
 | Size | about 114,000 cells | **about 174,800 synthesized** (4 x 34,590 + 36,400) | synthesis, 92ffb30 |
 | Receive and transmit budgets in place, clock insertion and skew, IR drop, DRC, LVS | requirements 2, 3 and 7 | not measured: no clock tree or routing yet | |
