@@ -45,14 +45,16 @@ through the sign-off command's timing, layout or deck checks yet.
 
 ## Documents
 
+The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
+
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | The plan: the specification with its floorplan, clocking, budgets and sizes |
-| `doc/interface.rst` | Pins, registers and behaviour, complete enough to verify from |
-| `doc/integration.rst` | Partition pins and the rules between partition and top |
-| `doc/design_review.rst` | Review findings, their fixes and the runs that cover them |
-| `doc/models.rst` | The Murphi models of the retry protocol and the replay pipeline |
-| `runs/` | The run table and a record of each run that decided something |
+| Halmahera-LIRE plan | The specification with its floorplan, clocking, budgets and sizes |
+| Halmahera-LIRE interface | Pins, registers and behaviour, complete enough to verify from |
+| Integration notes | Partition pins and the rules between partition and top |
+| Halmahera-LIRE design review | Review findings, their fixes and the runs that cover them |
+| Protocol models | The Murphi models of the retry protocol and the replay pipeline |
+| Runs | The run table and a record of each run that decided something |
 
 ## Tools
 
@@ -92,6 +94,9 @@ supply checks, the floorplan check and its failing case, and
   top has not been globally routed with 4 rules yet. The store slot phase,
   which fans out to about 2,200 crossbar selects, was the next worst path at
   global route (-89 ps).
-- Coverage and mutants are not measured yet. They join CI from the next
-  landing and from RTL freeze.
+- Mutants run in CI and pass their bars (27 of 30 and 17 of 20 caught), but
+  six survivors still need better tests: a counter's read of bit 27, a
+  counter's clear index, the descriptor register file's write enable, the
+  insert buffer's head error flag, bit 8 of the window relearn test, and one
+  rule register's byte strobe. Coverage joins CI at RTL freeze.
 - RTL freeze is not declared.
