@@ -50,3 +50,13 @@ area of the level.
      - not run
      - not run
      - 84,071 (53%)
+   * - `top-place-3 <top-place-3.rst>`_
+     - 7b8680b
+     - lire_top
+     - placement
+     - -0.09
+     - -0.19
+     - not run
+     - not run
+     - not run
+     - 79,718 (51%)

@@ -13,7 +13,7 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Top after placement](runs/img/lire_top_placed_2.png)
+![Top after placement](runs/img/lire_top_placed_3.png)
 
 **The design is not signed off.** It has been synthesized at full size and
 placed at both levels. Clock trees, scan stitching, routing, GDS and the full
@@ -34,7 +34,7 @@ through the sign-off command's timing, layout or deck checks yet.
 | Protocol models | no error, no deadlock | both pass (3.5 and 1.3 million states) | `make model`, ad2d126 |
 | Partition setup at placement | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Partition setup at global route | | -23.3 ps, TNS -484 ps | `port-place-1`, 30ff0e7 |
-| Top setup at placement | WNS no worse than -47 ps | -0.02 ps, TNS -0.02 ps | `top-place-2`, 92ffb30 |
+| Top setup at placement | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
 | Top setup at global route | | -225 ps (AXI ready outputs, fixed since) | `top-route-1`, 30ff0e7 to fd11ab0 |
 | Top global route overflow | 0 | 0 | `top-route-1`, 30ff0e7 to fd11ab0 |
 | Partition starting utilisation | 58% | 58% (130 x 93.96 um) | floorplan check, 3ea6199 |
