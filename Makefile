@@ -39,7 +39,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 
 $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.sha $(2) FORCE
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/synth.sha $(2) $(CONSTRAINTS) flow/load.tcl flow/floorplan.tcl \
-	  flow/scan_swap.tcl flow/pins.tcl $(filter-out %/settings.tcl,$(wildcard flow/$(1)/*.tcl)) \
+	  flow/scan_swap.tcl flow/pins.tcl $(filter-out %/settings.tcl,$(wildcard flow/$(1)/*.tcl)) flow/asap7.tcl \
 	  FLOORPLAN@flow/$(1)/settings.tcl PINS@flow/$(1)/settings.tcl MACROS@flow/$(1)/settings.tcl \
 	  REGIONS@flow/$(1)/settings.tcl "POWER GRID@flow/$(1)/settings.tcl"
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha | $(BUILD)/$(1)/synth.v $(3)
@@ -60,6 +60,38 @@ $(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/placed.sha FORCE
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha | $(BUILD)/$(1)/placed.odb
 	$$(call run,$(1),global_route,$(OPENROAD) flow/route.tcl)
 
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/placed.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/cts.tcl $(wildcard flow/$(1)/cts/*.tcl) "CLOCK TREE@flow/$(1)/settings.tcl"
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/placed.odb
+	$$(call run,$(1),cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/$(1)/stitched.sha: $(BUILD)/$(1)/cts.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/stitch.tcl SCAN@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/stitched.odb: $(BUILD)/$(1)/stitched.sha | $(BUILD)/$(1)/cts.odb
+	$$(call run,$(1),stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD)/$(1)/post_cts.sha: $(BUILD)/$(1)/stitched.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/post_cts.tcl "CLOCK TREE@flow/$(1)/settings.tcl"
+$(BUILD)/$(1)/post_cts.odb: $(BUILD)/$(1)/post_cts.sha | $(BUILD)/$(1)/stitched.odb
+	$$(call run,$(1),post_cts,$(OPENROAD) flow/post_cts.tcl)
+
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/post_cts.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/detail_route.tcl ROUTING@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
+	$$(call run,$(1),route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/final.tcl
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha | $(BUILD)/$(1)/route.odb
+	$$(call run,$(1),final,$(OPENROAD) flow/final.tcl)
+
+$(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/final.sha $(2) FORCE
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/final.sha $(2) flow/gds.sh
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha | $(BUILD)/$(1)/final.odb $(4)
+	$$(call run,$(1),gds,flow/gds.sh)
+
+layout-$(1): $(BUILD)/$(1)/final.gds
+
 synth-$(1): $(BUILD)/$(1)/synth.v
 	@cat $(BUILD)/$(1)/synth_vt.txt
 place-$(1): $(BUILD)/$(1)/global_route.odb check-floorplan-$(1)
@@ -68,15 +100,18 @@ check-floorplan-$(1): $(BUILD)/$(1)/placed.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl
 endef
 
-# The top is placed with the partition's abstract, written from its placed
-# database at the slow corner.
-$(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/placed.sha FORCE
+# The top is placed with the partition's abstract and its timing views, each
+# written from the routed partition in a session of one corner.
+PORT_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/lire_port/lire_port_$(corner).lib)
+$(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/final.sha FORCE
 	@flow/stamp.sh $@ $< flow/abstract.tcl
-$(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/placed.odb
-	$(call run,lire_port,abstract,$(OPENROAD) flow/abstract.tcl)
+$(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/final.odb
+	$(call run,lire_port,abstract_slow,CORNER=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run,lire_port,abstract_typical,CORNER=typical $(OPENROAD) flow/abstract.tcl)
+	$(call run,lire_port,abstract_fast,CORNER=fast $(OPENROAD) flow/abstract.tcl)
 
-$(eval $(call level_rules,lire_port,,))
-$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef))
+$(eval $(call level_rules,lire_port,,,))
+$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef,$(BUILD)/lire_port/final.gds))
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and

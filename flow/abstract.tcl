@@ -1,14 +1,19 @@
 # The SDC leaves out its driving cells, which the timing model would count
 # into every arc of the clock pins, and the forwarded clock.
 set timing_view 1
-set input $::env(BUILD_DIR)/placed.odb
+set ::clock_tree_built 1
+set view_corner $::env(CORNER)
+set corners [list $view_corner]
+set input $::env(BUILD_DIR)/final.odb
 source flow/load.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 # FORWARDED CLOCK
 # The model cannot carry tx_fclk as a clock that passes through, so its path
-# is measured from the forwarding inverter to the pin, one delay a
-# transition, and written below as a plain inverting arc from core_clk.
+# is measured from the first cell behind the clock pin, through the tree and
+# the forwarding inverter, to the pin, one delay a transition, and written
+# below as a plain inverting arc from core_clk.
 set forward {}
 foreach edge {fall rise} {
   set points [get_property [find_timing_paths -unconstrained -${edge}_from [get_ports core_clk] \
@@ -20,10 +25,11 @@ set forward_slew [list [get_property [get_ports tx_fclk] slew_max_rise] \
   [get_property [get_ports tx_fclk] slew_max_fall]]
 
 # TIMING MODEL
-# Written from one corner only, so that no arc takes another corner's delay.
+# Written in a session of one corner, so that no arc takes another corner's
+# delay.
 set_clock_latency -source 0 [all_clocks]
-set model $build/${top}_slow.lib
-write_timing_model -library_name ${top}_slow -cell_name $top $model
+set model $build/${top}_$view_corner.lib
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $model
 
 # Index just past the brace that closes the group opened at start
 proc group_end {text start} {
@@ -42,20 +48,9 @@ proc group_end {text start} {
   error "unbalanced Liberty group at $start"
 }
 
-# No clock tree is built yet, so the model keeps no insertion delay of its own
-# and the top is timed with ideal clocks like the partition.
 set file [open $model]
 set text [read $file]
 close $file
-set start 0
-while {[set start [string first "timing() \{" $text $start]] >= 0} {
-  set end [group_end $text $start]
-  if {[string match *clock_tree_path* [string range $text $start $end]]} {
-    set text [string replace $text $start [expr {$end - 1}] ""]
-  } else {
-    set start $end
-  }
-}
 
 # The forwarded clock pin gets its inverting arc from core_clk.
 set start [string first "pin(\"tx_fclk\") \{" $text]
@@ -86,4 +81,6 @@ puts -nonewline $file $text
 close $file
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $build/$top.lef
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top.lef
+}

@@ -8,15 +8,23 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavours {L SL R}
 set vt_names {L LVT SL SLVT R RVT}
 
-# LIBERTY AT THE SLOW CORNER
-set slow_libs {}
-foreach vt $vt_flavours {
-  set name [dict get $vt_names $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_2*.lib.gz]
+# LIBERTY BY CORNER
+# slow is SS, typical TT and fast FF, as the sign-off corners name them.
+set corner_codes {slow SS typical TT fast FF}
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+set corner_libs {}
+foreach {corner code} $corner_codes {
+  set libs {}
+  foreach vt $vt_flavours {
+    set name [dict get $vt_names $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${name}_${code}_nldm_[dict get $lib_dates $group].lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${name}_${code}_nldm_220123.lib
   }
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+  dict set corner_libs $corner $libs
 }
+set slow_libs [dict get $corner_libs slow]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # CELL VIEWS
@@ -49,3 +57,11 @@ set site_width 0.054
 # Scan twin of each non-scan flop, in every flavour, with the same D, CLK and QN
 set scan_twin_pattern {^DFF([HL])QN(x[0-9])_(ASAP7_75t_[A-Z]+)$}
 set scan_twin_replace {SDF\1\2_\3}
+
+# FILL
+set fill_cells {}
+foreach vt $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -11,8 +11,23 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
   read_lef $lef
 }
-foreach lib [concat $slow_libs $macro_libs $block_libs] {
-  read_liberty $lib
+# A stage that repairs hold loads the slow and the fast corner. A partition's
+# views are written in sessions of one corner each, since a view written with
+# several corners loaded takes the slow corner's delays.
+if {![info exists corners]} {
+  set corners {slow}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+    read_liberty {*}$corner_option $lib
+  }
+  foreach lib $block_libs {
+    read_liberty {*}$corner_option [string map [list _slow.lib _$corner.lib] $lib]
+  }
 }
 
 # DESIGN

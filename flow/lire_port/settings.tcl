@@ -42,6 +42,28 @@ set routing_adjustment 0.25
 
 # REPAIR
 
+# SCAN
+# Eight chains of equal length. The receive domain's flops come first, and
+# the one chain that crosses into core_clk gets a lockup latch.
+set scan_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set scan_domain_order {u_rx_clock_select core_clk}
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_steps_before {}
+set cts_steps_after {forward_clock}
+set forwarded_outputs {tx_data* tx_parity* tx_start tx_end tx_empty* tx_error}
+set setup_margin 10   ;# ps
+set hold_margin 10    ;# ps, flat timing reads a partition's hold a few ps worse
+
 # ROUTING
+set route_threads 8
 set route_fanout_limit 1000
 set route_iterations 50

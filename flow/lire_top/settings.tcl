@@ -75,6 +75,28 @@ set routing_adjustment 0.25
 
 # REPAIR
 
+# SCAN
+# Eight chains of the top's own flops, each shorter than a partition's. The
+# domains follow one another, with a lockup latch where a chain crosses.
+set scan_chains {}
+for {set chain 32} {$chain < 40} {incr chain} {
+  lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set scan_domain_order {u_cfg_clock_select u_fab_clock_select u_core_clock_select}
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# CLOCK TREE
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_steps_before {memory_clocks_detach}
+set cts_steps_after {memory_clocks_attach}
+set forwarded_outputs {tx0_* tx1_* tx2_* tx3_*}
+set setup_margin 10   ;# ps
+set hold_margin 10    ;# ps
+
 # ROUTING
+set route_threads 8
 set route_fanout_limit 1000
 set route_iterations 10

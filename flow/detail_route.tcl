@@ -1,0 +1,60 @@
+set corners {slow fast}
+set ::clock_tree_built 1
+set input $::env(BUILD_DIR)/post_cts.odb
+source flow/load.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# FORWARDED CLOCK OUTPUTS
+# With two corners loaded, the forwarded clock's latency mixes them, so the
+# transmit outputs read slow data against a fast strobe. Repair leaves them
+# out, since the forwarded clock leaves from the transmit flops' own leaf and
+# sign-off times them one corner at a time.
+set_false_path -to [get_ports $forwarded_outputs]
+
+# GLOBAL ROUTE
+# A route that leaves overflow stops here.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_iterations $route_iterations -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+    > $build/grt_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end \
+    > $build/grt_hold_$corner.rpt
+}
+
+# FILL
+# Fill and decap go in ahead of detailed routing, so that the router sees
+# them and no decap lands next to a finished wire.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
+
+# ANTENNAS
+# The kit has no diode cell, so a violation is left for the report.
+check_antennas -report_file $build/antenna.rpt
+write_db $build/route.odb

@@ -1,0 +1,206 @@
+set ::clock_tree_built 1
+set input $::env(BUILD_DIR)/cts.odb
+source flow/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK DOMAINS
+# A flop belongs to the domain whose root drives its clock through buffers
+# and clock gates: a clock port or a clock select.
+proc clock_root {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [clock_root [[$inst findITerm CLK] getNet]]
+    }
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      return [clock_root [[$inst findITerm A] getNet]]
+    }
+    return $net
+  }
+  return $net
+}
+
+# A domain is named after its root: the clock port or the select's instance.
+proc root_name {net} {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set name [root_name $root]
+  dict lappend domains $name $inst
+}
+foreach name [dict keys $domains] {
+  if {$name ni $scan_domain_order} {
+    utl::error FLW 20 "scan flops clocked from $name, which the domain order leaves out"
+  }
+}
+
+# ORDER BY LEAF AND LOCATION
+# The chains are stitched once the trees stand. Each domain's flops are
+# grouped by the leaf net that clocks them, the groups follow a Hilbert curve
+# over the core by their centres, and the flops of a group follow it by their
+# own places. Neighbours in a chain then mostly share a leaf, which keeps the
+# scan path's hold free of skew. Domains follow one another, and a chain that
+# crosses from one to the next gets a lockup latch.
+proc hilbert_index {order x y} {
+  set index 0
+  for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
+    set rx [expr {($x & $side) > 0}]
+    set ry [expr {($y & $side) > 0}]
+    incr index [expr {$side * $side * ((3 * $rx) ^ $ry)}]
+    if {$ry == 0} {
+      if {$rx == 1} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+set core [$block getCoreArea]
+set grid 256
+proc curve_index {x y} {
+  global core grid
+  set column [expr {min($grid - 1, int($grid * ($x - [$core xMin]) / double([$core dx])))}]
+  set row [expr {min($grid - 1, int($grid * ($y - [$core yMin]) / double([$core dy])))}]
+  hilbert_index 8 $column $row
+}
+
+set sequence {}
+foreach name $scan_domain_order {
+  if {![dict exists $domains $name]} {
+    continue
+  }
+  set groups {}
+  foreach inst [dict get $domains $name] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed_groups {}
+  dict for {leaf members} $groups {
+    set x 0.0
+    set y 0.0
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+      lappend keyed [list [curve_index $ix $iy] $inst]
+    }
+    set count [llength $members]
+    lappend keyed_groups [list [curve_index [expr {$x / $count}] [expr {$y / $count}]] \
+      [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]]
+  }
+  foreach group [lsort -integer -index 0 $keyed_groups] {
+    foreach inst [lindex $group 1] {
+      lappend sequence [list $inst $name]
+    }
+  }
+}
+
+# STITCHING
+set flop_count [llength $sequence]
+set chain_count [llength $scan_chains]
+set lockup_master [$db findMaster $lockup_cell]
+set lockups 0
+set chain_records {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $scan_chains $chain] scan_in scan_out
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set previous_net [[$block findBTerm $scan_in] getNet]
+  set previous_domain ""
+  set cells {}
+  foreach item [lrange $sequence $first $last] {
+    lassign $item inst domain
+
+    # A lockup latch, open while the launching clock is low, holds the last
+    # bit of one domain for half a period against the next domain's tree.
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set name scan_lockup_$lockups
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [odb::dbNet_create $block ${name}_q]
+      [$latch findITerm Q] connect $previous_net
+      lappend cells $name
+      incr lockups
+    }
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_inst $inst
+    set previous_domain $domain
+    lappend cells [string map {\\ ""} [$inst getName]]
+  }
+
+  # The scan output was tied low until now.
+  set out_net [[$block findBTerm $scan_out] getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  [$block findBTerm $scan_out] disconnect
+  [$block findBTerm $scan_out] connect $previous_net
+  if {[llength [$out_net getBTerms]] == 0 && [llength [$out_net getITerms]] == 0} {
+    odb::dbNet_destroy $out_net
+  }
+  set length [expr {$last - $first + 1}]
+  utl::info FLW 21 "chain $chain: $scan_in to $scan_out, $length flops, [expr {[llength $cells] - $length}] lockup latches"
+  lappend chain_records [dict create scan_in $scan_in scan_out $scan_out length $length \
+    inverting [expr {$length % 2 == 1}] cells $cells]
+}
+
+# CHAIN DESCRIPTION
+# Every scan flop outputs QN into the next scan input, so a chain inverts once
+# a flop and the lockup latches keep the polarity.
+package require json::write
+json::write indented true
+set chains_json {}
+foreach record $chain_records {
+  set names {}
+  foreach name [dict get $record cells] {
+    lappend names [json::write string $name]
+  }
+  lappend chains_json [json::write object \
+    scan_in [json::write string [dict get $record scan_in]] \
+    scan_out [json::write string [dict get $record scan_out]] \
+    length [dict get $record length] \
+    inverting [expr {[dict get $record inverting] ? "true" : "false"}] \
+    cells [json::write array {*}$names]]
+}
+set file [open $build/scan_chains.json w]
+puts $file [json::write object level [json::write string $level] chains [json::write array {*}$chains_json]]
+close $file
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+utl::info FLW 22 "$flop_count scan flops in $chain_count chains, $lockups lockup latches"
+write_verilog $build/stitched.v
+write_db $build/stitched.odb
