@@ -51,7 +51,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS

@@ -58,8 +58,7 @@ foreach name [dict keys $domains] {
 # grouped by the leaf net that clocks them, the groups follow a Hilbert curve
 # over the core by their centres, and the flops of a group follow it by their
 # own places. Neighbours in a chain then mostly share a leaf, which keeps the
-# scan path's hold free of skew. Domains follow one another, and a chain that
-# crosses from one to the next gets a lockup latch.
+# scan path's hold free of skew.
 proc hilbert_index {order x y} {
   set index 0
   for {set side [expr {1 << ($order - 1)}]} {$side > 0} {set side [expr {$side >> 1}]} {
@@ -86,7 +85,7 @@ proc curve_index {x y} {
   hilbert_index 8 $column $row
 }
 
-set sequence {}
+set sequences {}
 foreach name $scan_domain_order {
   if {![dict exists $domains $name]} {
     continue
@@ -110,27 +109,55 @@ foreach name $scan_domain_order {
     lappend keyed_groups [list [curve_index [expr {$x / $count}] [expr {$y / $count}]] \
       [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]]
   }
+  set sequence {}
   foreach group [lsort -integer -index 0 $keyed_groups] {
     foreach inst [lindex $group 1] {
       lappend sequence [list $inst $name]
     }
   }
+  dict set sequences $name $sequence
+}
+
+# CHAIN MEMBERS
+# Every chain takes its share of each domain in the domain order, so that it
+# ends on a core_clk register, whose output budget the scan outputs carry, and
+# needs one lockup latch at each change of domain. The last domain makes the
+# chains' lengths equal within one flop.
+set flop_count 0
+dict for {name sequence} $sequences {
+  incr flop_count [llength $sequence]
+}
+set chain_count [llength $scan_chains]
+set members [lrepeat $chain_count {}]
+set last_domain [lindex [dict keys $sequences] end]
+set taken [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {($chain + 1) * $flop_count / $chain_count - $chain * $flop_count / $chain_count}]
+  set chain_members {}
+  dict for {name sequence} $sequences {
+    set start [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
+    if {$name eq $last_domain} {
+      set share [expr {$length - [llength $chain_members]}]
+    } else {
+      set total [llength $sequence]
+      set share [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+    }
+    lappend chain_members {*}[lrange $sequence $start [expr {$start + $share - 1}]]
+    dict set taken $name [expr {$start + $share}]
+  }
+  lset members $chain $chain_members
 }
 
 # STITCHING
-set flop_count [llength $sequence]
-set chain_count [llength $scan_chains]
 set lockup_master [$db findMaster $lockup_cell]
 set lockups 0
 set chain_records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $scan_chains $chain] scan_in scan_out
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set previous_net [[$block findBTerm $scan_in] getNet]
   set previous_domain ""
   set cells {}
-  foreach item [lrange $sequence $first $last] {
+  foreach item [lindex $members $chain] {
     lassign $item inst domain
 
     # A lockup latch, open while the launching clock is low, holds the last
@@ -170,7 +197,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [$out_net getBTerms]] == 0 && [llength [$out_net getITerms]] == 0} {
     odb::dbNet_destroy $out_net
   }
-  set length [expr {$last - $first + 1}]
+  set length [llength [lindex $members $chain]]
   utl::info FLW 21 "chain $chain: $scan_in to $scan_out, $length flops, [expr {[llength $cells] - $length}] lockup latches"
   lappend chain_records [dict create scan_in $scan_in scan_out $scan_out length $length \
     inverting [expr {$length % 2 == 1}] cells $cells]

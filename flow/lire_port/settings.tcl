@@ -43,8 +43,8 @@ set routing_adjustment 0.25
 # REPAIR
 
 # SCAN
-# Eight chains of equal length. The receive domain's flops come first, and
-# the one chain that crosses into core_clk gets a lockup latch.
+# Eight chains of equal length. Each holds its share of the receive flops,
+# a lockup latch, then its share of the core_clk flops.
 set scan_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]

@@ -76,8 +76,9 @@ set routing_adjustment 0.25
 # REPAIR
 
 # SCAN
-# Eight chains of the top's own flops, each shorter than a partition's. The
-# domains follow one another, with a lockup latch where a chain crosses.
+# Eight chains of the top's own flops, each shorter than a partition's. Each
+# holds its share of the cfg_clk, fab_clk and core_clk flops in that order,
+# with a lockup latch where it passes from one to the next.
 set scan_chains {}
 for {set chain 32} {$chain < 40} {incr chain} {
   lappend scan_chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
