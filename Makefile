@@ -11,6 +11,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*))
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
+.PHONY: xcheck xcheck-lire_port xcheck-lire_top xcheck-fails scan-shift scan-shift-lire_port scan-shift-lire_top scan-shift-fails
 .PHONY: all ci ci-place ci-floorplan ci-signoff model check-floorplan check-floorplan-fails FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
 
@@ -146,5 +147,49 @@ ci: ci-place ci-floorplan check-floorplan-fails ci-signoff
 
 model:
 	$(MAKE) -C model
+
+# OWN CHECKS
+# Four-state reset check of each level's netlist, and scan shift through
+# every chain of each stitched level.
+xcheck-lire_port: $(BUILD)/lire_port/synth.v
+	scripts/xcheck.py lire_port
+xcheck-lire_top: $(BUILD)/lire_top/synth.v $(BUILD)/lire_port/synth.v
+	scripts/xcheck.py lire_top
+xcheck: xcheck-lire_port xcheck-lire_top
+
+scan-shift-lire_port: $(BUILD)/lire_port/final.odb
+	scripts/scan_shift.py lire_port --netlist $(BUILD)/lire_port/final.v
+scan-shift-lire_top: $(BUILD)/lire_top/final.odb $(BUILD)/lire_port/final.odb
+	scripts/scan_shift.py lire_top --netlist $(BUILD)/lire_top/final.v \
+	  --partition-netlist $(BUILD)/lire_port/final.v
+scan-shift: scan-shift-lire_port scan-shift-lire_top
+
+# The reset check must fail on a partition whose insert buffer head flag has
+# no reset, and name that flag behind insert_take.
+XCHECK_BAD := $(BUILD)/xchk/no_reset
+xcheck-fails:
+	@mkdir -p $(XCHECK_BAD)
+	LEVEL=lire_port BUILD_DIR=$(XCHECK_BAD) \
+	  RTL_FILES="$(subst rtl/lire_insert_buffer.sv,tests/cases/lire_insert_buffer_no_reset.sv,$(call rtl_files,lire_port))" \
+	  $(YOSYS) -c flow/synth.tcl > $(XCHECK_BAD)/synth.log 2>&1
+	@if scripts/xcheck.py lire_port --netlist $(XCHECK_BAD)/synth.v --build $(XCHECK_BAD) \
+	    > $(XCHECK_BAD)/xcheck.log 2>&1; then \
+	  echo "xcheck passed a bad input"; exit 1; \
+	fi
+	grep -A2 "^X insert_take\[0\]" $(XCHECK_BAD)/xcheck.log | grep "left unknown by the reset: .*u_insert_buffer\.head_valid\b"
+
+# The scan shift must fail on the partition's chains with two cells of one
+# chain swapped and another chain's length one too long.
+SCAN_BAD := $(BUILD)/xchk/scan_broken
+scan-shift-fails: $(BUILD)/lire_port/final.odb
+	@mkdir -p $(SCAN_BAD)
+	tests/cases/scan_chains_broken.py $(BUILD)/lire_port/scan_chains.json $(SCAN_BAD)/scan_chains.json
+	@if scripts/scan_shift.py lire_port --netlist $(BUILD)/lire_port/final.v \
+	    --chains $(SCAN_BAD)/scan_chains.json --build $(SCAN_BAD) \
+	    > $(SCAN_BAD)/scan_shift.log 2>&1; then \
+	  echo "scan_shift passed a bad input"; exit 1; \
+	fi
+	grep "^MISS chain .*: [0-9]* of [0-9]* flops hold the wrong bit" $(SCAN_BAD)/scan_shift.log
+	grep "^MISS chain .*: scan_out\[[0-9]*\] differs in" $(SCAN_BAD)/scan_shift.log
 
 FORCE:
