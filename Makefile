@@ -12,6 +12,7 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: xcheck xcheck-lire_port xcheck-lire_top xcheck-fails scan-shift scan-shift-lire_port scan-shift-lire_top scan-shift-fails
+.PHONY: signoff signoff-lire_port signoff-lire_top flat-timing targets
 .PHONY: all ci ci-place ci-floorplan ci-signoff model check-floorplan check-floorplan-fails FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
 
@@ -139,9 +140,21 @@ check-floorplan-fails: $(BUILD)/lire_port/global_place.odb
 # The sign-off command on the sources, the top's bench and its mutants, then early on the
 # partition's CI placement and on the top's netlist.
 ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
-	signoff run signoff/lire_top.toml --only lock,design,bench,mutants
+	signoff run signoff/lire_top.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/lire_port.toml --only coverage
 	signoff run signoff/lire_port.toml --early $(BUILD)/lire_port/global_place.odb
 	signoff run signoff/lire_top.toml --early $(BUILD)/lire_top/synth.v
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks. Run it with -k to see every result.
+signoff-lire_port: $(BUILD)/lire_port/final.gds
+	signoff run signoff/lire_port.toml
+
+signoff-lire_top: $(BUILD)/lire_top/final.gds $(BUILD)/lire_port/lire_port.lef
+	signoff run signoff/lire_top.toml
+
+signoff: signoff-lire_port signoff-lire_top xcheck scan-shift flat-timing targets
 
 ci: ci-place ci-floorplan check-floorplan-fails ci-signoff
 

@@ -256,9 +256,11 @@ module lire_tb;
     bit may_cut = 0;
     int cut_prefix = 0;
     int cut_event = 0;
+    int stop_periods = 0;     // the receive clock stops once this word is captured
   endclass
 
   rx_item rx_queue[4][$];
+  int rx_stop_pending[4] = '{default: 0};
   rx_item rx_idle = new;
 
   // An idle word with random data, which the receiver must ignore.
@@ -290,16 +292,19 @@ module lire_tb;
     rx_end[p] = item.last;
     rx_empty[p] = item.empty;
     rx_error[p] = item.error;
+    if (item.stop_periods > 0) rx_stop_pending[p] = item.stop_periods;
     if (item.frame != null) rx_accept(p, item);
     rx_cycle[p]++;
   endtask
 
   // Each receive clock runs at 200 ppm from core_clk, fast on even ports and slow on odd ones, and
-  // its data changes 300 ps after the rising edge, inside the 110 to 470 ps window.
+  // its data changes 300 ps after the rising edge, inside the 110 to 470 ps window. A word that
+  // asks for a stop is captured by the next edge, and the edge after that comes late.
   for (genvar p = 0; p < 4; p++) begin : receive_port
     initial begin
       realtime next_edge;
       real period;
+      int stop_now;
       rx_fclk[p] = 0;
       rx_data[p] = '0;
       rx_parity[p] = '0;
@@ -310,6 +315,7 @@ module lire_tb;
       #0.01;
       period = core_period * ((p % 2 == 0) ? 1.0 - 200.0e-6 : 1.0 + 200.0e-6);
       next_edge = 0.2 + 0.23 * p;
+      stop_now = 0;
       forever begin
         #(next_edge - $realtime);
         rx_fclk[p] = 1;
@@ -319,6 +325,9 @@ module lire_tb;
         #(next_edge - $realtime);
         rx_fclk[p] = 0;
         next_edge += period / 2.0;
+        if (stop_now > 0) next_edge += stop_now * period;
+        stop_now = rx_stop_pending[p];
+        rx_stop_pending[p] = 0;
       end
     end
   end
@@ -383,17 +392,21 @@ module lire_tb;
     while (rx_queue[p].size() > 12) @(posedge core_clk);
   endtask
 
-  task automatic send_frame(int p, ref_frame f, int idle_after = 0, int bad_word = -1, bit may_cut = 0);
+  // With stop_word set, the receive clock stops for stop_periods after that word. The frame is then
+  // cut at a point that depends on the depth of the receive pipeline.
+  task automatic send_frame(int p, ref_frame f, int idle_after = 0, int bad_word = -1, bit may_cut = 0,
+                            int stop_word = -1, int stop_periods = 0);
     queue_room(p);
     for (int w = 0; w < f.words(); w++) begin
       rx_item item = frame_word(f, w);
       if (w == bad_word) item.parity[w % LANE_COUNT] = ~item.parity[w % LANE_COUNT];
+      if (w == stop_word) item.stop_periods = stop_periods;
       if (w == 0) begin
         item.frame = f;
         item.parity_error = bad_word >= 0 && bad_word < f.words();
-        item.may_cut = may_cut;
-        item.cut_prefix = 0;
-        item.cut_event = EVENT_FIFO_OVERFLOWS;
+        item.may_cut = may_cut || stop_word >= 0;
+        item.cut_prefix = (stop_word >= 0) ? 1 : 0;
+        item.cut_event = (stop_word >= 0) ? EVENT_RX_ERRORS : EVENT_FIFO_OVERFLOWS;
       end
       rx_queue[p].push_back(item);
     end
@@ -416,6 +429,7 @@ module lire_tb;
   ref_frame probe_frame[4];
   int probe_edge[4] = '{default: '0};
   int unsigned insert_edge[4] = '{default: '0};  // launch of the latest inserted frame
+  int tx_frame_limit = 4096;                       // bytes before a frame counts as endless
 
   task automatic transmit_frame(int p, logic error);
     ref_frame f = new;
@@ -465,7 +479,7 @@ module lire_tb;
     for (int i = 0; i < BYTE_COUNT; i++) tx_bytes[p].push_back(d[8*i +: 8]);
     if (!last) begin
       if (empty != 0) fail($sformatf("port %0d empty %0d on a word that is not an end word", p, empty));
-      if (tx_bytes[p].size() > 4096) begin
+      if (tx_bytes[p].size() > tx_frame_limit) begin
         fail($sformatf("port %0d transmitted frame has no end", p));
         tx_in_frame[p] = 0;
       end
@@ -486,6 +500,7 @@ module lire_tb;
   logic [511:0] fab_history[4] = '{default: '0};
   int fab_driven = 0;
   int fab_errors = 0;
+  bit fab_judged = 1;
 
   initial begin
     fab_in = '0;
@@ -501,7 +516,7 @@ module lire_tb;
   initial begin
     forever begin
       @(negedge fab_clk);
-      if (fab_driven >= 4 && fab_out !== fab_history[(fab_driven - 3) % 4]) begin
+      if (fab_judged && fab_driven >= 4 && fab_out !== fab_history[(fab_driven - 3) % 4]) begin
         fab_errors++;
         if (fab_errors == 1) fail("fab_out is not fab_in of exactly two fab_clk cycles earlier");
       end
@@ -767,6 +782,24 @@ module lire_tb;
     for (int p = 0; p < PORT_COUNT; p++) check_port(p);
   endtask
 
+  // Counters that hold a count are cleared in two halves, and every counter is read after each
+  // half, so a clear must reach its own counter and no other. The ports must be quiet.
+  task automatic clear_counters();
+    int cleared = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        for (int c = half; c < COUNTER_COUNT; c += 2) begin
+          if (model.ports[p].counters[c] != 0) begin
+            reg_write(count_addr(p, c), $urandom);
+            cleared++;
+          end
+        end
+      end
+      check_all_ports();
+    end
+    note($sformatf("%0d counters cleared", cleared));
+  endtask
+
   // RESETS
   task automatic cfg_moment();
     @(posedge cfg_clk);
@@ -1028,21 +1061,12 @@ module lire_tb;
     // Corrupt with and without restamp, every third and every second match
     set_rule(p, 1, ACTION_CORRUPT, 8'h08, 3'b000, 16'h0000, 16'hFFFF, 3, 1, 0, 0, 3, 32'hA5A5_A5A5);
     set_rule(p, 2, ACTION_CORRUPT, 8'h10, 3'b000, 16'h0000, 16'hFFFF, 2, 1, 1, 1, 7, 32'h0F0F_0F0F);
-    // Rule 4 corrupts every second type 6 frame and outranks rule 5, which drops every one
-    set_rule(p, 4, ACTION_CORRUPT, 8'h40, 3'b000, 16'h0000, 16'hFFFF, 2, 1, 1, 0, 5, 32'h0000_FF00);
-    set_rule(p, 5, ACTION_DROP, 8'h40, 3'b000, 16'h0000, 16'hFFFF, 1);
-    // ACK frames compare their ack field
-    set_rule(p, 6, ACTION_DROP, 8'h02, 3'b000, 16'h9000, 16'h9003, 1);
-    // Retransmissions only
-    set_rule(p, 7, ACTION_DROP, 8'h01, 3'b010, 16'h0000, 16'hFFFF, 1);
     reg_write(port_addr(p, OFFSET_PORT_CTRL), 32'h1);
 
     for (int i = 0; i < 32; i++) send_frame(p, make_frame(random_range(12, 90), TYPE_DATA, base + 16'(i)), 1);
     next_seq[p] = base + 16'd33;
     for (int i = 0; i < 8; i++) send_frame(p, make_frame(random_range(16, 120), 3'd3, 16'($urandom)), 1);
     for (int i = 0; i < 8; i++) send_frame(p, make_frame(random_range(40, 120), 3'd4, 16'($urandom)), 1);
-    for (int i = 0; i < 6; i++) send_frame(p, make_frame(random_range(12, 120), 3'd6, 16'($urandom)), 1);
-    for (int i = 0; i < 8; i++) send_frame(p, make_frame(random_range(12, 60), TYPE_ACK, 16'h8FFE + 16'(i)), 1);
     // Retransmissions and frames out of window
     send_frame(p, make_frame(40, TYPE_DATA, base + 16'd8), 1);
     send_frame(p, make_frame(40, TYPE_DATA, base + 16'd9), 1);
@@ -1057,6 +1081,23 @@ module lire_tb;
     drain();
     reg_write(rule_addr(p, 1, 2), {8'd0, 8'd1, 16'd3});
     for (int i = 0; i < 2; i++) send_frame(p, make_frame(30, 3'd3, 16'($urandom)), 1);
+    drain();
+
+    // Rule 0 corrupts every second type 6 frame and outranks rule 1, which drops every one. Rule 2
+    // compares the ack field of ACK frames, and rule 3 takes retransmissions only.
+    set_rule(p, 0, ACTION_CORRUPT, 8'h40, 3'b000, 16'h0000, 16'hFFFF, 2, 1, 1, 0, 5, 32'h0000_FF00);
+    set_rule(p, 1, ACTION_DROP, 8'h40, 3'b000, 16'h0000, 16'hFFFF, 1);
+    set_rule(p, 2, ACTION_DROP, 8'h02, 3'b000, 16'h9000, 16'h9003, 1);
+    set_rule(p, 3, ACTION_DROP, 8'h01, 3'b010, 16'h0000, 16'hFFFF, 1);
+    for (int i = 0; i < 6; i++) send_frame(p, make_frame(random_range(12, 120), 3'd6, 16'($urandom)), 1);
+    for (int i = 0; i < 8; i++) send_frame(p, make_frame(random_range(12, 60), TYPE_ACK, 16'h8FFE + 16'(i)), 1);
+    send_frame(p, make_frame(40, TYPE_DATA, base + 16'd8), 1);
+    send_frame(p, make_frame(40, TYPE_DATA, 16'h0003), 1);
+    send_frame(p, make_frame(40, TYPE_DATA, 16'h4000), 1);
+    send_frame(p, make_frame(40, TYPE_DATA, 16'h0011), 1);
+    send_frame(p, make_frame(40, TYPE_DATA, base + 16'd20), 1);
+    send_frame(p, make_frame(40, TYPE_DATA, 16'hC000), 1);
+    next_seq[p] = base + 16'd34;
     drain();
   endtask
 
@@ -1095,6 +1136,7 @@ module lire_tb;
     end
     wait (running == 0);
     check_all_ports();
+    clear_counters();
     for (int p = 0; p < PORT_COUNT; p++) begin
       running++;
       fork
@@ -1107,6 +1149,16 @@ module lire_tb;
     end
     wait (running == 0);
     drain();
+    check_all_ports();
+
+    // Frames of more than 4096 words on the slow ports. The word count stops at its top value, so
+    // only the programmed word is corrupted and not the one 4096 words later.
+    tx_frame_limit = BYTE_COUNT * 4200;
+    for (int p = 1; p < PORT_COUNT; p += 2) begin
+      set_rule(p, 0, ACTION_CORRUPT, 8'h80, 3'b000, 16'h0000, 16'hFFFF, 1, 1, 1, p - 1, 2, $urandom | 1);
+      send_frame(p, make_frame(BYTE_COUNT * (4096 + p) + 5, 3'd7, 16'($urandom)), 2);
+    end
+    drain(12000);
     check_all_ports();
   endtask
 
@@ -1171,6 +1223,7 @@ module lire_tb;
     flush();
     drain();
     check_all_ports();
+    clear_counters();
 
     // Back-to-back 8-word frames with every fourth held keep being released
     for (int p = 0; p < PORT_COUNT; p++) begin
@@ -1210,6 +1263,23 @@ module lire_tb;
       send_frame(p, make_frame(280, 3'd5, 16'($urandom), 100), 2);
       send_frame(p, make_frame(100, 3'd6, 16'($urandom)), 2);
       send_frame(p, make_frame(90, 3'd3, 16'($urandom)), 2);
+    end
+    drain();
+    check_all_ports();
+
+    // A held frame waits with the next stored frame behind it, and each leaves with its own error:
+    // a received error, none, and a parity error
+    for (int p = 0; p < PORT_COUNT; p++) set_rule(p, 0, ACTION_HOLD, 8'h40, 3'b000, 16'h0000, 16'hFFFF, 1, 3);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        ref_frame held = make_frame(random_range(40, 250), 3'd6, 16'($urandom));
+        ref_frame copied = make_frame(random_range(40, 250), 3'd5, 16'($urandom));
+        held.error = k == 0;
+        copied.error = k == 1;
+        send_frame(p, held, 1, (k == 2) ? 1 : -1);
+        send_frame(p, copied, 6);
+        for (int i = 0; i < 3; i++) send_frame(p, make_frame(random_range(40, 120), 3'd3, 16'($urandom)), 2);
+      end
     end
     drain();
     check_all_ports();
@@ -1418,6 +1488,7 @@ module lire_tb;
     wait (running == 0);
     drain(8000);
     check_all_ports();
+    clear_counters();
   endtask
 
   // Background frames of types that no rule of the reset test takes.
@@ -1605,6 +1676,54 @@ module lire_tb;
     check_all_ports();
   endtask
 
+  // Waits for a moment at which the core, register, fabric and scan clocks are low, so that a
+  // change of scan_mode makes no edge in their domains. The receive clocks have phases that leave
+  // no such moment, and an extra edge there only captures one more idle word.
+  task automatic clocks_low();
+    repeat (100000) begin
+      #0.01;
+      if (!core_clk && !cfg_clk && !fab_clk && !scan_clk) return;
+    end
+    fail("no moment with the core, register, fabric and scan clocks low");
+  endtask
+
+  // With scan_mode set, every domain runs on scan_clk (so tx_fclk is scan_clk inverted) and the
+  // synchronized resets stay inactive, so a core reset pulse leaves TIME counting. The traffic
+  // must be quiet and the register interface idle.
+  task automatic check_scan_mode();
+    logic [31:0] earlier = '0;
+    logic [31:0] after = '0;
+    logic [1:0] resp = '0;
+    bit done = 0;
+    int scan_edges = 0;
+    axi_read(ADDR_TIME, earlier, resp, done);
+    core_running = 0;
+    fab_judged = 0;
+    for (int p = 0; p < PORT_COUNT; p++) judge_tx[p] = 0;
+    clocks_low();
+    scan_mode = 1;
+    for (int k = 0; k < 12; k++) begin
+      @(posedge scan_clk);
+      scan_edges++;
+      #1;
+      if (tx_fclk !== 4'b0000) fail($sformatf("tx_fclk %b while scan_clk is high in scan mode", tx_fclk));
+      if (k == 2) core_rst_n = 0;
+      if (k == 8) core_rst_n = 1;
+      @(negedge scan_clk);
+      #1;
+      if (tx_fclk !== 4'b1111) fail($sformatf("tx_fclk %b while scan_clk is low in scan mode", tx_fclk));
+    end
+    clocks_low();
+    scan_mode = 0;
+    core_running = 1;
+    for (int p = 0; p < PORT_COUNT; p++) judge_tx[p] = 1;
+    repeat (4) @(posedge fab_clk);
+    fab_judged = 1;
+    axi_read(ADDR_TIME, after, resp, done);
+    if (!done || resp !== RESP_OKAY || after < earlier + 32'(scan_edges))
+      fail($sformatf("TIME reads %0d after %0d scan_clk cycles in scan mode, %0d before", after, scan_edges, earlier));
+  endtask
+
   task automatic test_axi();
     logic [31:0] value = '0;
     logic [1:0] resp = '0;
@@ -1613,6 +1732,7 @@ module lire_tb;
     bit write_done = 0;
     logic [15:0] unmapped[12] = '{16'h0010, 16'h00FC, 16'h0200, 16'h0FFC, 16'h1010, 16'h10FC, 16'h1114,
                                    16'h111C, 16'h1200, 16'h13FC, 16'h2000, 16'hFFFC};
+    logic [15:0] read_only[3] = '{ADDR_ID, ADDR_CONFIG, ADDR_TIME};
 
     // Map and reset values
     reg_read(ADDR_ID);
@@ -1656,6 +1776,51 @@ module lire_tb;
     reg_write(rule_addr(1, 3, 4), 32'h0000_0000);
     reg_write(rule_addr(1, 3, 4), 32'hAABB_CCDD, 4'b0101);
     reg_read(rule_addr(1, 3, 4));
+
+    // Every byte of every port and rule register, written and then left alone by a write of its
+    // complement
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      reg_write(port_addr(p, OFFSET_PORT_CTRL), 32'h1);
+      reg_write(port_addr(p, OFFSET_PORT_CTRL), 32'h0, 4'b1110);
+      reg_read(port_addr(p, OFFSET_PORT_CTRL));
+      reg_write(port_addr(p, OFFSET_PORT_CTRL), 32'h0, 4'b0001);
+      reg_read(port_addr(p, OFFSET_PORT_CTRL));
+      for (int k = 0; k < 2; k++) begin
+        logic [3:0] strobe = k ? 4'b0101 : 4'b1010;
+        for (int r = 0; r < RULE_COUNT; r++) begin
+          for (int f = 0; f < 5; f++) begin
+            logic [31:0] data = $urandom;
+            reg_write(rule_addr(p, r, f), data);
+            reg_write(rule_addr(p, r, f), ~data, strobe);
+            reg_read(rule_addr(p, r, f));
+          end
+        end
+      end
+    end
+
+    // Writes to read-only registers are answered and change nothing
+    begin
+      logic [31:0] stamp[PORT_COUNT];
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        axi_read(port_addr(p, OFFSET_READ_STAMP), stamp[p], resp, done);
+        if (!done || resp !== RESP_OKAY) fail($sformatf("port %0d READ_STAMP read failed", p));
+      end
+      foreach (read_only[i]) begin
+        reg_write(read_only[i], $urandom);
+        reg_read(read_only[i]);
+      end
+      check_time();
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        reg_write(port_addr(p, OFFSET_PORT_STATUS), $urandom);
+        reg_write(port_addr(p, OFFSET_WINDOW), $urandom);
+        reg_write(port_addr(p, OFFSET_READ_STAMP), $urandom);
+        reg_read(port_addr(p, OFFSET_PORT_STATUS));
+        reg_read(port_addr(p, OFFSET_WINDOW));
+        axi_read(port_addr(p, OFFSET_READ_STAMP), value, resp, done);
+        if (!done || resp !== RESP_OKAY || value !== stamp[p])
+          fail($sformatf("port %0d READ_STAMP reads %h (%b) after a write, expected %h", p, value, resp, stamp[p]));
+      end
+    end
 
     // Addresses outside the map answer SLVERR and change nothing
     foreach (unmapped[i]) begin
@@ -1736,16 +1901,19 @@ module lire_tb;
       reg_write(count_addr(p, EVENT_FCS_ERRORS), 32'h0);
     end
     check_all_ports();
+    check_scan_mode();
+    check_all_ports();
   endtask
 
   task automatic overflow_sender(int p);
     int sent = 0;
+    longint cuts = model.ports[p].cut_seen;
     for (int i = 0; i < 12; i++) send_frame(p, make_frame(random_range(12, 32), 3'd4, 16'(i)));
-    while (model.ports[p].cut_seen == 0 && sent < 1300) begin
+    while (model.ports[p].cut_seen == cuts && sent < 1300) begin
       send_frame(p, make_frame(608, 3'd3, 16'($urandom)), 0, -1, 1);
       sent++;
     end
-    if (model.ports[p].cut_seen == 0) fail($sformatf("port %0d: no FIFO overflow without idle words", p));
+    if (model.ports[p].cut_seen == cuts) fail($sformatf("port %0d: no FIFO overflow without idle words", p));
   endtask
 
   task automatic test_framing();
@@ -1794,6 +1962,11 @@ module lire_tb;
               send_frame(q, make_frame(70, 3'd3, 16'($urandom)), 1);
             end
 
+            // receive clock stopped after nine words of thirteen: the frame ends with an all-zero
+            // end word with error, and the rest of it is discarded
+            send_frame(q, make_frame(400, 3'd3, 16'($urandom)), 0, -1, 0, 8, 40);
+            send_frame(q, make_frame(70, 3'd4, 16'($urandom)), 1);
+
             // runts pass whatever the rules say, and count as FCS errors
             for (int length = 1; length < MIN_FRAME_BYTES; length += 3) begin
               send_frame(q, make_frame(length, 3'd5, 16'($urandom)), 1);
@@ -1813,6 +1986,12 @@ module lire_tb;
     wait (running == 0);
     drain();
     check_all_ports();
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (model.ports[p].cut_seen != 1)
+        fail($sformatf("port %0d: %0d frames cut, expected the one in flight when the receive clock stopped", p,
+                       model.ports[p].cut_seen));
+    end
+    clear_counters();
 
     // FIFO overflow: duplicates of short frames raise the FIFO fill, then a sender on a fast
     // receive clock breaks the idle-word rule until a frame is cut.
@@ -1902,9 +2081,10 @@ module lire_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     for (int p = 0; p < PORT_COUNT; p++) next_seq[p] = 16'($urandom);
     case (test_name)
-      "framing": limit_cycles = 40000;
-      "workload": limit_cycles = 30000;
-      "rules", "resets": limit_cycles = 24000;
+      "framing", "axi": limit_cycles = 40000;
+      "rules": limit_cycles = 36000;
+      "workload", "hold_dup": limit_cycles = 30000;
+      "resets": limit_cycles = 24000;
       default: limit_cycles = 16000;
     endcase
     power_on_reset();
