@@ -153,11 +153,13 @@ Store and insert rules
   ``(t + p) mod 4``, and keeps the start bank in the descriptor.
 * The insert buffer has eight slots, indexed by word number. The port holds
   at most two descriptors: the frame being sent or waiting to be sent, and
-  the next one. The top writes word ``w`` of the next frame into slot ``w``
-  only after the port has taken word ``w`` of the frame before it, as the
-  count of ``insert_take`` pulses shows, so it never writes over a word that
-  has not been sent. Where the frame before has no word ``w``, the slot may
-  be written at once.
+  the next one. The top's write of word ``w`` of the next frame into slot
+  ``w`` lands only after the port has taken word ``w`` of the frame before
+  it, so it never writes over a word that has not been sent. The top asks
+  for that word once the count of ``insert_take`` pulses it has seen is at
+  least 1 and at least ``w - 3``, and the read latency of the replay buffer
+  places the write after the take. Where the frame before has no word ``w``,
+  the slot may be written at once.
 * The port counts live frames that it sends (passed, corrupted or
   duplicated) in a 16-bit count. ``store_release_at`` is that count, before
   the frame itself is counted, plus ``release`` for a hold and plus 0 for a

@@ -137,7 +137,7 @@ Receive framing faults
 Rules
 -----
 
-Each port has ``RULE_COUNT`` rules (8 in this design). A rule is tried on the
+Each port has ``RULE_COUNT`` rules (4 in this design). A rule is tried on the
 first word of every live frame of at least 12 bytes while it is enabled and
 the port's ``impair_enable`` is set. A rule *matches* when all hold:
 

@@ -1,24 +1,28 @@
 Protocol models
 ===============
 
-Two Murphi models check the link-retry and replay rules of Halmahera-LIRE
-before the RTL is written. ``model/retry.m`` follows the frames of one link
-between endpoint A, the block and endpoint B. ``model/replay.m`` follows the
-replay manager and the port's insertion cycle by cycle. Both are checked by
-Rumur with ``make -C model``. The numbers and rules they use are those of the
-*Halmahera-LIRE interface* and the *Integration notes*, at the smallest size
-at which requests collide.
+Two Murphi models check the link-retry and replay rules of Halmahera-LIRE.
+``model/retry.m`` follows the frames of one link between endpoint A, the
+block and endpoint B. ``model/replay.m`` follows the port's store tap and
+insert buffer and the replay manager cycle by cycle, with the registers of
+the RTL. Both are checked by Rumur with ``make -C model``. The numbers and
+rules they use are those of the *Halmahera-LIRE interface*, the *Integration
+notes* and the RTL, at the smallest size at which requests collide.
 
 Running the models
 ------------------
 
 ``make -C model`` generates each verifier into ``build/model/`` (the ``BUILD``
-variable moves it), compiles it with ``cc -O2 -mcx16`` and runs it on two
+variable moves it), compiles it with ``cc -O2 -mcx16`` and runs it on four
 threads with a limit of five minutes. It fails when a verifier reports an
-error or runs out of time. ``make -C model findings`` builds three variants
-of the retry model, two that turn on checks the interface rules do not meet
-and one that lifts the bound on how long a due frame waits (see Findings).
-Each must stop with a counterexample, and its trace is left in
+error or runs out of time. The whole replay model runs past that limit, so
+it is checked in two runs: ``replay-two-ports`` with both ports and every
+check except liveness, and ``replay-liveness`` with port 1 idle and every
+check. ``make -C model findings`` builds four variants, each of which must
+stop with a counterexample: two retry variants that turn on checks the
+interface rules do not meet, one that lifts the bound on how long a due frame
+waits (see Findings), and ``replay-early-refill``, in which the top refills
+an insert slot before any take. The trace of each is left in
 ``build/model/NAME.log``.
 
 .. list-table:: Results
@@ -32,35 +36,44 @@ Each must stop with a counterexample, and its trace is left in
    * - ``retry.m``
      - 3,528,252
      - 11,920,646
-     - 166 s
+     - 115 s
      - no error, both liveness properties proved
-   * - ``replay.m``
-     - 1,278,670
-     - 3,078,264
-     - 229 s
+   * - ``replay-two-ports``
+     - 2,883,781
+     - 4,740,374
+     - 94 s
+     - no error
+   * - ``replay-liveness``
+     - 538,261
+     - 879,047
+     - 106 s
      - no error, liveness proved
    * - ``retry-strict-class``
-     - 627
-     - 1,040
+     - 794
+     - 1,316
      - below 1 s
      - counterexample, finding 1
    * - ``retry-strict-relearn``
-     - 39,077
-     - 91,993
+     - 204,221
+     - 595,817
      - 1 s
      - counterexample, finding 2
    * - ``retry-late-release``
-     - 4,286,848
-     - 14,652,237
-     - 80 s
+     - 86,892
+     - 234,229
+     - 1 s
      - counterexample, finding 3
+   * - ``replay-early-refill``
+     - 47,435
+     - 62,795
+     - 1 s
+     - counterexample, as expected
 
-Most of each run time goes into the liveness proof. Exploration alone takes
-56 s for the retry model and 57 s for the replay model. Run times move by
-about 10% with the load on the machine, which leaves the replay model about
-70 s inside its limit. The state counts of
-the variants change from run to run, because two threads search in parallel
-and stop at the first counterexample.
+Most of the retry and ``replay-liveness`` run times go into the liveness
+proof, which runs on one thread. Run times move by about 10% with the load on
+the machine. The state counts of the variants change from run to
+run, because four threads search in parallel and stop at the first
+counterexample.
 
 Retry model
 -----------
@@ -133,103 +146,122 @@ wrap after 8 frames (finding 2).
 Replay model
 ------------
 
-Every step of the model is one ``core_clk`` cycle of two ports, two banks and
-the page list. Port 0 is offered, between frames, an idle cycle or a frame
-that passes, is dropped, is duplicated or is held, with lengths of one or two
-words, and a duplicate three words long, which must be abandoned. Port 1 only
-stores two-word duplicates, so it competes with port 0 for banks, pages and
-read grants. A page is two words in one row of each bank, the insert buffer
-has two slots, port 0 has 2 credits and port 1 has 1, and the free-page list
-holds 3 pages.
+Every step of the model is one ``core_clk`` cycle of two ports and the top,
+and every register between the store tap, the replay buffer and the insert
+buffer is a variable of the model with the stage at which the RTL has it.
+Port 0 is offered at select, between frames, an idle cycle or a one-word
+frame that passes, an 8-word frame that is dropped, a duplicate of one or 8
+words, a 9-word duplicate that must be abandoned, or an 8-word hold with
+``release`` 1. Port 1 stores one one-word duplicate before port 0 stores
+anything, so it competes for banks and read grants. The replay buffer has
+the design's four banks and 8-word pages, so a page is two rows in each bank.
+Port 0 has 2 credits and 2 pages, port 1 has 1 of each, and port 0 stores at
+most 2 frames in a run.
 
 The model contains the tables and registers of both sides:
 
-* port: live frame state, credits, the sent-frame count, the store tap with
-  ``store_release_at`` and ``store_abort``, the two-entry descriptor table,
-  the insert buffer and the merge point;
-* crossing registers: ``store_*``, ``insert_take``, ``insert_desc_*``,
-  ``insert_*`` data and ``credit_return``, one cycle each;
-* top: the open store, the descriptor queue, the descriptors given to the
-  port with their read counts, the take count, the read stage, the bank
-  arbiters with round-robin priority, the free-page list and the bank
-  contents.
+* port: the select decision with the credits and the sent-frame count, stages
+  4 and 5 of the live stream, the store tap with ``store_release_at`` and
+  ``store_abort``, the FIFO read held for a gap, and the insert buffer with
+  its eight slots and their full bits, both descriptors, the send control,
+  the even and odd output registers and ``insert_take``;
+* top: the input registers, the open store, each port's page list with its
+  ready page, the descriptor queue with the register file's registered read,
+  the count of frames in the port and of takes seen, the read sequencer with
+  one stage per bank and its ``free`` and ``take_frees`` flags, the offer and
+  accept of the bank arbiters and of the port, the bank's two register stages
+  and output register, the crossbar register, and the count of credits owed.
 
-A store word of port ``p`` is written in top cycle ``t`` to bank ``(t + p) mod
-2``, and a bank with a store write in a cycle grants no read. The descriptor
-is written with the last word and can be read from the next cycle. The top
-gives a port a descriptor while the port holds fewer than two, and reads the
-words of the frames it has given in order, one request per port. A granted
-read reaches the insert buffer three cycles later. The port inserts the head
-frame once it is due and all its words are in the buffer, either in an idle
-cycle, which stands for a gap made while the FIFO has room, or over a removed
-live frame at least as long. The top frees a page when it sees the last take
-of its frame or a ``store_abort``, and returns one credit a cycle.
+A store word of port ``p`` in top cycle ``t`` is written to bank ``(t + p) mod
+4``, and a bank with a store write in a cycle offers no read.
 
-The checks are:
+Refill of shared slots
+~~~~~~~~~~~~~~~~~~~~~~
 
-* no store is refused for want of a descriptor or a page;
-* a page is allocated only when free and freed only by its owner, and for
-  each port the credits at the port, the credits on their way back, the pages
-  owned and a store being admitted add up to the port's credits (ownership);
-* every bank read returns the word written for that frame, every slot is
-  empty when written, and every word taken is the next word of the head frame
-  with no gap (data);
-* frames are sent again in the order of their last stored words, and an
-  inserted word never meets a live word that is sent (order);
-* a port never holds more than two descriptors or more descriptors than its
-  credits;
-* every stored frame can be sent again and every credit returned from any
+The second frame in the port uses the insert slots of the frame before it.
+The model follows the RTL's rule exactly:
+
+* The port sends the head frame's word ``i`` in cycle ``S + 1 + i``, where
+  ``S`` is the cycle in which it decides to start, and pulses ``insert_take``
+  in the same cycle. The top registers the pulse, so it sees the take of word
+  ``i`` in cycle ``S + 2 + i``.
+* The top requests word ``w`` of the second frame in a cycle in which the
+  takes it has seen of the frame before, counting one registered in that
+  cycle, number at least 1 and at least ``w - 3``. Where the frame before has
+  no word ``w`` the word is requested at once.
+* A read granted in cycle ``X`` writes slot ``w`` at the end of cycle
+  ``X + 4``. The slot's full bit falls at the end of cycle ``S + 1 + w``, and a
+  write in that cycle wins. The even and odd output registers have taken the
+  old word one or two cycles before.
+
+The earliest grant is in cycle ``S + 2``, so words 0 to 3 land at least 2
+cycles after their old words are sent. Word ``w`` of 4 and above cannot be
+staged before words 0 to ``w - 4`` are accepted, one a cycle, so it lands at
+least 3 cycles after its old word. The ``w - 3`` term therefore never holds a
+read back. Runs with ``w - 4`` and ``w - 5`` in its place explore the same
+2,883,781 states without an error. Only the first take is needed, and
+``replay-early-refill`` shows it, where the second frame's word 0 overwrites a
+slot whose word has not been sent.
+
+Checks
+~~~~~~
+
+* No store is refused for want of a ready page or a descriptor.
+* A page is taken only from the port's ready page and freed only by its own
+  port while it holds a stored frame, and for each port the credits at the
+  port, those on their way back, those owed, the stores applied and not yet
+  admitted, and the pages owned add up to the port's credits (ownership).
+* Every bank read returns the word written for that page and index, a slot is
+  written only when its full bit is clear or falls in that cycle, and every
+  word sent is the next word of the head frame (data).
+* Frames are sent again in the order of their last stored words, a word
+  inserted into removed slots always meets a removed word at stage 5, and no
+  live word reaches select while a gap word is there (order).
+* The port never receives a third descriptor, and the assertions of the
+  replay manager (a take with a frame in the port, room in the descriptor
+  queue, room in the count of credits owed, a store word inside its page)
+  hold.
+* Every stored frame can be sent again and every credit returned from any
   state (liveness, which also rules out deadlock).
 
 Decisions
 ~~~~~~~~~
 
-* The rule that slot ``w`` of the next frame is written only after word
-  ``w`` of the frame before has been taken says nothing when the frame before
-  is shorter than ``w + 1`` words. Read literally it never lets the word be
-  written. We let the top write such a word at once, which the model shows is
-  safe, because the frame before the current one has left the buffer.
-* The top frees a page and owes a credit when it sees the last
-  ``insert_take`` of the frame or ``store_abort``, and keeps a count of the
-  credits it owes. The model never needs more than one credit a cycle,
-  because an abort comes with a live word and a last take with an inserted
-  word, and the two cannot share a cycle on one port. This holds only while
-  both signals take the same number of cycles to reach the page list.
-* A page freed in a cycle can be allocated from the next cycle on. Pages are
-  allocated lowest first.
+* Live frames enter the model at select. The FIFO read runs three cycles
+  ahead of select, so a gap that the port decides in cycle ``S`` keeps live
+  words off select from ``S + 4`` for the stored frame's length. A gap starts
+  only when the live frame at select ends within three cycles, because it is
+  then no longer being read.
+* The FIFO is taken to have room for every gap, so a due and ready frame
+  waits only for a live frame to end or for one being removed.
+* The span of a removed frame is its exact length. In the design it can be
+  shorter, which only keeps a stored frame out of that frame's slots.
 * The sent-frame count is modulo 4, due at a distance below 2, and is cleared
   while the port has no stored frame. A due frame that waits for two further
   live frames is therefore no longer due until the count wraps, as in the
   design after 2^15 frames. This only delays the frame.
-* Each crossing between port and top is one register here, where the design
-  has one on each side. Every decision that uses a crossing waits for it, so
-  a longer crossing only adds delay.
+* Pages are kept per port, lowest first, with one page taken out as the ready
+  page, as the page list does.
 
 Left out
 ~~~~~~~~
 
-Frame bytes (a word is known by its page and index), the 10-stage pipeline
-(the merge point stands for it), FIFO fill (an idle cycle stands for room in
-the FIFO), ports 2 and 3 and banks 2 and 3, the descriptor register file's
-read latency, holds longer than a page, reads staged per bank (the model
-keeps one request per port), core reset, and more than 3 stored frames on
-port 0 and 1 on port 1 in one run. The budgets keep the run under five
-minutes, and without them the model ran past ten minutes.
-
-The main checks were seen to fail on deliberately broken copies: port 0
-ignoring acknowledgements (271 states), the top writing the next frame's
-word without waiting for the take (24,286 states), and an abort that frees
-its page without returning the credit (1,065 states). A fourth copy, in
-which the top drops every credit it owes beyond one a cycle, explored the
-whole state space without breaking a check (its liveness proof was stopped
-by the time limit), which is how we know that one credit a cycle is enough.
+Frame bytes (a word is known by its page and index), stages 6 to 10 (the
+merge at stage 6 stands for them), FIFO fill and room, ports 2 and 3, holds
+with another ``release``, frames of 2 to 7 words on port 0, core and receive
+resets, and more than 2 stored frames on port 0 and 1 on port 1. With these
+budgets no page or credit is used twice in a run. Port 1 stores only before
+port 0's first store. Liveness is proved with port 1 idle, because the whole
+model, both ports with the liveness proof, explored its 2,883,781 states in
+95 s and then had 2,725,385 of its 2,813,973 liveness constraints still open
+when the five minutes ran out.
 
 Findings
 --------
 
 The retry model finds three places where the interface rules do not give
 what a user of the retry window would expect. The replay model found no
-fault in the replay rules.
+fault in the replay rules or in the RTL's slot refill.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +349,15 @@ which it is sent. Testbench case:
    NAK due and before the NAK. The bench logs the count, and checks it once
    the specification gives a limit.
 
-The replay model's broken copy that skipped the take rule gives a case for
-the insert buffer as well:
+The ``replay-early-refill`` variant gives two cases for the insert buffer,
+the first from its counterexample and the second at the earliest refill of
+the RTL's rule:
 
+#. Port 0 has a duplicate rule with ``nth`` 1 and receives two one-word
+   frames with one or two idle words between them, then idle words. Port 1
+   duplicates a one-word frame in the cycle before port 0's first or in the
+   same cycle.
 #. Port 0 has a duplicate rule with ``nth`` 1 and receives two back-to-back
-   one-word frames, then idle words.
-#. Expected: each frame leaves once as itself and once as its copy, the
-   copies in arrival order, each with its own bytes.
+   8-word frames, then idle words.
+#. Expected in both: each frame leaves once as itself and once as its copy,
+   the copies in arrival order, each with its own bytes.

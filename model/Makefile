@@ -2,11 +2,12 @@ BUILD ?= ../build/model
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS = -O2 -mcx16
-THREADS = 2
+THREADS = 4
+CAPACITY = 8388608
 TIME_LIMIT = 300
 
-MODELS = retry replay
-VARIANTS = retry-strict-class retry-strict-relearn retry-late-release
+MODELS = retry replay-two-ports replay-liveness
+VARIANTS = retry-strict-class retry-strict-relearn retry-late-release replay-early-refill
 
 .PHONY: all findings clean
 
@@ -21,10 +22,20 @@ all: $(MODELS:%=$(BUILD)/%.verifier)
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# The whole replay model does not finish in the time limit, so it runs twice:
+# with both ports and without the liveness property, and with port 1 idle
+# and the liveness property.
+$(BUILD)/replay-two-ports.m: replay.m | $(BUILD)
+	sed '/^liveness/,$$d' $< > $@
+
+$(BUILD)/replay-liveness.m: replay.m | $(BUILD)
+	sed 's/^  BACKGROUND_BUDGET: 1;/  BACKGROUND_BUDGET: 0;/' $< > $@
+
 # FINDINGS
 
-# Each variant turns on one check that the interface rules do not meet, or
-# lifts the bound on a due frame's wait, so it must stop with a counterexample.
+# Each variant turns on one check that the interface rules do not meet, lifts
+# the bound on a due frame's wait, or breaks the refill rule of the insert
+# slots, so it must stop with a counterexample.
 findings: $(VARIANTS:%=$(BUILD)/%.verifier)
 	for variant in $(VARIANTS); do \
 	  echo "== $$variant"; \
@@ -43,13 +54,16 @@ $(BUILD)/retry-strict-relearn.m: retry.m | $(BUILD)
 $(BUILD)/retry-late-release.m: retry.m | $(BUILD)
 	sed 's/^  OVERTAKE_MAX: 1; /  OVERTAKE_MAX: 8; /' $< > $@
 
+$(BUILD)/replay-early-refill.m: replay.m | $(BUILD)
+	sed -e 's/^  REFILL_AFTER: 1;/  REFILL_AFTER: 0;/' -e '/^liveness/,$$d' $< > $@
+
 # BUILD
 
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --threads $(THREADS) --output $@ $<
+	$(RUMUR) --threads $(THREADS) --set-capacity $(CAPACITY) --output $@ $<
 
 $(BUILD)/%.c: $(BUILD)/%.m
-	$(RUMUR) --threads $(THREADS) --output $@ $<
+	$(RUMUR) --threads $(THREADS) --set-capacity $(CAPACITY) --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
