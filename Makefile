@@ -104,13 +104,15 @@ endef
 
 # The top is placed with the partition's abstract and its timing views, each
 # written from the routed partition in a session of one corner.
-PORT_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/lire_port/lire_port_$(corner).lib)
-$(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/final.sha FORCE
+# PORT_VIEW_STAGE=post_cts writes them from the partition's tree instead, so
+# that the top can start while the partition routes.
+PORT_VIEW_STAGE ?= final
+$(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/$(PORT_VIEW_STAGE).sha FORCE
 	@flow/stamp.sh $@ $< flow/abstract.tcl
-$(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/final.odb
-	$(call run,lire_port,abstract_slow,CORNER=slow $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_typical,CORNER=typical $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_fast,CORNER=fast $(OPENROAD) flow/abstract.tcl)
+$(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/$(PORT_VIEW_STAGE).odb
+	$(call run,lire_port,abstract_slow,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run,lire_port,abstract_typical,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=typical $(OPENROAD) flow/abstract.tcl)
+	$(call run,lire_port,abstract_fast,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=fast $(OPENROAD) flow/abstract.tcl)
 
 $(eval $(call level_rules,lire_port,,,))
 $(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef,$(BUILD)/lire_port/final.gds))
@@ -156,7 +158,7 @@ signoff-lire_top: $(BUILD)/lire_top/final.gds $(BUILD)/lire_port/lire_port.lef
 
 signoff: signoff-lire_port signoff-lire_top xcheck scan-shift flat-timing targets
 
-ci: ci-place ci-floorplan check-floorplan-fails ci-signoff
+ci: ci-place ci-floorplan check-floorplan-fails ci-signoff xcheck-lire_port xcheck-fails
 
 model:
 	$(MAKE) -C model

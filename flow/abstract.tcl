@@ -4,10 +4,21 @@ set timing_view 1
 set ::clock_tree_built 1
 set view_corner $::env(CORNER)
 set corners [list $view_corner]
-set input $::env(BUILD_DIR)/final.odb
+set view_stage $::env(VIEW_STAGE)
+set input $::env(BUILD_DIR)/$view_stage.odb
 source flow/load.tcl
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+
+# PARASITICS
+# Views from the routed partition read its extraction. Views written right
+# after the tree, which let the top start before the partition is routed,
+# use the placement estimate.
+if {$view_stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # FORWARDED CLOCK
 # The model cannot carry tx_fclk as a clock that passes through, so its path

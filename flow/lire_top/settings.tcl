@@ -21,7 +21,7 @@ set utilisation 52   ;# percent, starting figure
 set die_width 560.0
 set die_height 279.72
 set core_area {0.54 1.08 559.44 278.64}
-set floorplan_steps {macros regions}
+set floorplan_steps {macros regions clock_roots}
 set cell_steps {}
 set tap_distance 25
 set min_routing_layer M2
@@ -93,6 +93,7 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_steps_before {memory_clocks_detach}
 set cts_steps_after {memory_clocks_attach}
+set memory_clock_buffer BUFx12_ASAP7_75t_L
 set forwarded_outputs {tx0_* tx1_* tx2_* tx3_*}
 set setup_margin 10   ;# ps
 set hold_margin 10    ;# ps
