@@ -22,7 +22,11 @@ repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # SETUP REPAIR
+# Repair once cloned the top's fab_clk select, which split its registers
+# between two clock roots, so the clock selects are left alone here.
+set_dont_touch [get_cells $clock_root_cells]
 repair_timing -setup -repair_tns 100 -verbose
+unset_dont_touch [get_cells $clock_root_cells]
 
 # DETAILED PLACEMENT
 global_connect

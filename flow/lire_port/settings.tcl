@@ -41,6 +41,7 @@ set place_density 0.68
 set routing_adjustment 0.25
 
 # REPAIR
+set clock_root_cells {u_rx_clock_select}
 
 # SCAN
 # Eight chains of equal length. Each holds its share of the receive flops,

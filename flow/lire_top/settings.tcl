@@ -21,7 +21,7 @@ set utilisation 52   ;# percent, starting figure
 set die_width 560.0
 set die_height 279.72
 set core_area {0.54 1.08 559.44 278.64}
-set floorplan_steps {macros regions clock_roots}
+set floorplan_steps {macros regions}
 set cell_steps {}
 set tap_distance 25
 set min_routing_layer M2
@@ -74,6 +74,7 @@ set place_density 0.45
 set routing_adjustment 0.25
 
 # REPAIR
+set clock_root_cells {u_core_clock_select u_cfg_clock_select u_fab_clock_select}
 
 # SCAN
 # Eight chains of the top's own flops, each shorter than a partition's. Each
