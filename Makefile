@@ -12,7 +12,7 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: xcheck xcheck-lire_port xcheck-lire_top xcheck-fails scan-shift scan-shift-lire_port scan-shift-lire_top scan-shift-fails
-.PHONY: signoff signoff-lire_port signoff-lire_top flat-timing targets
+.PHONY: signoff signoff-lire_port signoff-lire_top flat-timing targets flat-timing-fails targets-fails
 .PHONY: all ci ci-place ci-floorplan ci-signoff model check-floorplan check-floorplan-fails FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
 
@@ -146,6 +146,51 @@ ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
 	signoff run signoff/lire_port.toml --only coverage
 	signoff run signoff/lire_port.toml --early $(BUILD)/lire_port/global_place.odb
 	signoff run signoff/lire_top.toml --early $(BUILD)/lire_top/synth.v
+
+# FLAT TIMING AND TARGETS
+# The four placed partitions timed flat in the top, one sta session a corner,
+# and the targets that the sign-off command does not measure. The inputs are
+# build/lire_port and build/lire_top, or PORT_DIR and TOP_DIR.
+STA := sta -no_init -no_splash -threads 4 -exit
+FLAT_CASES := flat_spef_wrong_instance flat_spef_missing flat_partition_missing flat_rx_budget_late
+TARGETS_CASES := targets_slvt_swap targets_no_utilisation
+
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@status=0; for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/flat $(STA) scripts/flat_timing.tcl > $(BUILD)/flat/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(ERROR|MISS|FLAT TIMING)' $(BUILD)/flat/flat_timing_$$corner.log; \
+	done; exit $$status
+
+targets:
+	@mkdir -p $(BUILD)/flat
+	TARGETS_OUT=$(BUILD)/flat $(OPENROAD) scripts/targets.tcl 2>&1 | tee $(BUILD)/flat/targets.log
+
+# Each bad input must stop the flat timing, and for its own reason.
+flat-timing-fails:
+	@mkdir -p $(BUILD)/flat/cases
+	@for case in $(FLAT_CASES); do \
+	  if FLAT_CASE=tests/cases/$$case.tcl FLAT_OUT=$(BUILD)/flat/cases/$$case \
+	      FLAT_DOC=$(BUILD)/flat/cases/$$case/port_budgets.rst $(STA) scripts/flat_timing.tcl \
+	      > $(BUILD)/flat/cases/$$case.log 2>&1; then \
+	    echo "flat_timing passed the bad input $$case"; exit 1; \
+	  fi; \
+	done
+	grep "^ERROR .* loaded nets without parasitics, first driver u_port2/" $(BUILD)/flat/cases/flat_spef_wrong_instance.log
+	grep "^ERROR .* loaded nets without parasitics, first driver u_port3/" $(BUILD)/flat/cases/flat_spef_missing.log
+	grep "^ERROR u_port0 is not linked to the partition's netlist" $(BUILD)/flat/cases/flat_partition_missing.log
+	grep "^MISS u_port1 rx_setup: " $(BUILD)/flat/cases/flat_rx_budget_late.log
+
+targets-fails:
+	@mkdir -p $(BUILD)/flat/cases
+	@for case in $(TARGETS_CASES); do \
+	  if TARGETS_CASE=tests/cases/$$case.tcl TARGETS_OUT=$(BUILD)/flat/cases/$$case \
+	      $(OPENROAD) scripts/targets.tcl > $(BUILD)/flat/cases/$$case.log 2>&1; then \
+	    echo "targets passed the bad input $$case"; exit 1; \
+	  fi; \
+	done
+	grep "^MISS lire_port SLVT share" $(BUILD)/flat/cases/targets_slvt_swap.log
+	grep "^ERROR lire_top has no starting_utilisation property" $(BUILD)/flat/cases/targets_no_utilisation.log
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and

@@ -51,7 +51,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route \
+detailed_route -droute_end_iter $route_end_iterations \
   -output_drc $build/route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS

@@ -26,13 +26,15 @@ proc clock_root {net} {
 }
 
 # A domain is named after its root: the clock port or the select's instance.
+# The tree builder may clone a select to serve two distant groups of its
+# registers (clone_N_NAME), and a clone belongs to the domain of its select.
 proc root_name {net} {
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
+      return [regsub {^clone_[0-9]+_} [[$iterm getInst] getName] {}]
     }
   }
   return [$net getName]

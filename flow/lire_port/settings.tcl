@@ -66,5 +66,6 @@ set hold_margin 10    ;# ps, flat timing reads a partition's hold a few ps worse
 
 # ROUTING
 set route_threads 8
+set route_end_iterations 64
 set route_fanout_limit 1000
 set route_iterations 50

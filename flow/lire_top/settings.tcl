@@ -101,5 +101,6 @@ set hold_margin 10    ;# ps
 
 # ROUTING
 set route_threads 8
+set route_end_iterations 20   ;# bounded so that a top's route ends within a session
 set route_fanout_limit 1000
 set route_iterations 10
