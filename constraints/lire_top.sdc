@@ -93,3 +93,10 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 # Removal on a synchronizer's first stage has no meaning, since the second stage resolves it.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
+
+# SCAN CROSSINGS
+# Each of the top's chains passes from cfg_clk to fab_clk and from fab_clk to core_clk through a
+# lockup latch, and no functional path joins those clocks. With scan_en low no flop takes its scan
+# input, and shift mode times these paths on scan_clk alone.
+set_false_path -from [get_clocks cfg_clk] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -to [get_clocks core_clk]

@@ -151,12 +151,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCHING
+# Each scan port gets a buffer of its own, as the floorplan gave every other
+# port, placed at the pin's end of the net.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {net bterm} {
+  global block port_buffer_master
+  set name [string map {[ _ ] ""} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
 set lockup_master [$db findMaster $lockup_cell]
 set lockups 0
 set chain_records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $scan_chains $chain] scan_in scan_out
-  set previous_net [[$block findBTerm $scan_in] getNet]
+  set previous_net [port_buffer [[$block findBTerm $scan_in] getNet] [$block findBTerm $scan_in]]
   set previous_domain ""
   set cells {}
   foreach item [lindex $members $chain] {
@@ -194,8 +210,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy $tie
     }
   }
-  [$block findBTerm $scan_out] disconnect
-  [$block findBTerm $scan_out] connect $previous_net
+  set out_bterm [$block findBTerm $scan_out]
+  $out_bterm disconnect
+  $out_bterm connect [port_buffer $previous_net $out_bterm]
   if {[llength [$out_net getBTerms]] == 0 && [llength [$out_net getITerms]] == 0} {
     odb::dbNet_destroy $out_net
   }
