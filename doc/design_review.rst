@@ -83,7 +83,8 @@ the ``+test=`` runs of the top-level testbench.
      - The register files move into the SRAM row, and the top may route M6
        and M7 over the partitions. Demand on M4 and M6 across the cut is held
        to about 70% at the first floorplan, or the crossbar band grows.
-     - flow run "top global route (R6)", planned and not yet made
+     - runs ``top-route-1`` (at placement) and ``top-route-2`` (after the
+       clock tree)
    * - R7
      - 10,000 scan flops take 74% of the 4,901 µm² that 58% of a
        130 × 65 µm partition allows. With 0.12 µm² for each other cell the
@@ -100,8 +101,8 @@ the ``+test=`` runs of the top-level testbench.
      - medium
      - Each partition selects its own ``rx_fclk`` next to its pin and has a
        ``scan_clk`` port.
-     - flow run "flat receive timing per instance (R8)", planned and not yet
-       made
+     - ``make flat-timing`` (``scripts/flat_timing.tcl``) on the routed top,
+       not yet run; the partition alone in ``port-route-1``
    * - S1
      - A duplicate or hold fires while the top has no free page or
        descriptor. The top refuses the store, but the frame has already left
@@ -180,9 +181,17 @@ State of the covering runs
 On the commit that sets ``RULE_COUNT`` to 4, all twelve bench runs pass,
 including every run named above. The first top global route (run
 ``top-route-1`` in ``runs/``) covers R6: the crossbar band reached 80 to 90%
-of its horizontal tracks and the route overflowed in 249 tiles, so the
-crossbar and pass-through are to be moved up to M7 over the partitions. R8
-has no run yet, because flat timing needs the clock trees.
+of its horizontal tracks and the route first overflowed in 249 tiles. With
+the fabric stages fenced between the banks it routed with no overflow. After
+the clock tree and repair (run ``top-route-2``) it overflowed again, on M6,
+with 10,361 hold buffers from a constraint fault since fixed, so R6 is open
+until the next top pass routes.
+
+R8 needs flat timing of the routed top. The partition alone (run
+``port-route-1``) shows its own half: the receive clock's mean arrival at the
+registers is 258 ps at SS, and receive hold is met by 12.4 ps at SS and
+4.5 ps at FF with the partition's own select next to its pin. The flat
+figure per instance is not yet measured.
 
 Two further cases came from the retry model (*Protocol models*) after the
 second review. A window learnt from a retransmission after a core reset

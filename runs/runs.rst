@@ -2,10 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV derate and the locked uncertainties, with
-ideal clocks, since no clock tree is built yet. Hold is not repaired before
-the clock tree, so its column is left empty. Area is the placed standard-cell
-area of the level.
+(SS, 0.63 V, 100 C) with 5% OCV derate and the locked uncertainties. Runs up
+to placement have ideal clocks and no hold repair. Routed runs give the
+sign-off command's figures, with extracted parasitics. Area is the placed
+standard-cell area of the level.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,23 @@ area of the level.
      - not run
      - not run
      - 79,718 (51%)
+   * - `port-route-1 <port-route-1.rst>`_
+     - 3781540 to cdea0f8 (RTL 92ffb30)
+     - lire_port
+     - GDS, whole sign-off run
+     - -41.8 (tx_error), -16.6 (core)
+     - -167 core; shift hold -1,616
+     - +12.4 SS, +4.5 FF; shift -158.8
+     - 0
+     - 0 router, 0 deck markers
+     - 7,442 (63.3%)
+   * - `top-route-2 <top-route-2.rst>`_
+     - 48a3961 to cdea0f8 (RTL 92ffb30)
+     - lire_top
+     - global route after the tree (stopped)
+     - -214.9 (scan lockup paths)
+     - not read
+     - -259.0
+     - 1,252 (M6 1,199)
+     - not run
+     - not read

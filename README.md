@@ -13,35 +13,42 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Top after placement](runs/img/lire_top_placed_3.png)
+![Partition after routing](runs/img/lire_port_routed_1.png)
 
-**The design is not signed off.** It has been synthesized at full size and
-placed at both levels. Clock trees, scan stitching, routing, GDS and the full
-sign-off run are the next work.
+**The design is not signed off.** The partition has been taken through clock
+trees, scan stitching, routing and GDS, and through its first whole sign-off
+run (`port-route-1`), which leaves six checks open. The top's first pass
+stopped at global route after its clock tree with overflow (`top-route-2`).
 
 ## Targets and measured results
 
-Figures are from the runs named, with the commit each was made on. Slack is
-at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derate and the locked
-uncertainties, before any clock tree (ideal clocks). Nothing here has been
-through the sign-off command's timing, layout or deck checks yet.
+Figures are from the runs named, with the commit each was made on. Sign-off
+figures are the sign-off command's, at SS (0.63 V, 100 C) unless a corner is
+named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
 | Replay buffer throughput | at least 3.5 accesses per cycle | **2.76, missed** | bench `workload`, 92ffb30 |
-| Bench runs | all pass | 12 of 12 pass | bench, 92ffb30 |
-| Protocol models | no error, no deadlock | both pass (3.5 and 1.3 million states) | `make model`, ad2d126 |
-| Partition setup at placement | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
-| Partition setup at global route | | -23.3 ps, TNS -484 ps | `port-place-1`, 30ff0e7 |
-| Top setup at placement | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Top setup at global route | | -225 ps (AXI ready outputs, fixed since) | `top-route-1`, 30ff0e7 to fd11ab0 |
-| Top global route overflow | 0 | 0 | `top-route-1`, 30ff0e7 to fd11ab0 |
-| Partition starting utilisation | 58% | 58% (130 x 93.96 um) | floorplan check, 3ea6199 |
-| Top starting utilisation | 52% | 50.8% (560 x 279.72 um, within the check's -2 points) | floorplan check, 7b8680b |
-| SLVT share | at most 25% of cells | under 0.1% (all LVT but a few repaired cells) | `port-place-1`, `top-route-1` |
+| Bench runs | all pass | 12 of 12 pass | sign-off bench, `port-route-1` |
+| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | sign-off coverage, b5fb78b |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 28 of 30, 18 of 20 (partition draw) | sign-off mutants, b5fb78b and `port-route-1` |
+| Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 2.9 M and 0.5 M states in two cut-down runs) | `make model`, 7c09c13 |
+| Partition setup, func | 0 ps | **-16.6 ps at SS** (16 endpoints), +16.0 TT, +47.6 FF; transmit output **-41.8 ps** at `tx_error` | `port-route-1` |
+| Partition hold, func | 0 ps | +12.4 ps SS, +4.5 ps FF | `port-route-1` |
+| Partition hold, shift | 0 ps | **-158.8 ps SS** (scan inputs, 14 endpoints) | `port-route-1` |
+| Partition clock slew | 60 ps | **61.55 ps at TT** (8 pins) | `port-route-1` |
+| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-1` |
+| Partition static IR drop | 1.0% | 0.28% (1.98 mV) | `port-route-1` |
+| Partition power | | 19.7 mW on the workload | `port-route-1` |
+| rx_fclk insertion and spread | 350 ps, 80 ps | partition alone: 258 ps mean arrival; flat figure needs the routed top | `port-route-1` |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | partition alone: 267 ps latency, 166 ps skew counting clock gates; flat figure needs the routed top | `port-route-1` |
+| Starting utilization | 58% and 52% | 58.0% and 52.0% | `scripts/targets.tcl`, partition of `port-route-1` and placed top |
+| SLVT share | at most 25% | 0.1% (partition), 0.0% (top), 0.1% overall | `scripts/targets.tcl`, same inputs |
+| Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, c61ae5f |
+| Top global route overflow | 0 | 0 at placement (`top-route-1`); **1,252 after the clock tree** (`top-route-2`) | see records |
 | Size | about 114,000 cells | **about 174,800 synthesized** (4 x 34,590 + 36,400) | synthesis, 92ffb30 |
-| Receive and transmit budgets in place, clock insertion and skew, IR drop, DRC, LVS | requirements 2, 3 and 7 | not measured: no clock tree or routing yet | |
+| Transmit window, receive budgets in place, flat clock targets, top IR drop | requirements 2, 3 and 7 | not measured: no routed top | |
 
 ## Documents
 
@@ -55,48 +62,94 @@ The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
 | Halmahera-LIRE design review | Review findings, their fixes and the runs that cover them |
 | Protocol models | The Murphi models of the retry protocol and the replay pipeline |
 | Runs | The run table and a record of each run that decided something |
+| Port budgets | The per-instance table of requirements 2 and 3, written by `scripts/flat_timing.tcl` (not yet written) |
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the sign-off command,
-which judges every level), Yosys with `read_slang`, OpenROAD, Verilator 5,
-Icarus Verilog, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+which judges every level), Yosys with `read_slang`, OpenROAD and its `sta`,
+KLayout with its Python module (`$PYTHON_EXE` for the GDS merge), Verilator 5,
+Icarus Verilog, Python 3, GNU make, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs the Debian
+package `rumur`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run` |
-| `make place-lire_port`, `make place-lire_top` | Synthesis through global route of one level |
-| `make model` | Both Murphi models (about 4 minutes each) |
-| `signoff run signoff/lire_top.toml` | The sign-off command on the top |
+| `make layout-lire_port`, `make layout-lire_top` | One level from synthesis to GDS |
+| `make place-lire_port`, `make place-lire_top` | Synthesis through the early global route of one level |
+| `make -k signoff` | Both levels to GDS, the sign-off command on each, and the checks below |
+| `make xcheck`, `make scan-shift`, `make flat-timing`, `make targets` | The project's own checks (see below) |
+| `make model` | Both Murphi models |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` on the top, the
-partition's flow through global placement with its constraint, macro and
-supply checks, the floorplan check and its failing case, and
-`signoff run --early` on both levels.
+Each stage saves a database under `build/LEVEL/` and runs again only when
+the content of its inputs changes. `PORT_VIEW_STAGE=post_cts` writes the
+partition's timing views from its tree, so that the top can start while the
+partition routes.
+
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on
+the top and the coverage check on the partition, the partition's flow
+through global placement with its constraint, macro and supply checks, the
+floorplan check and its failing case, `signoff run --early` on both levels,
+and the four-state reset check with its failing case.
+
+### Own checks
+
+The sign-off command is the judge. These scripts cover what it does not
+measure, and each is seen to fail on a bad input kept in `tests/cases/`
+(`make check-floorplan-fails`, `xcheck-fails`, `scan-shift-fails`,
+`flat-timing-fails`, `targets-fails`).
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, routing layers |
+| `scripts/xcheck.py` | four-state Icarus simulation of each level's netlist: no control output unknown after reset |
+| `scripts/scan_shift.py` | a random pattern shifted through every chain of the routed netlists |
+| `scripts/flat_timing.tcl` | flat timing of the four partitions in the top: the per-instance port budget table |
+| `scripts/targets.tcl` | starting utilization and SLVT share |
 
 ## What is open
 
-- The design is placed, not routed. Clock trees, hold repair, scan stitching,
-  detailed routing, GDS and the full sign-off run come next. `signoff/pending`
-  lists every check that cannot pass yet, with its reason.
-- The replay throughput is 2.76 accesses per cycle against 3.5. The port's
-  insert buffer shares eight slots between two stored frames, which paces
-  insertions. A buffer of two whole frames is the planned fix.
+`signoff/pending` lists every check that does not pass, with its figure.
+
+- Partition, from `port-route-1`: setup -16.6 ps in the register read mux,
+  transmit output setup -41.8 ps at `tx_error`, shift hold -158.8 ps from
+  the scan inputs, 15 scan ports without a port buffer, clock slew 61.55 ps
+  on 8 pins, and gate-level simulation, which stops at the first clock edge
+  on a top assertion that fires before reset on random start values. The
+  scan port buffers and the scan input hold repair are in the flow since
+  9001ece and await the next partition run. The run was not recorded with
+  `--record`.
+- Top: the first pass after the clock tree ended at global route with 1,252
+  overflowing edges, 1,199 of them on M6 (`top-route-2`). That pass used
+  early partition views and carried 10,361 hold buffers on lockup paths
+  between cfg_clk, fab_clk and core_clk, which no functional path joins. Those
+  clock pairs are false paths since 9001ece. No routed top, top GDS, top
+  sign-off run or flat timing exists yet, so requirements 2 and 3 in place,
+  the flat clock targets and the top's IR drop are not measured.
+  `doc/port_budgets.rst` is not written for that reason.
+- Replay throughput is 2.76 accesses per cycle against 3.5. A trial with 8
+  more send slots in the port reached 3.12 to 3.15 for 11% more partition
+  cells and an earlier credit return, and was not kept. Duplicates need FIFO
+  gaps that line rate seldom leaves, so more gap room or a change in the
+  replay manager is the next step.
 - The design is about 53% larger than planned, with `RULE_COUNT` at 4, the
-  least the requirements accept. The FIFO, the insert buffer and the CRC-32
-  data term are the largest units of the partition, and the counters and
-  crossbar of the top.
-- The top's AXI ready outputs missed setup by 213 ps at placement until a
-  `cfg_clk` synchronizer of the core reset gated them (`top-place-2`). The
-  top has not been globally routed with 4 rules yet. The store slot phase,
-  which fans out to about 2,200 crossbar selects, was the next worst path at
-  global route (-89 ps).
-- Mutants run in CI and pass their bars (27 of 30 and 17 of 20 caught), but
-  six survivors still need better tests: a counter's read of bit 27, a
-  counter's clear index, the descriptor register file's write enable, the
-  insert buffer's head error flag, bit 8 of the window relearn test, and one
-  rule register's byte strobe. Coverage joins CI at RTL freeze.
-- RTL freeze is not declared.
+  least the requirements accept.
+- Three mutants survive in the top's draw: `ack_ahead[8]` in the retry
+  window is redundant when the acknowledgement equals the next sequence
+  number, the descriptor register file's write enable stuck at 1 writes only
+  free slots while at most 62 descriptors are held, and a counter's bit 27
+  needs 2^27 events. Both bars pass.
+- `make ci` took 1,812 s on a clean clone of 48a3961 on a loaded machine,
+  against an aim of 20 minutes.
+- `make signoff` has not run end to end from a clean checkout.
+
+## RTL freeze
+
+The RTL is frozen at 92ffb30, the last commit that changed `rtl/`. No run of
+this pass, review finding or failing test has called for an RTL change
+since, except the gate-level assertion above and the throughput goal. From
+here an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
