@@ -34,6 +34,8 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | sign-off coverage, b5fb78b |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 28 of 30, 18 of 20 (partition draw) | sign-off mutants, b5fb78b and `port-route-1` |
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 2.9 M and 0.5 M states in two cut-down runs) | `make model`, 7c09c13 |
+| Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
+| Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
 | Partition setup, func | 0 ps | **-16.6 ps at SS** (16 endpoints), +16.0 TT, +47.6 FF; transmit output **-41.8 ps** at `tx_error` | `port-route-1` |
 | Partition hold, func | 0 ps | +12.4 ps SS, +4.5 ps FF | `port-route-1` |
 | Partition hold, shift | 0 ps | **-158.8 ps SS** (scan inputs, 14 endpoints) | `port-route-1` |
