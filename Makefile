@@ -143,7 +143,7 @@ check-floorplan-fails: $(BUILD)/lire_port/global_place.odb
 # partition's CI placement and on the top's netlist.
 ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
 	signoff run signoff/lire_top.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/lire_port.toml --only coverage
+	signoff run signoff/lire_port.toml --only coverage --out $(BUILD)/signoff/lire_port.coverage
 	signoff run signoff/lire_port.toml --early $(BUILD)/lire_port/global_place.odb
 	signoff run signoff/lire_top.toml --early $(BUILD)/lire_top/synth.v
 
