@@ -56,3 +56,31 @@ map of this pass was not read before the session ended. The likely causes are
 the clock nets, which route on M4 to M7, and the 10,361 hold buffers on the
 lockup paths. The next pass reruns the top with the SDC fix, which removes
 those buffers, and reads the congestion map before detailed routing.
+
+Second pass
+-----------
+
+The top was run again from its floorplan with the scan-crossing exceptions
+(flow of 25e0f71, the same early partition views rebuilt). Hold repair after
+the tree still inserted 11,054 buffers, from a worst hold slack of -313.4 ps
+at ``u_register_bridge/reg_addr[7]``, and setup ended at -148.8 ps at
+``scan_out[7]``. The tree report shows why (latencies as the tree step
+reports them)::
+
+    cfg_clk   107.8 to 243.5 ps
+    core_clk  286.2 ps at the registers, 847.2 ps at the memory clock pins
+    fab_clk   210.0 to 401.6 ps
+
+- cfg_clk and core_clk are related clocks with aligned source edges, but the
+  small cfg_clk tree arrives well before the core_clk tree, so every path
+  from the register bridge's cfg_clk side into core_clk needs hold padding.
+  The cfg_clk tree needs delay at its root to meet the core_clk registers'
+  mean arrival.
+- A memory fed over a wire of up to 142 um from the nearest free leaf is
+  clocked up to 560 ps after its registers. The memories need leaves of
+  their own near the SRAM row, built by the tree builder with the register
+  tree's latency as their target.
+- ``scan_out`` in functional mode carries the partitions' chains through the
+  top with the partitions' own north budget on both sides of the boundary,
+  which adds up to more than a period. Those outputs need a budget that
+  counts the partition's part.
