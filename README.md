@@ -128,7 +128,10 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
   overflowing edges, 1,199 of them on M6 (`top-route-2`). That pass used
   early partition views and carried 10,361 hold buffers on lockup paths
   between cfg_clk, fab_clk and core_clk, which no functional path joins. Those
-  clock pairs are false paths since 9001ece. No routed top, top GDS, top
+  clock pairs are false paths since 9001ece. A second pass with them still
+  needed 11,054 hold buffers, because the cfg_clk tree arrives well before
+  the related core_clk tree and the memories, fed from distant free leaves,
+  are clocked up to 560 ps late; the record names the fixes. No routed top, top GDS, top
   sign-off run or flat timing exists yet, so requirements 2 and 3 in place,
   the flat clock targets and the top's IR drop are not measured.
   `doc/port_budgets.rst` is not written for that reason.
