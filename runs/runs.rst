@@ -80,3 +80,13 @@ standard-cell area of the level.
      - 1,252 (M6 1,199)
      - not run
      - not read
+   * - `top-route-2 <top-route-2.rst>`_, second pass
+     - 25e0f71 (RTL 92ffb30)
+     - lire_top
+     - global route after the tree (stopped)
+     - -148.8 (scan_out[7])
+     - not read
+     - -313.4 before repair, met after 11,054 buffers
+     - 1,105 (M6 568)
+     - not run
+     - not read

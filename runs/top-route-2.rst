@@ -84,3 +84,18 @@ reports them)::
   top with the partitions' own north budget on both sides of the boundary,
   which adds up to more than a period. Those outputs need a budget that
   counts the partition's part.
+
+Its global route ended with congestion again, spread wider over the layers::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2272729        698065           30.71%             3 /  0 / 10
+    M3             2917329        762098           26.12%             0 /  2 / 93
+    M4             2249064        669367           29.76%             3 /  0 / 195
+    M5             2414359        471893           19.55%             0 /  4 / 140
+    M6             2115353        599130           28.32%             3 /  0 / 568
+    M7             2571462         87419            3.40%             0 /  4 / 99
+    Total         14540296       3287972           22.61%             9 / 10 / 1105
+
+Average usage stays under a third on every layer, so the overflow is local.
+It is not yet located on a map. The hold buffers of the two latency faults
+above are the first suspect.
