@@ -73,9 +73,10 @@ $(BUILD)/$(1)/stitched.odb: $(BUILD)/$(1)/stitched.sha | $(BUILD)/$(1)/cts.odb
 	$$(call run,$(1),stitch,$(OPENROAD) flow/stitch.tcl)
 
 $(BUILD)/$(1)/post_cts.sha: $(BUILD)/$(1)/stitched.sha FORCE
-	@flow/stamp.sh $$@ $$< flow/post_cts.tcl "CLOCK TREE@flow/$(1)/settings.tcl"
+	@flow/stamp.sh $$@ $$< flow/post_cts.tcl flow/shift_hold.tcl "CLOCK TREE@flow/$(1)/settings.tcl"
 $(BUILD)/$(1)/post_cts.odb: $(BUILD)/$(1)/post_cts.sha | $(BUILD)/$(1)/stitched.odb
 	$$(call run,$(1),post_cts,$(OPENROAD) flow/post_cts.tcl)
+	$$(call run,$(1),shift_hold,$(OPENROAD) flow/shift_hold.tcl)
 
 $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/post_cts.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/detail_route.tcl ROUTING@flow/$(1)/settings.tcl

@@ -82,9 +82,12 @@ set_output_delay {*}$fab_edge -min 0 [get_ports fab_out*]
 
 # SCAN OUTPUTS
 # Outside test the scan outputs show the chains' last registers, which only the tester reads.
-# They get the partitions' north budget against core_clk, so every chain must end on a core_clk register.
+# Every chain ends on a core_clk register. Chains 0 to 31 leave a partition, which already spends
+# its own north budget of 470 ps on the way to its pin, so the top's outputs keep 200 ps for the
+# tester and give the rest of the period to the partition and the wire across the top (run
+# top-route-2: with 470 ps on both sides of the boundary, scan_out[7] missed by 148.8 ps).
 set core_edge [at_mean_arrival core_clk]
-set_output_delay {*}$core_edge -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -25,17 +25,6 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
-# SCAN INPUTS
-# The functional SDC holds the scan inputs low. Shift mode gives them no
-# delay from the mean register arrival, which reached a chain's first flop
-# before its clock, so they get that budget here for one more hold repair.
-unset_case_analysis [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_in*]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_case_analysis 0 [get_ports scan_in*]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
@@ -56,4 +45,4 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
-write_db $build/post_cts.odb
+write_db $build/post_cts_func.odb

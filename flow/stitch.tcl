@@ -150,6 +150,63 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lset members $chain $chain_members
 }
 
+# CHAIN ENDS
+# A chain's last flop also drives the wire to its scan output. It is the flop
+# of the last domain's share nearest that output, and never one whose own
+# output reaches a port through buffers and inverters, whose budget the scan
+# wire would take (run port-route-1: tx_error's flop ended chain 7 and missed
+# output setup by 41.8 ps).
+proc drives_port {net depth} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL" && [drives_port [$out getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chain_members [lindex $members $chain]
+  set box [[$block findBTerm [lindex $scan_chains $chain 1]] getBBox]
+  set best ""
+  for {set index [expr {[llength $chain_members] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $chain_members $index] inst domain
+    if {$domain ne $last_domain} {
+      break
+    }
+    if {[drives_port [[$inst findITerm QN] getNet] 4]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 23 "chain $chain has no flop of its last domain that drives no port"
+  }
+  set item [lindex $chain_members $best]
+  set chain_members [linsert [lreplace $chain_members $best $best] end $item]
+  lset members $chain $chain_members
+  utl::info FLW 24 [format "chain %d ends on %s, %.1f um from its scan output" $chain \
+    [[lindex $item 0] getName] [expr {$best_distance / 1000.0}]]
+}
+
 # STITCHING
 # Each scan port gets a buffer of its own, as the floorplan gave every other
 # port, placed at the pin's end of the net.

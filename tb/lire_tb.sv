@@ -12,9 +12,11 @@ module lire_tb;
   logic scan_clk = '0;
   logic [3:0] rx_fclk = '0;
   wire [3:0] tx_fclk;
-  logic core_rst_n = '0;
-  logic cfg_rst_n = '0;
-  logic [3:0] rx_rst_n = '0;
+  // The resets start inactive and fall before the first clock edge, so that
+  // the reset synchronizers clear on that fall from any start value.
+  logic core_rst_n = '1;
+  logic cfg_rst_n = '1;
+  logic [3:0] rx_rst_n = '1;
   real core_period;
 
   // RECEIVE AND TRANSMIT STREAMS
@@ -881,6 +883,7 @@ module lire_tb;
   endtask
 
   task automatic power_on_reset();
+    #0.1;
     core_rst_n = 0;
     cfg_rst_n = 0;
     rx_rst_n = 4'b0000;

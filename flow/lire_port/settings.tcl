@@ -56,13 +56,17 @@ set lockup_cell DLLx1_ASAP7_75t_L
 # CLOCK TREE
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 24
-set cts_cluster_diameter 40
+# Leaves of 24 flops over 40 um reached 61.55 ps of slew at TT on a FIFO
+# entry (run port-route-1), against 60 ps.
+set cts_cluster_size 20
+set cts_cluster_diameter 32
 set cts_steps_before {}
 set cts_steps_after {forward_clock}
 set forwarded_outputs {tx_data* tx_parity* tx_start tx_end tx_empty* tx_error}
-set setup_margin 10   ;# ps
-set hold_margin 10    ;# ps, flat timing reads a partition's hold a few ps worse
+# Extraction took 26.6 ps from a repair at 10 ps of setup margin (run
+# port-route-1), and flat timing reads a partition's hold a few ps worse.
+set setup_margin 30   ;# ps
+set hold_margin 15    ;# ps
 
 # ROUTING
 set route_threads 8

@@ -22,35 +22,75 @@ foreach inst [$block getInsts] {
   dict lappend leaves [$root getName] $inst
 }
 
-# MEMORY CLOCKS
-# The register tree has few leaves in the memory row, whose registers sit
-# behind clock gates, so each memory clock pin gets a buffer of its own at
-# the pin, fed from the nearest free leaf of its root. The memory is then
-# clocked a wire and a buffer after the registers around it.
-set clock_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
-set count 0
+# MEMORY GROUPS
+# The memory clock pins of one bank stand within about 60 um of each other.
+# Pins of one root are sorted from west to east, and a group ends where the
+# next pin lies more than 30 um further east than the group's last one.
+set groups {}
 foreach item $::memory_clocks {
   lassign $item name pin net
-  set memory [$block findInst $name]
-  lassign [[$memory findITerm $pin] getAvgXY] found x y
-  set best ""
-  foreach buffer [dict get $leaves [$net getName]] {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+  lassign [[[$block findInst $name] findITerm $pin] getAvgXY] found x y
+  dict lappend groups [$net getName] [list $x $y $name $pin]
+}
+
+# MEMORY CLOCKS
+# Each group gets a leaf buffer of its own at the centre of its pins. The leaf
+# is fed from the net one level above the register tree's leaf nearest to that
+# centre, so that the memories see about the registers' insertion: a level of
+# the tree, a wire and a buffer. Feeding them from a leaf net itself, over
+# 90 to 146 um beside its flops, clocked them up to 560 ps late (run
+# top-route-2).
+set clock_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set count 0
+dict for {root_name pins} $groups {
+  set pins [lsort -real -index 0 $pins]
+  set members {}
+  set previous_x ""
+  set pin_groups {}
+  foreach pin $pins {
+    set x [lindex $pin 0]
+    if {$previous_x ne "" && $x - $previous_x > 30000} {
+      lappend pin_groups $members
+      set members {}
     }
+    lappend members $pin
+    set previous_x $x
   }
-  set driver [odb::dbInst_create $block $clock_buffer_master memory_clock_$count]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect [[$best findITerm Y] getNet]
-  set clock_net [odb::dbNet_create $block memory_clock_${count}_net]
-  $clock_net setSigType CLOCK
-  [$driver findITerm Y] connect $clock_net
-  [$memory findITerm $pin] connect $clock_net
-  utl::info FLW 41 [format "%s/%s on memory_clock_%d, fed from %s %.1f um away" $name $pin $count \
-    [$best getName] [expr {$best_distance / 1000.0}]]
-  incr count
+  lappend pin_groups $members
+
+  foreach members $pin_groups {
+    set cx 0
+    set cy 0
+    foreach pin $members {
+      incr cx [lindex $pin 0]
+      incr cy [lindex $pin 1]
+    }
+    set cx [expr {$cx / [llength $members]}]
+    set cy [expr {$cy / [llength $members]}]
+    set best ""
+    foreach buffer [dict get $leaves $root_name] {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    set parent [[$best findITerm A] getNet]
+    set driver [odb::dbInst_create $block $clock_buffer_master memory_clock_$count]
+    $driver setLocation $cx $cy
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $parent
+    set clock_net [odb::dbNet_create $block memory_clock_${count}_net]
+    $clock_net setSigType CLOCK
+    [$driver findITerm Y] connect $clock_net
+    foreach pin $members {
+      lassign $pin x y name pin_name
+      [[$block findInst $name] findITerm $pin_name] connect $clock_net
+    }
+    utl::info FLW 41 [format "memory_clock_%d drives %d memory clock pins around (%.1f, %.1f), fed from %s, the input of %s %.1f um away" \
+      $count [llength $members] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [$parent getName] [$best getName] \
+      [expr {$best_distance / 1000.0}]]
+    incr count
+  }
 }
