@@ -254,3 +254,10 @@ scan-shift-fails: $(BUILD)/lire_port/final.odb
 	grep "^MISS chain .*: scan_out\[[0-9]*\] differs in" $(SCAN_BAD)/scan_shift.log
 
 FORCE:
+
+# BUMPS
+# The top's [power] sources in signoff/lire_top.toml are these lines.
+bumps: $(BUILD)/lire_top/floorplan.odb
+	DATABASE=$< $(OPENROAD) scripts/bumps.tcl | grep -E '^(#|sources)' > $(BUILD)/lire_top/bumps.toml
+	@cat $(BUILD)/lire_top/bumps.toml
+.PHONY: bumps
