@@ -92,15 +92,19 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-set cts_steps_before {memory_clocks_detach}
-set cts_steps_after {memory_clocks_attach related_clock_delay}
-set memory_clock_buffer BUFx12_ASAP7_75t_L
+# The tree builder puts the memories on the macro tree with the partitions
+# and the clock gates, and balances that tree against the partitions' own
+# insertion. The memories then arrive within about 45 ps of the registers'
+# mean (run top-route-3), where pins detached before the tree and fed from
+# the register tree's leaves afterwards arrived up to 560 ps late.
+set cts_steps_before {}
+set cts_steps_after {related_clock_delay}
 set related_delay_root u_cfg_clock_select
 set related_delay_clock cfg_clk
 set related_delay_target core_clk
 set related_delay_buffer BUFx4_ASAP7_75t_L
 set related_delay_step 18   ;# ps, about one BUFx4 at the slow corner
-set related_delay_limit 12
+set related_delay_limit 24
 set forwarded_outputs {tx0_* tx1_* tx2_* tx3_*}
 set setup_margin 10   ;# ps
 set hold_margin 10    ;# ps
