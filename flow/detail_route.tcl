@@ -17,6 +17,9 @@ set_false_path -to [get_ports $forwarded_outputs]
 # A route that leaves overflow stops here.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $route_iterations -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -69,6 +69,7 @@ set setup_margin 30   ;# ps
 set hold_margin 15    ;# ps
 
 # ROUTING
+set layer_adjustments {}
 set route_threads 8
 set route_end_iterations 64
 set route_fanout_limit 1000

@@ -106,10 +106,17 @@ set related_delay_buffer BUFx4_ASAP7_75t_L
 set related_delay_step 18   ;# ps, about one BUFx4 at the slow corner
 set related_delay_limit 24
 set forwarded_outputs {tx0_* tx1_* tx2_* tx3_*}
-set setup_margin 10   ;# ps
-set hold_margin 10    ;# ps
+# Extraction took 26.6 ps from the partition's repair at 10 ps (run
+# port-route-1), and flat timing reads hold a few ps worse than each level.
+set setup_margin 25   ;# ps
+set hold_margin 15    ;# ps
 
 # ROUTING
+# After the tree, the crossbar band between the memory row and the
+# partitions needed 90 to 100% of the horizontal tracks, and global routing
+# left 186 of its 203 overflows on M6 (run top-route-3). The upper layers have
+# no cell pins to reach, so they keep less in reserve.
+set layer_adjustments {M6 0.1 M7 0.1}
 set route_threads 8
 set route_end_iterations 20   ;# bounded so that a top's route ends within a session
 set route_fanout_limit 1000
