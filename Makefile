@@ -10,6 +10,8 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 CONSTRAINTS := $(sort $(wildcard constraints/*))
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
+# Python with the klayout module
+PYTHON_EXE ?= python3
 
 .PHONY: xcheck xcheck-lire_port xcheck-lire_top xcheck-fails scan-shift scan-shift-lire_port scan-shift-lire_top scan-shift-fails
 .PHONY: signoff signoff-lire_port signoff-lire_top flat-timing targets flat-timing-fails targets-fails
@@ -261,3 +263,9 @@ bumps: $(BUILD)/lire_top/floorplan.odb
 	DATABASE=$< $(OPENROAD) scripts/bumps.tcl | grep -E '^(#|sources)' > $(BUILD)/lire_top/bumps.toml
 	@cat $(BUILD)/lire_top/bumps.toml
 .PHONY: bumps
+
+# LAYOUT PICTURES
+# runs/img/LEVEL_routed_N.png are copies of these.
+layout-image-%: $(BUILD)/%/final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $< $(BUILD)/$*/layout.png 800
+.PHONY: layout-image-lire_port layout-image-lire_top
