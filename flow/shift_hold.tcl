@@ -17,6 +17,11 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A clock gate whose test enable is held at 1 passes no edge in this timer,
+# which left every gated register untimed here while sign-off timed it (run
+# port-route-2: -113.8 ps from scan_in[7]). The enable is left free instead,
+# so that the functional inputs of the scan flops are repaired as well.
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 
