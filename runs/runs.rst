@@ -90,3 +90,23 @@ standard-cell area of the level.
      - 1,105 (M6 568)
      - not run
      - not read
+   * - `top-route-3 <top-route-3.rst>`_
+     - 62c198f to 85a4f0e (RTL 92ffb30), own build folder
+     - lire_top
+     - global route after the tree
+     - +5.5 placed after the tree
+     - not read
+     - +7.0 func, +9.9 shift (placement parasitics)
+     - 203 (M6 186), then 0 with a 10% reserve on M6 and M7
+     - not run
+     - not read
+   * - `port-route-2 <port-route-2.rst>`_
+     - 62c198f (RTL 92ffb30)
+     - lire_port
+     - GDS, whole sign-off run with --record
+     - -1.1 (tx_error), -3.8 (core)
+     - -3.8 core
+     - +26.4 SS, +7.4 FF; shift -113.7
+     - 0
+     - 0 router, 0 deck markers
+     - 7,532 (64.0%)
