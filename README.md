@@ -13,7 +13,7 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Partition after routing](runs/img/lire_port_routed_1.png)
+![Partition after routing, M4 and M5](runs/img/lire_port_routed_2.png)
 
 **The design is not signed off.** The partition has been taken through clock
 trees, scan stitching, routing and GDS, and through its first whole sign-off
@@ -30,19 +30,19 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
 | Replay buffer throughput | at least 3.5 accesses per cycle | **2.76, missed** | bench `workload`, 92ffb30 |
-| Bench runs | all pass | 12 of 12 pass | sign-off bench, `port-route-1` |
+| Bench runs | all pass | 12 of 12 pass; gate-level runs 25 of 25 on both partition netlists | sign-off bench and gatesim, `port-route-2` |
 | Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | sign-off coverage, b5fb78b |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 28 of 30, 18 of 20 (partition draw) | sign-off mutants, b5fb78b and `port-route-1` |
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 2.9 M and 0.5 M states in two cut-down runs) | `make model`, 7c09c13 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Partition setup, func | 0 ps | **-16.6 ps at SS** (16 endpoints), +16.0 TT, +47.6 FF; transmit output **-41.8 ps** at `tx_error` | `port-route-1` |
-| Partition hold, func | 0 ps | +12.4 ps SS, +4.5 ps FF | `port-route-1` |
-| Partition hold, shift | 0 ps | **-158.8 ps SS** (scan inputs, 14 endpoints) | `port-route-1` |
-| Partition clock slew | 60 ps | **61.55 ps at TT** (8 pins) | `port-route-1` |
-| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-1` |
-| Partition static IR drop | 1.0% | 0.28% (1.98 mV) | `port-route-1` |
-| Partition power | | 19.7 mW on the workload | `port-route-1` |
+| Partition setup, func | 0 ps | **-3.8 ps at SS** (1 endpoint), +43.9 TT, +68.5 FF; transmit output **-1.1 ps** at `tx_error` | `port-route-2` |
+| Partition hold, func | 0 ps | +26.4 ps SS, +7.4 ps FF | `port-route-2` |
+| Partition hold, shift | 0 ps | **-113.7 ps SS** (6 scan inputs) | `port-route-2` |
+| Partition clock slew | 60 ps | 44.0 ps at TT | `port-route-2` |
+| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-2` |
+| Partition static IR drop | 1.0% | 0.22% (1.55 mV) | `port-route-2` |
+| Partition power | | 20.06 mW on the workload | `port-route-2` |
 | rx_fclk insertion and spread | 350 ps, 80 ps | partition alone: 258 ps mean arrival; flat figure needs the routed top | `port-route-1` |
 | core_clk insertion and skew (flat) | 595 ps, 100 ps | partition alone: 267 ps latency, 166 ps skew counting clock gates; flat figure needs the routed top | `port-route-1` |
 | Starting utilization | 58% and 52% | 58.0% and 52.0% | `scripts/targets.tcl`, partition of `port-route-1` and placed top |
@@ -147,8 +147,9 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` took 1,812 s on a clean clone of 48a3961 on a loaded machine,
-  against an aim of 20 minutes.
+- `make ci` took 1,886 s on a clean clone of 36b0fe0 with an empty HOME,
+  on a machine that was routing the top at the same time, against an aim of
+  20 minutes.
 - `make signoff` has not run end to end from a clean checkout.
 
 ## RTL freeze
