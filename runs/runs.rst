@@ -110,3 +110,13 @@ standard-cell area of the level.
      - 0
      - 0 router, 0 deck markers
      - 7,532 (64.0%)
+   * - `top-route-4 <top-route-4.rst>`_
+     - 36b0fe0 (RTL 92ffb30)
+     - lire_top
+     - detailed route (stopped: no path to the memory pins)
+     - -4.3 after repair at global route
+     - not read
+     - +12.1 after the tree; -80.5 at global route before its repair
+     - 0
+     - 44 DRT-0255 errors at memory pins
+     - not read

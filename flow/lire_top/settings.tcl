@@ -41,7 +41,11 @@ set partition_halo 0.54
 # with its pins facing a narrower channel. The memory row stands as high as
 # the AXI slave and the pins of the north edge allow, because the crossbar
 # band below it carries the 2,048 crossbar bits across the middle of the die.
-set ram_row_y 186.57
+# The memories' M4 pins sit 12 nm above a multiple of 48 nm from their
+# origin, as the M4 tracks do from the die's, so the row stands at a multiple
+# of 48 nm that is also a row edge. At 186.57 um every memory pin lay 6 nm off
+# its track and detailed routing found no path to them (run top-route-4).
+set ram_row_y 185.76
 set ram_offset 13.4   ;# um from the west edge of the port below
 set ram_channel 10.0
 set ram_channel_limit 12.0   ;# widest channel that still counts as a pair
