@@ -184,13 +184,18 @@ including every run named above. The first top global route (run
 of its horizontal tracks and the route first overflowed in 249 tiles. With
 the fabric stages fenced between the banks it routed with no overflow. After
 the clock tree and repair (run ``top-route-2``) it overflowed again, on M6,
-with 10,361 hold buffers from a constraint fault since fixed, so R6 is open
-until the next top pass routes.
+with 10,361 hold buffers from a constraint fault since fixed. With the clock
+plan of run ``top-route-3`` and a reserve of 10% on M6 and M7, global route
+after the tree ended with no overflow (``top-route-3`` and the make run
+``top-route-4``), with M6 at 32% of its tracks. R6 stays open until the top
+has routed in detail, which ``top-route-4`` did not reach because of the
+memories' pin grid.
 
 R8 needs flat timing of the routed top. The partition alone (run
-``port-route-1``) shows its own half: the receive clock's mean arrival at the
-registers is 258 ps at SS, and receive hold is met by 12.4 ps at SS and
-4.5 ps at FF with the partition's own select next to its pin. The flat
+``port-route-2``) shows its own half: the receive clock's mean arrival at the
+registers is 254 ps at SS, and functional hold over the whole partition,
+receive inputs included, is met by 26.4 ps at SS and 7.4 ps at FF with the
+partition's own select next to its pin. The flat
 figure per instance is not yet measured.
 
 Two further cases came from the retry model (*Protocol models*) after the

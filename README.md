@@ -15,10 +15,12 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
 ![Partition after routing, M4 and M5](runs/img/lire_port_routed_2.png)
 
-**The design is not signed off.** The partition has been taken through clock
-trees, scan stitching, routing and GDS, and through its first whole sign-off
-run (`port-route-1`), which leaves six checks open. The top's first pass
-stopped at global route after its clock tree with overflow (`top-route-2`).
+**The design is not signed off.** The partition has been rebuilt by `make`
+through clock trees, scan stitching, routing and GDS, and signed off with
+three timing misses open (`port-route-2`). The top's clock plan is settled
+(`top-route-3`), and its make run routed globally with no overflow but
+stopped in detailed routing at the memory pins, whose row stood off the M4
+track grid (`top-route-4`). No routed top exists yet.
 
 ## Targets and measured results
 
@@ -48,7 +50,7 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Starting utilization | 58% and 52% | 58.0% and 52.0% | `scripts/targets.tcl`, partition of `port-route-1` and placed top |
 | SLVT share | at most 25% | 0.1% (partition), 0.0% (top), 0.1% overall | `scripts/targets.tcl`, same inputs |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, c61ae5f |
-| Top global route overflow | 0 | 0 at placement (`top-route-1`); **1,252 after the clock tree** (`top-route-2`) | see records |
+| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`) | see records |
 | Size | about 114,000 cells | **about 174,800 synthesized** (4 x 34,590 + 36,400) | synthesis, 92ffb30 |
 | Transmit window, receive budgets in place, flat clock targets, top IR drop | requirements 2, 3 and 7 | not measured: no routed top | |
 
@@ -116,25 +118,22 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 
 `signoff/pending` lists every check that does not pass, with its figure.
 
-- Partition, from `port-route-1`: setup -16.6 ps in the register read mux,
-  transmit output setup -41.8 ps at `tx_error`, shift hold -158.8 ps from
-  the scan inputs, 15 scan ports without a port buffer, clock slew 61.55 ps
-  on 8 pins, and gate-level simulation, which stops at the first clock edge
-  on a top assertion that fires before reset on random start values. The
-  scan port buffers and the scan input hold repair are in the flow since
-  9001ece and await the next partition run. The run was not recorded with
-  `--record`.
-- Top: the first pass after the clock tree ended at global route with 1,252
-  overflowing edges, 1,199 of them on M6 (`top-route-2`). That pass used
-  early partition views and carried 10,361 hold buffers on lockup paths
-  between cfg_clk, fab_clk and core_clk, which no functional path joins. Those
-  clock pairs are false paths since 9001ece. A second pass with them still
-  needed 11,054 hold buffers, because the cfg_clk tree arrives well before
-  the related core_clk tree and the memories, fed from distant free leaves,
-  are clocked up to 560 ps late; the record names the fixes. No routed top, top GDS, top
-  sign-off run or flat timing exists yet, so requirements 2 and 3 in place,
-  the flat clock targets and the top's IR drop are not measured.
-  `doc/port_budgets.rst` is not written for that reason.
+- Partition, from `port-route-2`: setup -3.8 ps at one endpoint of the
+  register read mux, transmit output setup -1.1 ps at `tx_error`, and shift
+  hold -113.7 ps from six scan inputs. The flow's shift-mode repair held
+  `scan_en` at 1, and OpenSTA passes no clock edge through an ICG whose test
+  enable is held at 1, so the gated first flops of those chains went
+  untimed there. The repair leaves `scan_en` free since 25b2270; the
+  partition has not been rerun with it.
+- Top: the make run `top-route-4` stopped in detailed routing with
+  `DRT-0255` at the memories' pins. Every memory pin lay 6 nm off its M4
+  track, because the memory row stood at 186.57 um. The row now stands at
+  185.76 um, a multiple of 48 nm. Repair at global route also took about
+  40 minutes on 1,075 hold endpoints, from -80.5 ps, which placement
+  parasitics had shown met; the cause was not read. No routed top, top GDS,
+  top sign-off run or flat timing exists yet, so requirements 2 and 3 in
+  place, the flat clock targets and the top's IR drop are not measured, and
+  `doc/port_budgets.rst` is not written.
 - Replay throughput is 2.76 accesses per cycle against 3.5. A trial with 8
   more send slots in the port reached 3.12 to 3.15 for 11% more partition
   cells and an earlier credit return, and was not kept. Duplicates need FIFO
@@ -150,7 +149,8 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 - `make ci` took 1,886 s on a clean clone of 36b0fe0 with an empty HOME,
   on a machine that was routing the top at the same time, against an aim of
   20 minutes.
-- `make signoff` has not run end to end from a clean checkout.
+- `make signoff` has not run end to end from a clean checkout. The partition
+  of `port-route-2` was built by `make` from its floorplan.
 
 ## RTL freeze
 
