@@ -120,3 +120,13 @@ standard-cell area of the level.
      - 0
      - 44 DRT-0255 errors at memory pins
      - not read
+   * - `top-route-5 <top-route-5.rst>`_
+     - 0d03404 (RTL 92ffb30), stage by stage outside make
+     - lire_top
+     - detailed route (unfinished at the end of the session)
+     - +24.6 after the tree; -8.6 after repair at global route
+     - not read
+     - +11.8 func, +15.0 shift after the tree; -9.5 at global route
+     - 0
+     - no DRT-0255 in the first 30% of the first iteration
+     - not read

@@ -20,7 +20,9 @@ through clock trees, scan stitching, routing and GDS, and signed off with
 three timing misses open (`port-route-2`). The top's clock plan is settled
 (`top-route-3`), and its make run routed globally with no overflow but
 stopped in detailed routing at the memory pins, whose row stood off the M4
-track grid (`top-route-4`). No routed top exists yet.
+track grid (`top-route-4`). With the row on the grid, the rebuilt top reached
+detailed routing with every memory pin accessible (`top-route-5`, run outside
+make and unfinished). No routed top exists yet.
 
 ## Targets and measured results
 
