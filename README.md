@@ -148,7 +148,7 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` took 1,886 s on a clean clone of 36b0fe0 with an empty HOME,
+- `make ci` took 2,050 s on a clean clone of ee72d3c with an empty HOME,
   on a machine that was routing the top at the same time, against an aim of
   20 minutes.
 - `make signoff` has not run end to end from a clean checkout. The partition
