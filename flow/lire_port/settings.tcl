@@ -74,3 +74,10 @@ set route_threads 8
 set route_end_iterations 64
 set route_fanout_limit 1000
 set route_iterations 50
+
+# ECO
+# Threshold-voltage swaps on the routed database for the setup paths under
+# the margin, at the slow corner with the flow's extraction (flow/eco.tcl).
+set eco_setup_margin 20   ;# ps
+set eco_paths 50
+set eco_rounds 4

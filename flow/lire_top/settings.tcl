@@ -102,7 +102,13 @@ set cts_cluster_diameter 40
 # mean (run top-route-3), where pins detached before the tree and fed from
 # the register tree's leaves afterwards arrived up to 560 ps late.
 set cts_steps_before {}
-set cts_steps_after {related_clock_delay}
+set cts_steps_after {clock_leaf_buffers related_clock_delay}
+# Global routing gives the clock layers only to clock nets that reach no
+# register clock pin, so a long net with one gets a buffer at each such pin
+# (flow/lire_top/cts/clock_leaf_buffers.tcl).
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_span 40      ;# um, half perimeter
+set clock_leaf_max_pins 4
 set related_delay_root u_cfg_clock_select
 set related_delay_clock cfg_clk
 set related_delay_target core_clk
@@ -125,3 +131,10 @@ set route_threads 8
 set route_end_iterations 20   ;# bounded so that a top's route ends within a session
 set route_fanout_limit 1000
 set route_iterations 10
+
+# ECO
+# Threshold-voltage swaps on the routed database for the setup paths under
+# the margin, at the slow corner with the flow's extraction (flow/eco.tcl).
+set eco_setup_margin 20   ;# ps
+set eco_paths 50
+set eco_rounds 4
