@@ -85,9 +85,14 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/post_cts.sha FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
 	$$(call run,$(1),route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.sha FORCE
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/eco.tcl ECO@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
+	$$(call run,$(1),eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/final.tcl
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha | $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha | $(BUILD)/$(1)/eco.odb
 	$$(call run,$(1),final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD)/$(1)/gds.sha: $(BUILD)/$(1)/final.sha $(2) FORCE

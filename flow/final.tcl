@@ -1,6 +1,6 @@
 set corners {slow fast}
 set ::clock_tree_built 1
-set input $::env(BUILD_DIR)/route.odb
+set input $::env(BUILD_DIR)/eco.odb
 source flow/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

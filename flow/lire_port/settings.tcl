@@ -68,16 +68,16 @@ set forwarded_outputs {tx_data* tx_parity* tx_start tx_end tx_empty* tx_error}
 set setup_margin 30   ;# ps
 set hold_margin 15    ;# ps
 
-# ROUTING
-set layer_adjustments {}
-set route_threads 8
-set route_end_iterations 64
-set route_fanout_limit 1000
-set route_iterations 50
-
 # ECO
 # Threshold-voltage swaps on the routed database for the setup paths under
 # the margin, at the slow corner with the flow's extraction (flow/eco.tcl).
 set eco_setup_margin 20   ;# ps
 set eco_paths 50
 set eco_rounds 4
+
+# ROUTING
+set layer_adjustments {}
+set route_threads 8
+set route_end_iterations 64
+set route_fanout_limit 1000
+set route_iterations 50

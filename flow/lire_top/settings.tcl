@@ -121,20 +121,23 @@ set forwarded_outputs {tx0_* tx1_* tx2_* tx3_*}
 set setup_margin 25   ;# ps
 set hold_margin 15    ;# ps
 
-# ROUTING
-# After the tree, the crossbar band between the memory row and the
-# partitions needed 90 to 100% of the horizontal tracks, and global routing
-# left 186 of its 203 overflows on M6 (run top-route-3). The upper layers have
-# no cell pins to reach, so they keep less in reserve.
-set layer_adjustments {M6 0.1 M7 0.1}
-set route_threads 8
-set route_end_iterations 20   ;# bounded so that a top's route ends within a session
-set route_fanout_limit 1000
-set route_iterations 10
-
 # ECO
 # Threshold-voltage swaps on the routed database for the setup paths under
 # the margin, at the slow corner with the flow's extraction (flow/eco.tcl).
 set eco_setup_margin 20   ;# ps
 set eco_paths 50
 set eco_rounds 4
+
+# ROUTING
+# After the tree, the crossbar band between the memory row and the
+# partitions needed 90 to 100% of the horizontal tracks, and global routing
+# left 186 of its 203 overflows on M6 (run top-route-3). The upper layers have
+# no cell pins to reach, so they keep less in reserve. With the leaf buffers
+# on the tree, 60 overflows were left after 10 extra iterations, 50 of them
+# on M6 at 32% use, with M7 at 3% (run top-route-6): M6 keeps 5%, and global
+# routing gets 20 iterations.
+set layer_adjustments {M6 0.05 M7 0.1}
+set route_threads 8
+set route_end_iterations 20   ;# bounded so that a top's route ends within a session
+set route_fanout_limit 1000
+set route_iterations 20
