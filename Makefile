@@ -86,8 +86,9 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
 	$$(call run,$(1),route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
-	@flow/stamp.sh $$@ $$< flow/eco.tcl ECO@flow/$(1)/settings.tcl
+	@flow/stamp.sh $$@ $$< flow/eco_extract.tcl flow/eco.tcl ECO@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
+	$$(call run,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$$(call run,$(1),eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
@@ -271,6 +272,10 @@ bumps: $(BUILD)/lire_top/floorplan.odb
 
 # LAYOUT PICTURES
 # runs/img/LEVEL_routed_N.png are copies of these.
-layout-image-%: $(BUILD)/%/final.gds
-	$(PYTHON_EXE) scripts/layout_image.py $< $(BUILD)/$*/layout.png 800
+# Explicit rules, since make searches no pattern rule for a phony target.
+define image_rule
+layout-image-$(1): $(BUILD)/$(1)/final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $$< $(BUILD)/$(1)/layout.png 800
+endef
+$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 .PHONY: layout-image-lire_port layout-image-lire_top

@@ -4,8 +4,9 @@
 # SL twin, whose layout is the same but for the implant, so that no wire
 # moves and the database needs no new routing. The session loads the slow
 # corner alone, where sign-off times the forwarded transmit outputs too, and
-# reads the flow's own extraction, which read 15 ps more slack than sign-off
-# on the partition (run port-route-2): hence eco_setup_margin.
+# reads the flow's own extraction (flow/eco_extract.tcl), which read 15 ps
+# more slack than sign-off on the partition (run port-route-2): hence
+# eco_setup_margin.
 set corners {slow}
 set ::clock_tree_built 1
 set input $::env(BUILD_DIR)/route.odb
@@ -13,9 +14,8 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
+# The SPEF comes from flow/eco_extract.tcl, since extraction in this session
+# would drop the router's patches from the database that it writes.
 read_spef $build/eco.spef
 
 proc faster_twin {name} {
