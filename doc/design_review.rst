@@ -187,16 +187,17 @@ the clock tree and repair (run ``top-route-2``) it overflowed again, on M6,
 with 10,361 hold buffers from a constraint fault since fixed. With the clock
 plan of run ``top-route-3`` and a reserve of 10% on M6 and M7, global route
 after the tree ended with no overflow (``top-route-3`` and the make run
-``top-route-4``), with M6 at 32% of its tracks. R6 stays open until the top
-has routed in detail, which ``top-route-4`` did not reach because of the
-memories' pin grid.
+``top-route-4``), with M6 at 32% of its tracks. The top then routed in detail with 0 violations (run ``top-route-6``, after
+5% reserve on M6 and 20 global-route iterations removed 60 overflows), which
+covers R6 up to sign-off's routing check, not yet run on it.
 
 R8 needs flat timing of the routed top. The partition alone (run
 ``port-route-2``) shows its own half: the receive clock's mean arrival at the
 registers is 254 ps at SS, and functional hold over the whole partition,
 receive inputs included, is met by 26.4 ps at SS and 7.4 ps at FF with the
-partition's own select next to its pin. The flat
-figure per instance is not yet measured.
+partition's own select next to its pin. Flat timing of the routed top (``top-route-6`` with ``port-route-3``, in the
+port budget table) covers R8: receive setup +302 ps, hold +43 to +46 ps,
+rx_fclk insertion 280 ps and spread 6.9 ps at each instance.
 
 Two further cases came from the retry model (*Protocol models*) after the
 second review. A window learnt from a retransmission after a core reset

@@ -130,3 +130,23 @@ standard-cell area of the level.
      - 0
      - no DRT-0255 in the first 30% of the first iteration
      - not read
+   * - `port-route-3 <port-route-3.rst>`_
+     - 9e73f0e (RTL 92ffb30), make from post_cts
+     - lire_port
+     - sign-off: SIGNOFF PASS
+     - +1.8
+     - 0
+     - +30.1 SS, +3.1 FF; shift +22.3 SS
+     - 0
+     - clean
+     - 7,534 (64.1%)
+   * - `top-route-6 <top-route-6.rst>`_
+     - cceecf9 (RTL 92ffb30), stage by stage outside make
+     - lire_top
+     - GDS; sign-off unfinished at landing
+     - -44.9 at global route after repair; +1.2 flow after the ECO
+     - not read
+     - -14.1 at global route before repair, -3.9 after
+     - 60, then 0
+     - 0 router violations; sign-off drc not reached
+     - not read

@@ -13,16 +13,15 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Partition after routing, M4 and M5](runs/img/lire_port_routed_2.png)
+![Top after routing, M4 to M7](runs/img/lire_top_routed_6.png)
 
-**The design is not signed off.** The partition has been rebuilt by `make`
-through clock trees, scan stitching, routing and GDS, and signed off with
-three timing misses open (`port-route-2`). The top's clock plan is settled
-(`top-route-3`), and its make run routed globally with no overflow but
-stopped in detailed routing at the memory pins, whose row stood off the M4
-track grid (`top-route-4`). With the row on the grid, the rebuilt top reached
-detailed routing with every memory pin accessible (`top-route-5`, run outside
-make and unfinished). No routed top exists yet.
+**The design is not signed off.** The partition, rebuilt by `make` and
+signed off in every mode and corner, passes: SIGNOFF PASS (`port-route-3`).
+The top has been routed once, to a GDS with 0 router violations
+(`top-route-6`), stage by stage outside make against the partition of
+`port-route-2`; its sign-off run was still running when this was written,
+and flat timing of the four partitions in it misses the transmit window
+and the flat core_clk targets. `make signoff` has not run end to end.
 
 ## Targets and measured results
 
@@ -40,21 +39,27 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 2.9 M and 0.5 M states in two cut-down runs) | `make model`, 7c09c13 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Partition setup, func | 0 ps | **-3.8 ps at SS** (1 endpoint), +43.9 TT, +68.5 FF; transmit output **-1.1 ps** at `tx_error` | `port-route-2` |
-| Partition hold, func | 0 ps | +26.4 ps SS, +7.4 ps FF | `port-route-2` |
-| Partition hold, shift | 0 ps | **-113.7 ps SS** (6 scan inputs) | `port-route-2` |
-| Partition clock slew | 60 ps | 44.0 ps at TT | `port-route-2` |
-| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-2` |
-| Partition static IR drop | 1.0% | 0.22% (1.55 mV) | `port-route-2` |
-| Partition power | | 20.06 mW on the workload | `port-route-2` |
-| rx_fclk insertion and spread | 350 ps, 80 ps | partition alone: 258 ps mean arrival; flat figure needs the routed top | `port-route-1` |
-| core_clk insertion and skew (flat) | 595 ps, 100 ps | partition alone: 267 ps latency, 166 ps skew counting clock gates; flat figure needs the routed top | `port-route-1` |
-| Starting utilization | 58% and 52% | 58.0% and 52.0% | `scripts/targets.tcl`, partition of `port-route-1` and placed top |
-| SLVT share | at most 25% | 0.1% (partition), 0.0% (top), 0.1% overall | `scripts/targets.tcl`, same inputs |
+| Partition setup, func | 0 ps | +1.8 ps at SS; transmit output +42.6 ps | `port-route-3` |
+| Partition hold, func | 0 ps | +30.1 ps SS, +14.9 ps TT, +3.1 ps FF | `port-route-3` |
+| Partition hold, shift | 0 ps | +22.3 ps SS, +3.1 ps FF | `port-route-3` |
+| Partition clock slew | 60 ps | 42.5 ps at TT | `port-route-3` |
+| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-3` |
+| Partition static IR drop | 1.0% | 0.22% (1.56 mV) | `port-route-3` |
+| Partition power | | 20.05 mW on the workload | `port-route-3` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `port-route-3` |
+| Top detailed route | 0 violations | 0 after 7 iterations (2 h 24 min, 33 GB) | `top-route-6` |
+| Top scan shift | every chain | 40 chains, 55,769 scan flops, pass (`scripts/scan_shift.py`) | `top-route-6` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 279.8 to 280.4 ps, spread 6.9 ps at each instance | `make flat-timing`, `top-route-6` with `port-route-3` |
+| Receive budgets in place (req. 2) | setup and hold met | setup +302 ps, hold +43 ps SS and +46 ps FF at each instance | same |
+| Transmit window (req. 3) | 80 ps | **95.1 to 95.8 ps, missed** | same |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | **725.6 ps and 156.7 ps, missed** (606.6 to 637.2 ps inside each partition) | same |
+| fab_clk insertion and skew | 350 ps, 80 ps | **366.0 ps, missed**; skew 15.2 ps | same |
+| Starting utilization | 58% and 52% | 58.0% and 50.8% | `make targets`, `port-route-3` and `top-route-6` |
+| SLVT share | at most 25% | 0.2% (partition), 2.1% (top), 0.6% overall | `make targets`, same inputs |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, c61ae5f |
-| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`) | see records |
+| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`) | see records |
 | Size | about 114,000 cells | **about 174,800 synthesized** (4 x 34,590 + 36,400) | synthesis, 92ffb30 |
-| Transmit window, receive budgets in place, flat clock targets, top IR drop | requirements 2, 3 and 7 | not measured: no routed top | |
+| Top IR drop, top sign-off | 2.0%; SIGNOFF PASS | not measured: the top-route-6 sign-off run had not finished at landing | |
 
 ## Documents
 
@@ -68,7 +73,7 @@ The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
 | Halmahera-LIRE design review | Review findings, their fixes and the runs that cover them |
 | Protocol models | The Murphi models of the retry protocol and the replay pipeline |
 | Runs | The run table and a record of each run that decided something |
-| Port budgets | The per-instance table of requirements 2 and 3, written by `scripts/flat_timing.tcl` (not yet written) |
+| Port budgets | The per-instance table of requirements 2 and 3, written by `scripts/flat_timing.tcl` from `top-route-6` and `port-route-3` |
 
 ## Tools
 
@@ -120,22 +125,26 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 
 `signoff/pending` lists every check that does not pass, with its figure.
 
-- Partition, from `port-route-2`: setup -3.8 ps at one endpoint of the
-  register read mux, transmit output setup -1.1 ps at `tx_error`, and shift
-  hold -113.7 ps from six scan inputs. The flow's shift-mode repair held
-  `scan_en` at 1, and OpenSTA passes no clock edge through an ICG whose test
-  enable is held at 1, so the gated first flops of those chains went
-  untimed there. The repair leaves `scan_en` free since 25b2270; the
-  partition has not been rerun with it.
-- Top: the make run `top-route-4` stopped in detailed routing with
-  `DRT-0255` at the memories' pins. Every memory pin lay 6 nm off its M4
-  track, because the memory row stood at 186.57 um. The row now stands at
-  185.76 um, a multiple of 48 nm. Repair at global route also took about
-  40 minutes on 1,075 hold endpoints, from -80.5 ps, which placement
-  parasitics had shown met; the cause was not read. No routed top, top GDS,
-  top sign-off run or flat timing exists yet, so requirements 2 and 3 in
-  place, the flat clock targets and the top's IR drop are not measured, and
-  `doc/port_budgets.rst` is not written.
+- Top (`top-route-6`): routed to GDS with 0 router violations, but outside
+  make and against the partition views of `port-route-2`, while sign-off
+  read those of `port-route-3`. Its sign-off run had judged lock, design,
+  size, antenna, structure, placement and equiv when this was written, and
+  found one reset synchronizer of `core_rst_n` on `cfg_clk` without a
+  crossing entry (listed since). Every other top check has no result yet.
+- Flat timing (`make flat-timing`, `doc/port_budgets.rst`): the transmit
+  window is 95.1 to 95.8 ps against 80 ps at every instance, core_clk
+  insertion 725.6 ps and skew 156.7 ps against 595 and 100 over all
+  registers, and fab_clk insertion 366.0 ps against 350. The receive
+  budgets and the rx_fclk tree meet. The top's tree is balanced to the
+  partitions' own insertion, about 220 ps inside each, so the flat
+  insertion target needs a shorter top tree.
+- Global routing gives the clock layers only to clock nets that reach no
+  register clock pin; the top's tree now puts a buffer at each such pin on
+  a long net (`flow/lire_top/cts/clock_leaf_buffers.tcl`), which took
+  setup at global route from -141 to -121 ps and hold from -64.8 to
+  -14.1 ps before repair (`top-route-5` against `top-route-6`). Setup at
+  global route after repair was still -44.9 ps at the bank access gates;
+  detailed routing and the ECO stage brought the flow's figure to +1.2 ps.
 - Replay throughput is 2.76 accesses per cycle against 3.5. A trial with 8
   more send slots in the port reached 3.12 to 3.15 for 11% more partition
   cells and an earlier credit return, and was not kept. Duplicates need FIFO
@@ -148,11 +157,10 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` took 2,050 s on a clean clone of ee72d3c with an empty HOME,
-  on a machine that was routing the top at the same time, against an aim of
-  20 minutes.
-- `make signoff` has not run end to end from a clean checkout. The partition
-  of `port-route-2` was built by `make` from its floorplan.
+- `make ci` passed in 1,553 s on a clean clone of cceecf9 with an empty HOME, against an aim
+  of 20 minutes.
+- `make signoff` has not run end to end from a clean checkout. The
+  partition of `port-route-3` was built by `make`; the top was not.
 
 ## RTL freeze
 
