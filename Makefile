@@ -95,10 +95,12 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
 	$$(call run,$(1),route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
-	@flow/stamp.sh $$@ $$< flow/eco_extract.tcl flow/eco.tcl ECO@flow/$(1)/settings.tcl
+	@flow/stamp.sh $$@ $$< flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl ECO@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
 	$$(call run,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$$(call run,$(1),eco,$(OPENROAD) flow/eco.tcl)
+	$$(call run,$(1),eco_hold_extract,ECO_INPUT=eco_setup.odb ECO_SPEF=eco_hold.spef $(OPENROAD) flow/eco_extract.tcl)
+	$$(call run,$(1),eco_hold,$(OPENROAD) flow/eco_hold.tcl)
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/final.tcl

@@ -162,16 +162,11 @@ if {$eco_rebuffer} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  # A pin that the router finds no access to, next to wires that the ECO left
-  # in place, can stop it (DRT-1231). Routing every signal net again from the
-  # global route then stalled at 367 violations for 60 iterations on the
-  # partition (port-route-6), so the stage stops instead.
-  set_thread_count $route_threads
-  if {[catch {detailed_route -droute_end_iter $route_end_iterations -output_drc $build/eco_route_drc.rpt -verbose 1} message]} {
-    utl::error FLW 74 "ECO detailed route stopped ($message); set eco_rebuffer to 0 for swaps alone"
-  }
+  source flow/eco_route.tcl
+  eco_detailed_route eco
 } else {
   utl::info FLW 72 [format "after the ECO: worst setup slack %.1f ps, %d swaps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength $swaps]]
 }
-write_db $build/eco.odb
+# The shift-mode hold ECO (flow/eco_hold.tcl) takes the database from here.
+write_db $build/eco_setup.odb

@@ -117,6 +117,14 @@ set eco_cap_margin 10     ;# percent
 set eco_rebuffer 0
 set eco_paths 50
 set eco_rounds 4
+# Shift-mode hold on the routed database (flow/eco_hold.tcl): delay buffers
+# in front of scan inputs under the margin, with the flow's extraction. With
+# the three corners in one session the flow read the partition's miss at
+# -29.4 ps where sign-off read -15.9 (run port-route-6), hence a small margin.
+set eco_hold_margin 5    ;# ps
+set eco_hold_cell BUFx2_ASAP7_75t_R
+set eco_hold_buffers 6   ;# at most, per scan input
+set eco_route_attempts 4 ;# detailed routes, each after a pin-access stop
 set eco_threads 4
 set final_threads 4   ;# final reports and the timing views
 

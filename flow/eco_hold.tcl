@@ -1,0 +1,144 @@
+# SHIFT-MODE HOLD ECO ON THE ROUTED DATABASE
+# The tree stage's shift hold repair (flow/shift_hold.tcl) works on the
+# placement estimate. Routing then changed a chain's first path on the
+# partition: scan_in[0] into u_rx_capture/capture_data[0] SI, whose shift
+# clock passes the receive select and delay buffers, read -15.9 ps at SS and
+# -3.8 ps at TT in sign-off (run port-route-6). This session reads the shift
+# constraints and the extraction of the setup ECO's database, at the slow,
+# typical and fast corners, and puts delay buffers in front of each scan
+# input (SI) whose hold slack lies under eco_hold_margin. The new buffers'
+# nets carry no extracted wire, so their delay is read low and the repair
+# errs towards more delay; shift setup has the whole scan period.
+# A hold miss at any other endpoint is listed and left to sign-off, since
+# delay there would cost the functional mode, which this session cannot time.
+set corners {slow typical fast}
+set ::clock_tree_built 1
+set input $::env(BUILD_DIR)/eco_setup.odb
+set ::env(SDC) [file rootname $::env(SDC)].shift.sdc
+set stage eco
+source flow/load.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_hold.spef
+}
+# As in flow/shift_hold.tcl: with scan_en held at 1 the clock gates pass no
+# edge in this timer, so the enable is left free.
+unset_case_analysis [get_ports scan_en]
+
+proc hold_slack {pin} {
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The worst slack is read first: asking for it afterwards would free the
+# paths that find_timing_paths returned.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set misses [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $eco_hold_margin]
+utl::info FLW 80 [format "shift hold before the ECO: %d endpoints under %.1f ps, worst %.1f ps" \
+  [llength $misses] $eco_hold_margin $worst]
+set file [open $build/eco_hold_before.txt w]
+set repairs {}
+foreach path $misses {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  puts $file [format "%8.1f %s" [get_property $path slack] $name]
+  if {[string match */SI $name]} {
+    lappend repairs $name
+  } else {
+    utl::warn FLW 81 [format "shift hold %.1f ps at %s is not a scan input and is left alone" \
+      [get_property $path slack] $name]
+  }
+}
+close $file
+
+set new_cells {}
+if {[llength $repairs] > 0} {
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] 1
+  }
+  remove_fillers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  # DELAY BUFFERS
+  # One buffer of the slowest flavour at a time, next to the flop, until the
+  # scan input meets the margin at every corner.
+  set index 0
+  set file [open $build/eco_hold_buffers.txt w]
+  foreach name $repairs {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set before [hold_slack $pin]
+    set added 0
+    while {[hold_slack $pin] < $eco_hold_margin && $added < $eco_hold_buffers} {
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      incr index
+      incr added
+    }
+    set after [hold_slack $pin]
+    puts $file [format "%s %d buffers %.1f -> %.1f ps" $name $added $before $after]
+    utl::info FLW 82 [format "%s: %d buffers, hold %.1f -> %.1f ps before routing" $name $added $before $after]
+    if {$after < $eco_hold_margin} {
+      utl::warn FLW 83 [format "%s still under the margin after %d buffers" $name $added]
+    }
+  }
+  close $file
+
+  # LEGALISATION
+  # Cells already placed stay where they are.
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_cells [$inst getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+
+  # NETS TO ROUTE AGAIN
+  # The new nets and the nets that lost a scan input to them.
+  set touched [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 84 "shift hold ECO: [llength $new_cells] buffers, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  source flow/eco_route.tcl
+  eco_detailed_route eco_hold
+}
+write_db $build/eco.odb

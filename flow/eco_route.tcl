@@ -1,0 +1,46 @@
+# DETAILED ROUTE OF AN ECO
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a cell next to the ECO's new or moved cells whose own nets the ECO left
+# routed (partition of port-route-6: u_insert_buffer/g_slot[3].word[163] D).
+# The nets on each such cell then lose their wires too, and the router runs
+# again, up to eco_route_attempts times. Any other stop, or a stop that names
+# no pin, stops the stage.
+proc eco_detailed_route {tag} {
+  set block [ord::get_db_block]
+  set attempts [expr {[info exists ::eco_route_attempts] ? $::eco_route_attempts : 4}]
+  set_thread_count $::route_threads
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::route_end_iterations \
+      -output_drc $::build/${tag}_route_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      utl::info FLW 76 "$tag: detailed route done in attempt $attempt"
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      lappend pins [string map {\\ {}} $pin]
+    }
+    if {[llength $pins] == 0} {
+      utl::error FLW 74 "$tag: detailed route stopped ($message) without naming a pin"
+    }
+    set destroyed 0
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 77 "$tag: no cell for pin $pin named by the router"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+    }
+    utl::warn FLW 75 "$tag: attempt $attempt stopped ($message) at [join $pins {, }]; $destroyed nets on those cells lose their wires and are routed again"
+  }
+  utl::error FLW 78 "$tag: detailed route still stopped after $attempts attempts"
+}
