@@ -20,13 +20,14 @@ proc eco_detailed_route {tag} {
     }
     set pins {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      lappend pins [string map {\\ {}} $pin]
+      lappend pins $pin
     }
     if {[llength $pins] == 0} {
       utl::error FLW 74 "$tag: detailed route stopped ($message) without naming a pin"
     }
     set destroyed 0
     foreach pin $pins {
+      # The router prints the name as the database holds it, brackets escaped.
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {
