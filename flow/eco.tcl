@@ -39,6 +39,8 @@ report_check_types -max_slew -max_capacitance -violators > $build/eco_electrical
 # next to untouched flops, whose scan enables the router then could not
 # reach (DRT-1231 on the partition of port-route-4).
 if {$eco_rebuffer} {
+  source flow/eco_route.tcl
+  set fill [eco_save_fill]
   remove_fillers
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -159,10 +161,16 @@ if {$eco_rebuffer} {
   report_check_types -max_slew -max_capacitance -violators > $build/eco_electrical_after.rpt
 
   # FILL AND DETAILED ROUTE
-  filler_placement $fill_cells
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+      lappend changed $inst
+    }
+  }
+  eco_restore_fill $fill $changed
   global_connect
   check_placement -verbose
-  source flow/eco_route.tcl
   eco_detailed_route eco
 } else {
   utl::info FLW 72 [format "after the ECO: worst setup slack %.1f ps, %d swaps" \

@@ -58,6 +58,8 @@ close $file
 
 set new_cells {}
 if {[llength $repairs] > 0} {
+  source flow/eco_route.tcl
+  set fill [eco_save_fill]
   set before_cells [dict create]
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] 1
@@ -135,10 +137,9 @@ if {[llength $repairs] > 0} {
   utl::info FLW 84 "shift hold ECO: [llength $new_cells] buffers, [dict size $touched] nets routed again"
   global_route -end_incremental
 
-  filler_placement $fill_cells
+  eco_restore_fill $fill $new_cells
   global_connect
   check_placement -verbose
-  source flow/eco_route.tcl
   eco_detailed_route eco_hold
 }
 write_db $build/eco.odb

@@ -45,3 +45,63 @@ proc eco_detailed_route {tag} {
   }
   utl::error FLW 78 "$tag: detailed route still stopped after $attempts attempts"
 }
+
+# FILL AROUND AN ECO
+# Refilling the whole level put decap cells next to finished wires, whose M1
+# then left a flop's D pin with no access point (DRT-1231 at
+# u_insert_buffer/g_slot[3].word[163] in every ECO route of port-route-6).
+# The fill of the routed database is kept instead, except where a new or
+# changed cell now stands, and those gaps get plain filler cells alone.
+proc eco_save_fill {} {
+  set fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+      lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+    }
+  }
+  return $fill
+}
+
+proc eco_restore_fill {fill changed} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set kept 0
+  set dropped 0
+  foreach item $fill {
+    lassign $item name master x y orient status
+    set right [expr {$x + [$master getWidth]}]
+    set clear 1
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        lassign $span left end
+        if {$x < $end && $right > $left} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {!$clear || [$block findInst $name] ne "NULL"} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr kept
+  }
+  set plain {}
+  foreach cell $::fill_cells {
+    if {![string match DECAP* $cell]} {
+      lappend plain $cell
+    }
+  }
+  filler_placement $plain
+  utl::info FLW 79 "fill kept at $kept places, $dropped taken by new or changed cells, gaps filled without decap"
+}
