@@ -162,13 +162,17 @@ if {$eco_rebuffer} {
 
   # FILL AND DETAILED ROUTE
   set changed {}
+  set vacated {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [footprint $inst]} {
+    if {![dict exists $before $name]} {
       lappend changed $inst
+    } elseif {[dict get $before $name] ne [footprint $inst]} {
+      lappend changed $inst
+      lappend vacated [lindex [dict get $before $name] 2]
     }
   }
-  eco_restore_fill $fill $changed
+  eco_restore_fill $fill $changed $vacated
   global_connect
   check_placement -verbose
   eco_detailed_route eco

@@ -64,21 +64,28 @@ proc eco_save_fill {} {
   return $fill
 }
 
-proc eco_restore_fill {fill changed} {
+proc eco_restore_fill {fill changed {vacated {}}} {
   set block [ord::get_db_block]
-  set rows [dict create]
+  set spans [dict create]
+  set affected [dict create]
   foreach inst $changed {
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set affected [$box yMin] 1
   }
+  foreach y $vacated {
+    dict set affected $y 1
+  }
+
+  # KEPT FILL
   set kept 0
   set dropped 0
   foreach item $fill {
     lassign $item name master x y orient status
     set right [expr {$x + [$master getWidth]}]
     set clear 1
-    if {[dict exists $rows $y]} {
-      foreach span [dict get $rows $y] {
+    if {[dict exists $spans $y]} {
+      foreach span [dict get $spans $y] {
         lassign $span left end
         if {$x < $end && $right > $left} {
           set clear 0
@@ -88,6 +95,7 @@ proc eco_restore_fill {fill changed} {
     }
     if {!$clear || [$block findInst $name] ne "NULL"} {
       incr dropped
+      dict set affected $y 1
       continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -96,12 +104,69 @@ proc eco_restore_fill {fill changed} {
     $inst setPlacementStatus $status
     incr kept
   }
-  set plain {}
-  foreach cell $::fill_cells {
-    if {![string match DECAP* $cell]} {
-      lappend plain $cell
+
+  # GAPS
+  # The placer's own filler step counts fill cells as free space, so the
+  # gaps in the rows concerned are filled here, left to right, with the
+  # flavour of the cell on their left.
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[dict exists $affected [$box yMin]]} {
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] \
+        [$box yMax]]
     }
   }
-  filler_placement $plain
-  utl::info FLW 79 "fill kept at $kept places, $dropped taken by new or changed cells, gaps filled without decap"
+  set used [dict create]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set entry [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+    if {[$box yMax] - [$box yMin] <= $row_height} {
+      if {[dict exists $rows [$box yMin]]} {
+        dict lappend used [$box yMin] $entry
+      }
+      continue
+    }
+    dict for {y row_spans} $rows {
+      if {[$box yMin] < [lindex $row_spans 0 4] && [$box yMax] > $y} {
+        dict lappend used $y $entry
+      }
+    }
+  }
+  set added 0
+  dict for {y row_spans} $rows {
+    set occupied [expr {[dict exists $used $y] ? [lsort -integer -index 0 [dict get $used $y]] : {}}]
+    foreach row_span $row_spans {
+      lassign $row_span row_left row_right orient site
+      set cursor $row_left
+      set flavour L
+      foreach cell [concat $occupied [list [list $row_right $row_right {}]]] {
+        lassign $cell left right name
+        if {$right <= $row_left || $left >= $row_right} {
+          continue
+        }
+        while {$cursor + $site <= min($left, $row_right)} {
+          set width [expr {min($left, $row_right) - $cursor >= 2 * $site ? 2 : 1}]
+          set master [[ord::get_db] findMaster [expr {$width == 2 ? "FILLER" : "FILLERxp5"}]_ASAP7_75t_$flavour]
+          set inst [odb::dbInst_create $block $master eco_fill_$added]
+          $inst setOrient $orient
+          $inst setLocation $cursor $y
+          $inst setPlacementStatus PLACED
+          set cursor [expr {$cursor + [$master getWidth]}]
+          incr added
+        }
+        if {$right > $cursor} {
+          set cursor $right
+        }
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
+          set flavour $vt
+        }
+      }
+    }
+  }
+  utl::info FLW 79 "fill kept at $kept places, $dropped taken by new or changed cells, $added filler cells in the gaps of [dict size $rows] rows"
 }
