@@ -383,23 +383,33 @@ $(foreach pair,$(HANDOFF_CODES),$(eval $(call handoff_corner,$(1),$(call corner_
 endef
 
 # $(call handoff_corner,LEVEL,CORNER,CODE,VIEW PREREQUISITES): the corner's
-# extraction, and at the top its timing model and, at the slow corner, its
-# abstract. The partition's Liberty and abstract are its flow's own views.
+# extraction, and at the top its early and late timing models and, at the
+# slow corner, its abstract. The models are written from flat timing of both
+# levels' netlists with the hand-off parasitics, in sta. The partition's
+# Liberty and abstract are its flow's own views.
 define handoff_corner
 ifeq ($(1),lire_top)
-$(HANDOFF)/lire_top/lire_top_$(3).spef $(HANDOFF)/lire_top/lire_top_$(3).lib $(if $(filter slow,$(2)),$(HANDOFF)/lire_top/lire_top.lef) &: \
+$(HANDOFF)/lire_top/lire_top_$(3).spef $(if $(filter slow,$(2)),$(HANDOFF)/lire_top/lire_top.lef) &: \
     $(BUILD)/lire_top/final.odb flow/handoff_views.tcl flow/load.tcl $(CONSTRAINTS) $(4)
 	$$(call run,lire_top,handoff_views_$(2),CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/lire_top $(OPENROAD) flow/handoff_views.tcl)
 
-$(HANDOFF)/checks/model_check_model_$(3).tsv: $(HANDOFF)/lire_top/lire_top_$(3).lib $(BUILD)/lire_top/final.odb \
-    scripts/model_check.tcl constraints/lire_top.sdc
+$(HANDOFF)/lire_top/lire_top_$(3)_early.lib $(HANDOFF)/lire_top/lire_top_$(3)_late.lib &: \
+    $(HANDOFF)/lire_top/lire_top_$(3).spef $(HANDOFF)/lire_port/lire_port_$(3).spef \
+    $(BUILD)/lire_top/final.odb $(BUILD)/lire_port/final.odb flow/handoff_model.tcl flow/asap7.tcl $(CONSTRAINTS)
+	$$(call run,lire_top,handoff_model_$(2),CORNER=$(2) HANDOFF_DIR=$(HANDOFF) TOP_DIR=$(BUILD)/lire_top \
+	  PORT_DIR=$(BUILD)/lire_port $(STA_CHECK) flow/handoff_model.tcl)
+
+$(HANDOFF)/checks/model_check_model_$(3).tsv: $(HANDOFF)/lire_top/lire_top_$(3)_early.lib \
+    $(HANDOFF)/lire_top/lire_top_$(3)_late.lib $(BUILD)/lire_top/final.odb scripts/model_check.tcl constraints/lire_top.sdc
 	@mkdir -p $$(@D)
-	CHECK_CORNER=$(2) CHECK_SIDE=model HANDOFF_DIR=$(HANDOFF) $(STA_CHECK) scripts/model_check.tcl > $(HANDOFF)/checks/model_$(3).log 2>&1 \
+	CHECK_CORNER=$(2) CHECK_SIDE=model HANDOFF_DIR=$(HANDOFF) TOP_DIR=$(BUILD)/lire_top PORT_DIR=$(BUILD)/lire_port \
+	  $(STA_CHECK) scripts/model_check.tcl > $(HANDOFF)/checks/model_$(3).log 2>&1 \
 	  || { tail -5 $(HANDOFF)/checks/model_$(3).log; exit 1; }
 $(HANDOFF)/checks/model_check_flat_$(3).tsv: $(HANDOFF)/lire_top/lire_top_$(3).spef $(HANDOFF)/lire_port/lire_port_$(3).spef \
     $(BUILD)/lire_top/final.odb $(BUILD)/lire_port/final.odb scripts/model_check.tcl constraints/lire_top.sdc
 	@mkdir -p $$(@D)
-	CHECK_CORNER=$(2) CHECK_SIDE=flat HANDOFF_DIR=$(HANDOFF) $(STA_CHECK) scripts/model_check.tcl > $(HANDOFF)/checks/flat_$(3).log 2>&1 \
+	CHECK_CORNER=$(2) CHECK_SIDE=flat HANDOFF_DIR=$(HANDOFF) TOP_DIR=$(BUILD)/lire_top PORT_DIR=$(BUILD)/lire_port \
+	  $(STA_CHECK) scripts/model_check.tcl > $(HANDOFF)/checks/flat_$(3).log 2>&1 \
 	  || { tail -5 $(HANDOFF)/checks/flat_$(3).log; exit 1; }
 $(HANDOFF)/checks/model_check_$(3).pass: $(HANDOFF)/checks/model_check_model_$(3).tsv $(HANDOFF)/checks/model_check_flat_$(3).tsv
 	CHECK_CORNER=$(2) CHECK_SIDE=compare HANDOFF_DIR=$(HANDOFF) $(STA_CHECK) scripts/model_check.tcl > $(HANDOFF)/checks/compare_$(3).log 2>&1; \
@@ -426,8 +436,9 @@ $(eval $(call handoff_level,lire_port,))
 $(eval $(call handoff_level,lire_top,$(BUILD)/lire_port/lire_port.lef))
 
 HANDOFF_FILES = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .v .lef .func.sdc .shift.sdc \
-  .scan.json .spares.tsv .power.csv .ir.csv .ir.png $(foreach pair,$(HANDOFF_CODES),_$(call code_of,$(pair)).lib \
-  _$(call code_of,$(pair)).spef))) $(HANDOFF)/lire_top/lire_top.bumps.csv \
+  .scan.json .spares.tsv .power.csv .ir.csv .ir.png $(foreach pair,$(HANDOFF_CODES),_$(call code_of,$(pair)).spef \
+  $(if $(filter lire_top,$(level)),_$(call code_of,$(pair))_early.lib _$(call code_of,$(pair))_late.lib,_$(call code_of,$(pair)).lib))))) \
+  $(HANDOFF)/lire_top/lire_top.bumps.csv \
   $(foreach pair,$(HANDOFF_CODES),$(HANDOFF)/checks/model_check_$(call code_of,$(pair)).pass)
 
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py
@@ -447,10 +458,12 @@ timing-table: doc/signoff_timing.rst
 # without the arcs of one pin, a partition whose spare cells are taken out,
 # and sign-off reports without the top's shift-mode FF session.
 HANDOFF_CASES := $(HANDOFF)/cases
-model-check-fails: $(HANDOFF)/checks/model_check_flat_SS.tsv $(HANDOFF)/lire_top/lire_top_SS.lib
+model-check-fails: $(HANDOFF)/checks/model_check_flat_SS.tsv $(HANDOFF)/lire_top/lire_top_SS_early.lib \
+    $(HANDOFF)/lire_top/lire_top_SS_late.lib
 	@mkdir -p $(HANDOFF_CASES)/model
 	cp $(HANDOFF)/checks/model_check_flat_SS.tsv $(HANDOFF_CASES)/model/
-	CHECK_CORNER=slow CHECK_SIDE=model HANDOFF_DIR=$(HANDOFF) CHECK_WORK=$(HANDOFF_CASES)/model CHECK_OUT=$(HANDOFF_CASES)/model \
+	CHECK_CORNER=slow CHECK_SIDE=model HANDOFF_DIR=$(HANDOFF) TOP_DIR=$(BUILD)/lire_top \
+	  CHECK_WORK=$(HANDOFF_CASES)/model CHECK_OUT=$(HANDOFF_CASES)/model \
 	  CHECK_CASE=tests/cases/model_check_pin_without_arcs.tcl $(STA_CHECK) scripts/model_check.tcl \
 	  > $(HANDOFF_CASES)/model/model.log 2>&1
 	@if CHECK_CORNER=slow CHECK_SIDE=compare HANDOFF_DIR=$(HANDOFF) CHECK_WORK=$(HANDOFF_CASES)/model \

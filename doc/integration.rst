@@ -203,8 +203,8 @@ views are generated files and stay out of the repository.
      - ``flow/abstract.tcl``, ``flow/handoff_views.tcl``
    * - Timing, SS, TT and FF
      - the partition's own views (``lire_port_SS.lib`` and so on)
-     - the top's timing model (``lire_top_SS.lib`` and so on)
-     - ``flow/abstract.tcl``, ``flow/handoff_views.tcl``
+     - the top's early and late models (``lire_top_SS_early.lib``, ``lire_top_SS_late.lib`` and so on)
+     - ``flow/abstract.tcl``, ``flow/handoff_model.tcl``
    * - Routed netlist
      - ``lire_port.v``
      - ``lire_top.v``
@@ -261,37 +261,51 @@ Each view is written in an OpenROAD session of one corner. Notes on them:
 Timing model of the top
 -----------------------
 
-The model is written from the top's routed database with the partition's
-views and the hand-off parasitics of the same corner, from the functional
-constraints without driving cells and with no source latency. Two things
-differ from a flat run and must be known at the chip:
+The top is handed over as an early and a late model for each corner
+(``lire_top_SS_early.lib`` and ``lire_top_SS_late.lib``, and the same for TT
+and FF), read at the chip with ``read_liberty -min`` and ``-max``.
+``flow/handoff_model.tcl`` writes both from flat timing of the routed top
+and the partition's netlist with the hand-off parasitics, under the top's
+functional constraints with their 5% derates, so that every arc already
+holds the derated delays behind it:
 
-- ``write_timing_model`` sets the derates aside while it builds the model,
-  so every arc is nominal. The chip's 5% derate then applies to the model's
-  delay arcs like any cell's, but the setup and hold arcs at its inputs take
-  none, so they leave out the derate on the data and clock paths behind
-  them.
-- Each ``tx_fclk[p]`` pin has an inverting arc from ``core_clk``, measured
-  through the tree and the partition, on which the chip defines the
-  forwarded clock. The launch of the transmit data and this arc share the
-  clock path up to the partition, which the model cannot credit.
+- Each input has a setup and a hold arc against the clock pin that captures
+  it, from its worst path, for each data edge. The arcs take no derate at
+  the chip.
+- Each output has a rising-edge arc from its launching clock, early from the
+  fastest path and late from the slowest. The chip's derate applies to
+  these arcs again, so they are written divided by 0.95 and 1.05.
+- Each ``tx_fclk[p]`` pin has an inverting arc from ``core_clk`` with the
+  forwarded clock's early and late latency. The credit for the clock path
+  that the transmit launch shares with the forwarded clock is folded into
+  the transmit outputs' arcs, so they hold only against ``tx_fclk``.
+- The reset inputs have recovery arcs without the capture clock's latency,
+  because their bound in the constraints ignores clock latency. Timed as an
+  ordinary clocked check, such an arc reads pessimistic by that latency.
+- Each input pin carries its net's capacitance, and the arcs leave out the
+  delay of the constraints' driving cell into it, which the chip adds.
 
 The model must agree with flat timing of the same database at every port:
 its setup and hold slack at each port and corner may differ from flat
 timing by at most 10 ps, about 1% of the core period and close to the hold
-uncertainty. ``scripts/model_check.tcl`` times both levels' routed netlists
-flat with the hand-off parasitics, then the model inside a wrapper with the
+uncertainty. ``scripts/model_check.tcl`` times both levels' netlists flat
+with the hand-off parasitics, then the model pair inside a wrapper with the
 top's ports, under the top's functional constraints read before the clocks
-propagate, so that each port delay counts from its clock's source edge on
-both sides. It compares every port's worst setup and hold slack and fails
-when a port is outside the bound or timed on one side only.
+propagate, so that each port delay counts from its clock's edge at the
+source on both sides. It compares every port's worst setup and hold slack
+and fails when a port is outside the bound or timed on one side only. An
+input that drives no cell (ten AXI address and protection bits) counts as
+untimed on both sides.
 
-The model misses this bound at every corner (``make handoff`` on the
-databases of ``top-route-7`` and ``port-route-4``, record
-``handoff-1``). Errors are the model's slack less flat timing's, so a
+The first models, written by ``write_timing_model``, missed the bound at
+every corner (record ``handoff-1``), because that command writes nominal
+arcs and one clock-to-output delay. The early and late pair has so far been
+checked on a development database only: the top after its clock tree with
+placement parasitics, and the routed partition of the same build with its
+own extraction. Errors are the model's slack less flat timing's, so a
 positive error is optimistic.
 
-.. list-table:: Timing model against flat timing
+.. list-table:: Early and late model against flat timing, development database
    :header-rows: 1
 
    * - Corner
@@ -299,41 +313,23 @@ positive error is optimistic.
      - Worst hold error
      - Port checks outside 10 ps
    * - SS
-     - +534.9 ps (``core_rst_n``)
-     - +92.1 ps (``s_axi_awready``)
-     - 6,206 of 12,992
+     - +0.93 ps (``s_axi_wvalid``)
+     - -0.53 ps (``s_axi_wvalid``)
+     - 0 of 6,786
    * - TT
-     - +407.3 ps (``core_rst_n``)
-     - +70.9 ps (``s_axi_awready``)
-     - 6,191 of 12,977
+     - +0.95 ps (``s_axi_wvalid``)
+     - -0.63 ps (``s_axi_wvalid``)
+     - 0 of 6,786
    * - FF
-     - +332.5 ps (``core_rst_n``)
-     - +56.7 ps (``s_axi_awready``)
-     - 6,122 of 12,908
+     - +0.96 ps (``s_axi_wvalid``)
+     - -0.71 ps (``s_axi_wvalid``)
+     - 0 of 6,786
 
-The errors follow the model's limits above, port group by port group (SS):
-
-- Receive, fabric and register inputs read +19 to +34 ps optimistic in
-  setup and hold, since their check arcs are nominal.
-- Outputs timed on ``core_clk``, ``cfg_clk`` and ``fab_clk`` read 8 to
-  16 ps pessimistic in setup and 24 to 39 ps optimistic in hold (up to
-  92 ps on the register slave's ready outputs), because the model keeps one
-  clock-to-output delay, the late one, which hold also uses.
-- Transmit outputs read 14 to 63 ps pessimistic, because the launch and the
-  forwarded clock arc no longer share their common clock path.
-- The reset inputs read 239 to 535 ps optimistic, because their bound in
-  the constraints ignores clock latency while the model's recovery arcs
-  count from the clock pin.
-- Ten AXI address and protection inputs drive nothing in the netlist. The
-  model has no arc for them while flat timing still reports a slack, so they
-  count as misses.
-
-Until a model passes, the chip must time ``lire_top`` flat, from its routed
-netlist and parasitics with the partition's of each copy. The next step is
-an early and a late model for each corner, with their arcs taken from the
-derated timing of the writing session, read with ``read_liberty -min`` and
-``-max``. The partition's own views come from the same command, so they
-have the same limits inside the top's sign-off.
+The arcs are scalars, taken at the constraints' 4 fF output load and the
+driving cell's slew, so a chip load far from these shifts the output arcs.
+Until the pair passes on the routed databases, the chip must time
+``lire_top`` flat, from its routed netlist and parasitics with the
+partition's of each copy.
 
 Chip integration
 ----------------

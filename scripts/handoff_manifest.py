@@ -30,7 +30,11 @@ def expected(level):
     view_writer = "flow/abstract.tcl" if level == "lire_port" else "flow/handoff_views.tcl"
     files[f"{level}.lef"] = view_writer
     for code in CODES:
-        files[f"{level}_{code}.lib"] = view_writer
+        if level == "lire_top":
+            files[f"{level}_{code}_early.lib"] = "flow/handoff_model.tcl"
+            files[f"{level}_{code}_late.lib"] = "flow/handoff_model.tcl"
+        else:
+            files[f"{level}_{code}.lib"] = view_writer
         files[f"{level}_{code}.spef"] = "flow/handoff_views.tcl"
     if level == "lire_top":
         files["lire_top.bumps.csv"] = "scripts/handoff_power.py"

@@ -37,7 +37,8 @@ set work [setting CHECK_WORK $handoff/checks]
 set top_dir [setting TOP_DIR build/lire_top]
 set port_dir [setting PORT_DIR build/lire_port]
 set instances {u_port0 u_port1 u_port2 u_port3}
-set model $handoff/lire_top/lire_top_$code.lib
+# The early model serves the min paths and the late one the max paths.
+set models [dict create min $handoff/lire_top/lire_top_${code}_early.lib max $handoff/lire_top/lire_top_${code}_late.lib]
 set netlists [list $port_dir/final.v $top_dir/final.v]
 set parasitics [list lire_top $handoff/lire_top/lire_top_$code.spef]
 foreach instance $instances {
@@ -125,7 +126,8 @@ if {$side eq "compare"} {
 if {$side ni {flat model}} {
   stop "CHECK_SIDE must be flat, model or compare, not $side"
 }
-foreach path [concat $netlists [dict values $parasitics] [list $model]] {
+set inputs [expr {$side eq "flat" ? [concat $netlists [dict values $parasitics]] : [concat $top_dir/final.v [dict values $models]]}]
+foreach path $inputs {
   if {![file readable $path]} {
     stop "cannot read $path"
   }
@@ -158,7 +160,8 @@ if {$side eq "flat"} {
   }
 } else {
   # The wrapper has the top's ports, each wired to the model's pin of that name.
-  read_liberty $model
+  read_liberty -min [dict get $models min]
+  read_liberty -max [dict get $models max]
   set file [open $top_dir/final.v]
   set text [read $file]
   close $file
@@ -188,8 +191,8 @@ if {$side eq "flat"} {
 # CONSTRAINTS
 # The top's functional constraints, read before the clocks propagate, so
 # that every port delay counts from its clock's edge at the source and means
-# the same on both sides. The model's arcs are nominal, and its delay arcs
-# take the 5% derate like any cell's.
+# the same on both sides. The model's delay arcs take the 5% derate like any
+# cell's, and its setup and hold arcs none.
 read_sdc constraints/lire_top.sdc
 set_propagated_clock [all_clocks]
 
@@ -203,14 +206,31 @@ foreach clock [all_clocks] {
 set file [open $slack_file.part w]
 puts $file "port\tcheck\tslack_ps"
 set timed 0
+# An input that drives no cell still shows its input delay against a required
+# time of zero, which is no path, so it counts as untimed on both sides.
+proc drives_nothing {port} {
+  set pin [sta::find_pin [get_full_name $port]]
+  set loaded 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $pin && [$other is_load]} {
+      set loaded 1
+    }
+  }
+  $connected finish
+  return [expr {!$loaded}]
+}
+
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {$name in $clock_ports} {
     continue
   }
+  set dangling [expr {[get_property $port direction] eq "input" && [drives_nothing $port]}]
   foreach check {max min} {
     set slack [get_property $port slack_$check]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    if {$dangling || ![string is double -strict $slack] || abs($slack) > 1e20} {
       set slack none
     } else {
       set slack [format %.3f $slack]
