@@ -57,7 +57,10 @@ foreach path $misses {
 close $file
 
 set new_cells {}
-if {[llength $repairs] > 0} {
+if {[llength $repairs] > 0 && !$eco_hold_route} {
+  utl::warn FLW 85 "[llength $repairs] scan inputs under the margin are left to sign-off: this level's ECO routes nothing (eco_hold_route)"
+}
+if {[llength $repairs] > 0 && $eco_hold_route} {
   source flow/eco_route.tcl
   set fill [eco_save_fill]
   set before_cells [dict create]

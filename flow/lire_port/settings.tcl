@@ -125,6 +125,11 @@ set eco_hold_margin 5    ;# ps
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_buffers 6   ;# at most, per scan input
 set eco_route_attempts 4 ;# detailed routes, each after a pin-access stop
+# Off: the five delay buffers for the two scan inputs under the margin were
+# placed, but the ECO route stopped on pin access and then, after the second
+# attempt, stood at 517 and 480 violations in iterations taking 8 minutes
+# each (record port-route-7), as the whole reroute of port-route-6 had.
+set eco_hold_route 0
 set eco_threads 4
 set final_threads 4   ;# final reports and the timing views
 

@@ -194,9 +194,10 @@ set hold_margin 25    ;# ps
 set eco_setup_margin 20   ;# ps
 set eco_slew_margin 20    ;# percent
 set eco_cap_margin 10     ;# percent
-# The top also sizes and buffers, for the slews that routing adds in the
-# crossbar band (617 pins in run top-route-7); its ECO route is unproven.
-set eco_rebuffer 1
+# Swaps alone, as in the partition: the ECO routes of port-route-6 and
+# port-route-7 did not converge, and the top's slews of top-route-7 are
+# mended at their causes before routing.
+set eco_rebuffer 0
 set eco_paths 50
 set eco_rounds 4
 # Shift-mode hold on the routed database (flow/eco_hold.tcl): delay buffers
@@ -207,6 +208,7 @@ set eco_hold_margin 5    ;# ps
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_buffers 6   ;# at most, per scan input
 set eco_route_attempts 4 ;# detailed routes, each after a pin-access stop
+set eco_hold_route 0     ;# as in the partition: an ECO route on this database does not converge
 
 # ROUTING
 # After the tree, the crossbar band between the memory row and the
