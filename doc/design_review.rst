@@ -321,9 +321,23 @@ made yet, the last column says so.
        hold miss of 3.4 ps at FF on a north output of ``u_port0`` that the
        top's sign-off on the partition's view read as met.
      - medium
-     - None yet: the chip times ``lire_top`` flat, and an early and a late
-       model for each corner are the next step (*Integration notes*).
-     - ``make flat-timing`` and ``make handoff`` on ``top-route-7``
+     - The top's model is now an early and a late Liberty for each corner,
+       written from flat timing of both levels (within 0.96 ps of flat
+       timing at every port on the top of ``top-route-8`` after its tree,
+       with placement estimates; not yet on a routed top). The partition's
+       views are unchanged.
+     - ``make flat-timing`` and ``make handoff`` on ``top-route-7``; the
+       model scripts on ``top-route-8``'s tree database
+   * - C12
+     - An ECO that adds cells to a routed level does not route. The router
+       stops on pin access at an untouched flop of the partition and, past
+       that stop, stands at hundreds of violations on a database whose own
+       route ended clean.
+     - high
+     - Open. Both levels' ECOs take threshold-voltage swaps alone, so the
+       partition's shift hold miss needs a new build (*What is open* in the
+       README).
+     - ``port-route-6``, ``port-route-7``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -251,3 +251,13 @@ standard-cell area of the level.
      - not run
      - not read
 
+   * - `port-route-7 <port-route-7.rst>`_
+     - d538256 to 140e41d
+     - lire_port
+     - ECO on port-route-6's route (not kept)
+     - not read
+     - not read
+     - -29.4 shift in the flow, +5.2 with four buffers before routing
+     - 0
+     - 517 router violations after the ECO's first iteration
+     - not read

@@ -191,17 +191,29 @@ ended, and has no routed database.
   for a 64x64 memory. The grid now feeds every rail and has M7 straps at
   2.7 um; drop estimates on placed tops read about 2.1%, and the routed
   run decides.
-- The top's timing model and the partition's views read input checks and
-  output hold optimistic, because `write_timing_model` writes nominal arcs
-  and one clock-to-output delay (`handoff-1`). Flat timing found one north
-  output of `u_port0` 3.4 ps short of hold at FF that the top's sign-off read
-  as met. The chip must time the top flat until early and late models exist.
-- The ECO stage sizes and buffers and routes the changed nets again only
-  where a level sets `eco_rebuffer` (the top). On the partition its router
-  stopped on pin access (DRT-1231), and routing every net again stalled at
-  367 violations (`port-route-6`), so the partition keeps threshold-voltage
-  swaps alone and the top's ECO route is unproven. The top's detailed route
-  needs about 33 GB of memory.
+- The top's hand-off model is now an early and a late Liberty for each
+  corner, written from flat timing of both levels with the hand-off
+  parasitics (`flow/handoff_model.tcl`). On the top of `top-route-8` after
+  its tree, with placement estimates, it agreed with flat timing within
+  0.96 ps at every port and corner. Its arcs are single values at the
+  constraints' loads and slews, and it has not yet been written from a
+  routed top. The partition's own views still come from
+  `write_timing_model`, with nominal arcs. Flat timing found one north
+  output of `u_port0` 3.4 ps short of hold at FF that the top's sign-off on
+  those views read as met (`top-route-7`).
+- ECOs on the routed databases do not converge. An ECO that adds cells
+  needs the router on the routed database, and there it stopped on pin
+  access (DRT-1231) at an untouched flop, then stood at 367 violations
+  (`port-route-6`, sizing and buffering) or at 480 in iterations of
+  8 minutes (`port-route-7`, five delay buffers for the shift hold miss),
+  although the router's own run had ended clean. Keeping the routed fill
+  around the ECO did not change this. Both levels' ECOs therefore take
+  threshold-voltage swaps alone (`eco_rebuffer` and `eco_hold_route` at 0),
+  and the shift hold miss waits for a partition build with a clock buffer
+  on the scan_clk port or a chain that starts on a core_clk flop.
+- The top on the present partition has no routed run. It needs about
+  three hours on this machine (`top-route-7`: route stage 8,248 s) and
+  about 33 GB of memory in detailed routing.
 - The crossbar's per-bank owner register drives 256 mux selects through a
   chain of buffers: -108.9 ps at the early global route of the present top
   before repair, met by placement repair (`top-dev-8`). A copy of the
