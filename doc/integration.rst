@@ -300,10 +300,13 @@ untimed on both sides.
 The first models, written by ``write_timing_model``, missed the bound at
 every corner (record ``handoff-1``), because that command writes nominal
 arcs and one clock-to-output delay. The early and late pair has so far been
-checked on a development database only: the top after its clock tree with
-placement parasitics, and the routed partition of the same build with its
-own extraction. Errors are the model's slack less flat timing's, so a
-positive error is optimistic.
+checked on a development database only: the top of ``top-route-8`` after
+its clock tree with placement parasitics, and the routed partition of
+``port-route-6`` with its own extraction. Errors are the model's slack less
+flat timing's, so a positive error is optimistic. Because the writer and the
+check's flat side time the same netlists under the same constraints, the
+check confirms that the writer carries each port's timing into its arcs at
+the constraints' loads and slews. It does not test other loads.
 
 .. list-table:: Early and late model against flat timing, development database
    :header-rows: 1
