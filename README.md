@@ -20,11 +20,11 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 and
 `top-route-7` (SIGNOFF OPEN: setup, shift-mode output hold, static drop,
 clock and signal slew, tap distance, levels and the throughput goal
-pending). This pass fixed each of those misses at its cause and met the
-replay throughput goal with an insert buffer of two frames, which grew the
-partition by 15% and both outlines with it. The fixes have been judged at
-placement and tree stage; the routed runs that carry them were under way
-when this was written (see *What is open*).
+pending). The fixes for `top-route-7`'s misses and the insert buffer of two
+frames, which met the replay throughput goal and grew the partition by 15%,
+are in the flow, and have been judged at placement and tree stage. The top
+that carries them has not been routed (see *What is open*). An ECO on the
+routed partition for its shift hold miss did not route (`port-route-7`).
 
 ## Targets and measured results
 
