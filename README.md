@@ -227,7 +227,7 @@ ended, and has no routed database.
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed in 960 s on a clean clone of 6c51d0f with an empty
+- `make ci` passed in 1,091 s on a clean clone of 140e41d with an empty
   HOME, against an aim of 20 minutes.
 
 ## RTL freeze
