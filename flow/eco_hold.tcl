@@ -5,10 +5,12 @@
 # clock passes the receive select and delay buffers, read -15.9 ps at SS and
 # -3.8 ps at TT in sign-off (run port-route-6). This session reads the shift
 # constraints and the extraction of the setup ECO's database, at the slow,
-# typical and fast corners, and puts delay buffers in front of each scan
-# input (SI) whose hold slack lies under eco_hold_margin. The new buffers'
-# nets carry no extracted wire, so their delay is read low and the repair
-# errs towards more delay; shift setup has the whole scan period.
+# typical and fast corners. For each scan input (SI) whose hold slack lies
+# under eco_hold_margin it either puts delay buffers in front (eco_hold_route
+# 1), or swaps threshold-voltage flavours on the path and on the shift
+# clock's own stretch (eco_hold_route 0), which needs no new wires. The new
+# buffers' nets carry no extracted wire, so their delay is read low and the
+# repair errs towards more delay; shift setup has the whole scan period.
 # A hold miss at any other endpoint is listed and left to sign-off, since
 # delay there would cost the functional mode, which this session cannot time.
 set corners {slow typical fast}
@@ -58,7 +60,123 @@ close $file
 
 set new_cells {}
 if {[llength $repairs] > 0 && !$eco_hold_route} {
-  utl::warn FLW 85 "[llength $repairs] scan inputs under the margin are left to sign-off: this level's ECO routes nothing (eco_hold_route)"
+  # THRESHOLD-VOLTAGE SWAPS
+  # Without new routing, a scan input under the margin gets delay from the
+  # flavour of the cells already there, which keep their footprint and pins.
+  # Data side: each buffer or inverter on its worst path that drives this
+  # path alone goes to the slowest flavour. Clock side: the buffers and
+  # inverters between a port of eco_hold_clock_ports (a shift clock that the
+  # functional mode leaves idle) and the first cell of more inputs go to the
+  # fastest flavour, so that the capture comes earlier. Each swap is kept only
+  # if it raises the scan input's slack at the corner that reads it worst,
+  # and leaves the worst shift hold of every other endpoint at each corner
+  # no lower than it was or above the margin.
+  proc min_slack_by_corner {} {
+    set slacks {}
+    foreach corner $::corners {
+      set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+      lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+    }
+    return $slacks
+  }
+  proc endpoint_slack {pin} {
+    set worst 1e9
+    foreach corner $::corners {
+      set paths [find_timing_paths -path_delay min -corner $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths]} {
+        set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+      }
+    }
+    return $worst
+  }
+  proc twin_of {cell flavour} {
+    foreach from {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL} {
+      if {[string match *$from $cell]} {
+        set twin [string range $cell 0 end-[string length $from]]$flavour
+        return [expr {$twin ne $cell && [get_lib_cells -quiet */$twin] ne "" ? $twin : ""}]
+      }
+    }
+    return ""
+  }
+  proc single_input {inst} {
+    return [expr {[llength [get_pins -quiet -of_objects $inst -filter "direction==input"]] == 1}]
+  }
+  proc sole_load {net} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+  }
+  # The cells of each shift clock's own stretch
+  set clock_side {}
+  foreach port $eco_hold_clock_ports {
+    set load [sole_load [get_nets $port]]
+    while {$load ne ""} {
+      set inst [get_cells -of_objects $load]
+      if {![single_input $inst]} {
+        break
+      }
+      lappend clock_side $inst
+      set load [sole_load [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]]
+    }
+  }
+  set file [open $build/eco_hold_swaps.txt w]
+  foreach name $repairs {
+    set pin [get_pins $name]
+    set before [endpoint_slack $pin]
+    set candidates {}
+    set worst_path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+    foreach point [get_property [lindex $worst_path 0] points] {
+      set out [get_property $point pin]
+      if {[get_property $out direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $out]
+      if {[single_input $inst] && [sole_load [get_nets -of_objects $out]] ne ""} {
+        lappend candidates [list $inst _ASAP7_75t_R]
+      }
+    }
+    foreach inst $clock_side {
+      lappend candidates [list $inst _ASAP7_75t_SL]
+    }
+    foreach candidate $candidates {
+      set slack [endpoint_slack $pin]
+      if {$slack >= $eco_hold_margin} {
+        break
+      }
+      lassign $candidate inst flavour
+      set cell [get_property $inst ref_name]
+      set twin [twin_of $cell $flavour]
+      if {$twin eq ""} {
+        continue
+      }
+      set others [min_slack_by_corner]
+      replace_cell $inst $twin
+      set gained [endpoint_slack $pin]
+      set kept [expr {$gained > $slack}]
+      foreach was $others now [min_slack_by_corner] {
+        if {$now < $was && $now < $eco_hold_margin && $now < $gained} {
+          set kept 0
+        }
+      }
+      if {!$kept} {
+        replace_cell $inst $cell
+        continue
+      }
+      puts $file [format "%s %s %s %.1f -> %.1f ps" [get_full_name $inst] $cell $twin $slack $gained]
+      utl::info FLW 86 [format "%s: %s -> %s, hold at %s %.1f -> %.1f ps" \
+        [get_full_name $inst] $cell $twin $name $slack $gained]
+    }
+    set after [endpoint_slack $pin]
+    utl::info FLW 87 [format "%s: hold %.1f -> %.1f ps by swaps" $name $before $after]
+    if {$after < $eco_hold_margin} {
+      utl::warn FLW 85 [format "%s still under the margin after its swaps (%.1f ps): this level's ECO routes nothing (eco_hold_route)" $name $after]
+    }
+  }
+  close $file
+  set worst_by_corner {}
+  foreach corner $corners slack [min_slack_by_corner] {
+    lappend worst_by_corner [format "%s %.1f ps" $corner $slack]
+  }
+  utl::info FLW 88 "shift hold after the swaps, worst: [join $worst_by_corner {, }]"
 }
 if {[llength $repairs] > 0 && $eco_hold_route} {
   source flow/eco_route.tcl

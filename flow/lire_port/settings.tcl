@@ -130,6 +130,11 @@ set eco_route_attempts 4 ;# detailed routes, each after a pin-access stop
 # attempt, stood at 517 and 480 violations in iterations taking 8 minutes
 # each (record port-route-7), as the whole reroute of port-route-6 had.
 set eco_hold_route 0
+# Without that route the stage swaps threshold-voltage flavours instead: the
+# data path's own buffers to the slowest, and the cells of the shift clock's
+# own stretch from this port to the receive select to the fastest. The
+# functional mode holds the select on rx_fclk, so scan_clk is idle there.
+set eco_hold_clock_ports {scan_clk}
 set eco_threads 4
 set final_threads 4   ;# final reports and the timing views
 

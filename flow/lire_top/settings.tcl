@@ -209,6 +209,9 @@ set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_buffers 6   ;# at most, per scan input
 set eco_route_attempts 4 ;# detailed routes, each after a pin-access stop
 set eco_hold_route 0     ;# as in the partition: an ECO route on this database does not converge
+# Swaps on the data paths alone: the top's scan_clk also clocks the fab_clk
+# registers' select, whose functional timing this session does not read.
+set eco_hold_clock_ports {}
 
 # ROUTING
 # After the tree, the crossbar band between the memory row and the
