@@ -261,3 +261,13 @@ standard-cell area of the level.
      - 0
      - 517 router violations after the ECO's first iteration
      - not read
+   * - `port-route-8 <port-route-8.rst>`_
+     - af6439a
+     - lire_port
+     - sign-off (port-route-6's route, shift hold ECO by swaps)
+     - +16.5
+     - 0
+     - +3.2 (FF); shift +12.0 at SS
+     - 0
+     - pass (sign-off)
+     - 8,767
