@@ -1,5 +1,5 @@
 port-route-8: shift hold mended by threshold-voltage swaps
-=========================================================
+==========================================================
 
 ``make layout-lire_port build/lire_port/lire_port.lef`` at af6439a, on
 ``port-route-6``'s route database (same route digest: the change is in the
