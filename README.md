@@ -16,15 +16,17 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 ![Top after routing](runs/img/lire_top_routed_7.png)
 
 **The design is not signed off.** The last sign-off of each level is
-`port-route-6` (SIGNOFF OPEN: one shift hold endpoint and the die-area goal)
+`port-route-8` (SIGNOFF OPEN: the die-area goal alone)
 and
 `top-route-7` (SIGNOFF OPEN: setup, shift-mode output hold, static drop,
 clock and signal slew, tap distance, levels and the throughput goal
 pending). The fixes for `top-route-7`'s misses and the insert buffer of two
 frames, which met the replay throughput goal and grew the partition by 15%,
 are in the flow, and have been judged at placement and tree stage. The top
-that carries them has not been routed (see *What is open*). An ECO on the
-routed partition for its shift hold miss did not route (`port-route-7`).
+that carries them has not been routed (see *What is open*). The partition's
+shift hold miss was mended on its routed database by threshold-voltage swaps
+(`port-route-8`), after an ECO with delay buffers did not route
+(`port-route-7`).
 
 ## Targets and measured results
 
@@ -42,15 +44,15 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 3.3 M and 0.6 M states in two cut-down runs, with the two halves of insert slots and the early start) | `make model` on three threads, the insert buffer change on 3f20be9 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Partition setup, func | 0 ps | +16.5 ps at SS | `port-route-6` (`port-route-4`: +4.3 ps) |
-| Partition hold, func | 0 ps | +29.5 ps SS, +18.1 ps TT, +9.2 ps FF | `port-route-4` |
-| Partition hold, shift | 0 ps | **-15.9 ps SS, -3.8 ps TT on one endpoint (scan_in[0]), missed** | `port-route-6` (`port-route-4`: met) |
+| Partition setup, func | 0 ps | +16.5 ps at SS | `port-route-8` (`port-route-4`: +4.3 ps) |
+| Partition hold, func | 0 ps | +22.5 ps SS, +12.3 ps TT, +3.2 ps FF | `port-route-8` sign-off |
+| Partition hold, shift | 0 ps | +12.0 ps SS, +11.2 ps TT, +3.2 ps FF (`port-route-6`: -15.9 ps SS, -3.8 ps TT on scan_in[0]) | `port-route-8` sign-off |
 | Partition clock slew | 60 ps | 43.4 ps at TT | `port-route-4` |
 | Partition signal slew | 320 ps | 0 pins over, worst 283 ps at SS (`port-route-4`: 5 pins at 331 ps) | `port-route-6` |
 | Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-4` |
-| Partition static IR drop | 1.0% | 0.28% VDD, 0.26% VSS | `port-route-6` |
-| Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-6` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass; one shift hold endpoint and the die-area goal pending) | `port-route-6` with `--record` |
+| Partition static IR drop | 1.0% | 0.28% VDD, 0.26% VSS | `port-route-8` |
+| Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-8` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending) | `port-route-8` with `--record` |
 | Top detailed route | 0 violations | 0 after 8 iterations (route stage 8,248 s with global route and repair) | `top-route-7` |
 | Top setup, func | 0 ps | **-34.7 ps at SS on one path (2 endpoints), missed**; +89.5 ps TT, +98.0 ps FF | `top-route-7` sign-off |
 | Top hold, func | 0 ps | +25.4 ps SS, +17.7 ps TT, +6.6 ps FF | `top-route-7` sign-off |
@@ -157,11 +159,9 @@ The last sign-off of each level is still `port-route-4` and `top-route-7`,
 on the RTL and flow before this pass's fixes, and most rows give those runs'
 figures. The fixes below have been judged at placement and tree stage
 (`top-dev-8`, `clock-tree-1` to `clock-tree-4`). The partition that carries
-them, `port-route-6`, reads SIGNOFF OPEN: 25 checks pass, its slew miss is
-gone, and one shift-mode hold endpoint (scan_in[0] into a receive capture
-flop, -15.9 ps at SS) and the die-area goal are pending. The top on it
-(`top-route-8`) had reached global route with no overflow when the session
-ended, and has no routed database.
+them, `port-route-8`, reads SIGNOFF OPEN: 26 checks pass, and the die-area
+goal is its one pending row. The top on it has no routed database yet
+(`top-route-8` was stopped by a session's end at global route).
 
 - Replay throughput: 3.504 accesses per cycle on the workload's sign-off
   seed, with a thin margin. The same workload reads 3.491 on seed 9 and
@@ -208,9 +208,12 @@ ended, and has no routed database.
   8 minutes (`port-route-7`, five delay buffers for the shift hold miss),
   although the router's own run had ended clean. Keeping the routed fill
   around the ECO did not change this. Both levels' ECOs therefore take
-  threshold-voltage swaps alone (`eco_rebuffer` and `eco_hold_route` at 0),
-  and the shift hold miss waits for a partition build with a clock buffer
-  on the scan_clk port or a chain that starts on a core_clk flop.
+  threshold-voltage swaps alone (`eco_rebuffer` and `eco_hold_route` at 0).
+  The shift hold ECO swaps the scan input's own data buffers to RVT and the
+  scan_clk port buffer, idle in the functional mode, to SLVT, which took the
+  partition's miss from -15.9 to +12.0 ps at SS in sign-off (`port-route-8`).
+  The port buffer itself is still a BUFx2 at 90 ps slew; a clock buffer
+  there in the next partition build would leave the ECO nothing to do.
 - The top on the present partition has no routed run. It needs about
   three hours on this machine (`top-route-7`: route stage 8,248 s) and
   about 33 GB of memory in detailed routing.
