@@ -334,10 +334,12 @@ made yet, the last column says so.
        that stop, stands at hundreds of violations on a database whose own
        route ended clean.
      - high
-     - Open. Both levels' ECOs take threshold-voltage swaps alone, so the
-       partition's shift hold miss needs a new build (*What is open* in the
-       README).
-     - ``port-route-6``, ``port-route-7``
+     - Open for ECOs that add cells. Both levels' ECOs take
+       threshold-voltage swaps alone, which keep footprints and wires. The
+       partition's shift hold miss was mended that way: the scan input's
+       data buffers to RVT and the scan_clk port buffer, idle in the
+       functional mode, to SLVT (-15.9 to +12.0 ps at SS in sign-off).
+     - ``port-route-6``, ``port-route-7``, ``port-route-8``
 
 Review of the insert buffer of two frames
 -----------------------------------------
