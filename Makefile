@@ -437,7 +437,7 @@ $(eval $(call handoff_level,lire_top,$(BUILD)/lire_port/lire_port.lef))
 
 HANDOFF_FILES = $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .v .lef .func.sdc .shift.sdc \
   .scan.json .spares.tsv .power.csv .ir.csv .ir.png $(foreach pair,$(HANDOFF_CODES),_$(call code_of,$(pair)).spef \
-  $(if $(filter lire_top,$(level)),_$(call code_of,$(pair))_early.lib _$(call code_of,$(pair))_late.lib,_$(call code_of,$(pair)).lib))))) \
+  $(if $(filter lire_top,$(level)),_$(call code_of,$(pair))_early.lib _$(call code_of,$(pair))_late.lib,_$(call code_of,$(pair)).lib)))) \
   $(HANDOFF)/lire_top/lire_top.bumps.csv \
   $(foreach pair,$(HANDOFF_CODES),$(HANDOFF)/checks/model_check_$(call code_of,$(pair)).pass)
 
