@@ -271,3 +271,13 @@ standard-cell area of the level.
      - 0
      - pass (sign-off)
      - 8,767
+   * - `top-route-9 <top-route-9.rst>`_
+     - af6439a
+     - lire_top
+     - sign-off (on port-route-8)
+     - -14.7 (setup); -32.5 at fab_out
+     - -54.6
+     - +25.7 func; shift -17.2 at SS
+     - 0
+     - clean (sign-off), 0 router violations
+     - 8,440
