@@ -324,8 +324,8 @@ made yet, the last column says so.
      - The top's model is now an early and a late Liberty for each corner,
        written from flat timing of both levels (within 0.96 ps of flat
        timing at every port on the top of ``top-route-8`` after its tree,
-       with placement estimates; not yet on a routed top). The partition's
-       views are unchanged.
+       with placement estimates; within 0.92 ps on the routed top of
+       ``top-route-9``). The partition's views are unchanged (see C14).
      - ``make flat-timing`` and ``make handoff`` on ``top-route-7``; the
        model scripts on ``top-route-8``'s tree database
    * - C12
@@ -340,6 +340,30 @@ made yet, the last column says so.
        data buffers to RVT and the scan_clk port buffer, idle in the
        functional mode, to SLVT (-15.9 to +12.0 ps at SS in sign-off).
      - ``port-route-6``, ``port-route-7``, ``port-route-8``
+   * - C13
+     - The flow's timing of the routed top disagrees with sign-off where
+       sign-off fails: fab_out[79] reads +54.5 ps in the flow and -32.5 ps
+       in sign-off with the same data arrival, and the shift hold at
+       scan_in[39] reads +12.1 ps in the flow's ECO with three corners
+       loaded and -17.2 ps in sign-off.
+     - high
+     - Open. The output case points at the capture reference of the
+       port budget, the shift case at corners mixed in one session; neither
+       is traced yet. Next: the shift hold ECO one corner a session, and the
+       flow's reference register compared with sign-off's.
+     - ``top-route-9``
+   * - C14
+     - Flat timing reads the north input setup of ``u_port3`` 42.7 ps short
+       at SS (register bridge address into the partition's register
+       decode), where the top's sign-off on the partition's timing view
+       reads it as met.
+     - high
+     - Open. The partition's views are still ``write_timing_model``'s
+       nominal arcs; the path also carries 320 ps of top wire ahead of the
+       partition's input buffer. Next: a register for the address at the
+       partition's north edge, or the partition's views from flat timing as
+       the top's model is.
+     - ``make flat-timing`` on ``top-route-9`` with ``port-route-8``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -13,20 +13,17 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Top after routing](runs/img/lire_top_routed_7.png)
+![Top after routing](runs/img/lire_top_routed_9.png)
 
 **The design is not signed off.** The last sign-off of each level is
-`port-route-8` (SIGNOFF OPEN: the die-area goal alone)
-and
-`top-route-7` (SIGNOFF OPEN: setup, shift-mode output hold, static drop,
-clock and signal slew, tap distance, levels and the throughput goal
-pending). The fixes for `top-route-7`'s misses and the insert buffer of two
-frames, which met the replay throughput goal and grew the partition by 15%,
-are in the flow, and have been judged at placement and tree stage. The top
-that carries them has not been routed (see *What is open*). The partition's
-shift hold miss was mended on its routed database by threshold-voltage swaps
-(`port-route-8`), after an ECO with delay buffers did not route
-(`port-route-7`).
+`port-route-8` (SIGNOFF OPEN: the die-area goal alone) and `top-route-9`
+(routed clean on `port-route-8`; SIGNOFF FAIL in its full run, where two rows
+of `top-route-7` no longer failed, and OPEN over the open groups once the
+pending list was written for it). The top still misses setup by 14.7 ps at
+the crossbar's owner register, fab_out setup by 32.5 ps, one shift hold
+endpoint by 17.2 ps, signal and clock slew, and the drop limit by 0.0009
+points; flat timing adds a north input setup miss of 42.7 ps at `u_port3`
+and the clock insertion targets (see *What is open*).
 
 ## Targets and measured results
 
@@ -53,30 +50,34 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Partition static IR drop | 1.0% | 0.28% VDD, 0.26% VSS | `port-route-8` |
 | Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-8` |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending) | `port-route-8` with `--record` |
-| Top detailed route | 0 violations | 0 after 8 iterations (route stage 8,248 s with global route and repair) | `top-route-7` |
-| Top setup, func | 0 ps | **-34.7 ps at SS on one path (2 endpoints), missed**; +89.5 ps TT, +98.0 ps FF | `top-route-7` sign-off |
-| Top hold, func | 0 ps | +25.4 ps SS, +17.7 ps TT, +6.6 ps FF | `top-route-7` sign-off |
-| Top output hold, shift | 0 ps | **-4.6 ps TT, -13.8 ps FF at fab_out, missed**; +4.1 ps SS | `top-route-7` sign-off |
-| Top static IR drop | 2.0% | **2.34% VDD, 2.27% VSS, missed** (`top-route-6`: 3.57% and 3.45%) | `top-route-7` sign-off |
-| Top clock-pin slew | 60 ps at TT | **145.1 ps at 90 of 9,035 pins, missed**; port skew passes | `top-route-7` sign-off |
-| Top signal slew | 320 ps | **617 pins over at SS, missed** | `top-route-7` sign-off |
-| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules (314 windows), LVS traced clean, 0 router violations (`top-route-6`: 387,328 V1.S.1 markers) | `top-route-7` sign-off |
-| Top power | | 236.6 mW, 196.0 mW of it in the memories and partitions (each partition at its own run's 20.06 mW) | `top-route-7` sign-off with `--record` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (22 checks pass; placement, ir, slack, clocks, electrical, levels and goals pending); the run inside `make signoff` read FAIL on tap distance and where pending rows of `top-route-6` no longer failed; the rows were then written for this run and the top judged again with `--record` | `top-route-7` |
-| Scan shift | every chain | partition 8 chains of 11,689 flops, top 40 chains of 55,769 flops, pass (`scripts/scan_shift.py`) | `make signoff`, `top-route-7` |
-| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 269.0 to 270.7 ps, spread 7.9 ps at each instance | `make flat-timing`, `top-route-7` with `port-route-4` |
-| Receive budgets in place (req. 2) | setup and hold met | setup +304.1 ps or more, hold +52.9 ps SS and +49.9 ps FF or more at each instance | same |
-| Transmit window (req. 3) | 80 ps | **90.7 to 91.4 ps, missed** | same |
-| core_clk insertion and skew (flat) | 595 ps, 100 ps | **660.6 ps and 146.4 ps, missed** (545.9 to 613.7 ps inside each partition, skew 31.0 ps) | same |
-| fab_clk insertion and skew | 350 ps, 80 ps | **425.5 ps, missed**; skew 79.4 ps | same |
-| Receive and transmit budgets at TT and FF | met | receive setup +369.6 ps and hold +49.9 ps or more; transmit window 64.8 to 65.6 ps at TT and 52.8 to 53.2 ps at FF | `make flat-timing` at SS, TT and FF, same runs |
-| Partition north crossings in place | 0 ps | **hold -3.4 ps at FF on one path of `u_port0`, missed**; setup +21.5 ps or more | same |
-| AXI4-Lite and fabric ports in place | 0 ps | setup +137.0 ps or more, hold +37.4 ps or more | same |
-| Starting utilization | 58% and 52% | 58.0% and 50.8% (`port-route-4`, `top-route-7`); 58.0% and 52.0% at the floorplans of the present RTL | `make targets`; floorplan stage of `port-route-6` and of the top in `top-dev-8` |
-| SLVT share | at most 25% | 0.4% (partition), 2.6% (top), 1.0% overall | `make targets`, same inputs |
+| Top detailed route | 0 violations | 0 after 6 iterations (route stage about 2 hours with global route and repair, 32 GB) | `top-route-9` |
+| Top setup, func | 0 ps | **-14.7 ps at SS on one endpoint (owner register to bank 0 write data), missed**; +118.7 ps TT, +114.8 ps FF (`top-route-7`: -34.7 ps) | `top-route-9` sign-off |
+| Top output setup, func | 0 ps | **-32.5 ps at SS at fab_out[79] (2 endpoints), missed** | `top-route-9` sign-off |
+| Top hold, func | 0 ps | +25.7 ps SS, +20.6 ps TT, +4.7 ps FF | `top-route-9` sign-off |
+| Top hold, shift | 0 ps | **-17.2 ps SS on one endpoint (scan_in[39]), missed**; +3.5 ps TT, +1.8 ps FF; output hold met (`top-route-7`: -13.8 ps FF at fab_out) | `top-route-9` sign-off |
+| Top tap distance | 30 um | met (`top-route-7`: 109 cells over) | `top-route-9` sign-off |
+| Top static IR drop | 2.0% | **2.0009% VDD at a clock leaf buffer, missed**; VSS met (`top-route-7`: 2.34% and 2.27%) | `top-route-9` sign-off |
+| Top clock-pin slew | 60 ps at TT | **116.6 ps at 69 of 9,092 pins, missed** (`top-route-7`: 145.1 ps at 90); port skew passes | `top-route-9` sign-off |
+| Top signal slew | 320 ps | **852 pins over at SS, worst 0.418 ns, missed** (`top-route-7`: 617) | `top-route-9` sign-off |
+| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-9` sign-off |
+| Top power | | 257.4 mW on the workload at TT, 209.7 mW of it in the memories and partitions | `top-route-9` sign-off with `--record` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the full run (22 checks pass; two rows of `top-route-7` no longer failed, and two slack misses were new); the pending list was then written for this run and checked by a run over the open groups | `top-route-9` |
+| Top timing model | within 10 ps of flat timing | within 0.92 ps at 6,786 port checks at each of SS, TT and FF | `make handoff`, `top-route-9` with `port-route-8` |
+| Scan shift | every chain | partition 8 chains of 13,782 flops, top 40 chains of 64,145 flops, pass (`scripts/scan_shift.py`) | `make scan-shift`, `top-route-9` with `port-route-8` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 271.0 to 272.9 ps, spread 8.0 ps at each instance | `make flat-timing`, `top-route-9` with `port-route-8` |
+| Receive budgets in place (req. 2) | setup and hold met | setup +294.0 ps SS, hold +54.3 ps SS and +51.6 ps FF or more at each instance | same |
+| Transmit window (req. 3) | 80 ps | 63.8 to 65.3 ps at SS (`top-route-7`: 90.7 to 91.4 ps) | same |
+| tx_fclk from the eye centre | +/-10 ps (specification) | **+13.4 to +23.3 ps at SS, missed** (read from the table; the script does not judge it) | same |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | **774.3 ps and 162.2 ps at SS, missed** (676.3 to 704.4 ps inside each partition, skew 64.2 ps); TT and FF meet | same |
+| fab_clk insertion and skew | 350 ps, 80 ps | **425.0 ps and 96.6 ps at SS, missed**; TT and FF meet | same |
+| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +362.3 ps TT, rx hold +51.6 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
+| Partition north crossings in place | 0 ps | **setup -42.7 ps at `u_port3` and -2.7 ps at `u_port0` at SS, missed**; hold +0.9 ps at FF or more | same |
+| AXI4-Lite and fabric ports in place | 0 ps | AXI4-Lite and fabric inputs met (hold +16.8 ps FF or more); **fab_out setup -32.5 ps at SS** | same |
+| Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-8` and `top-route-9` |
+| SLVT share | at most 25% | 0.2% (partition), 0.9% (top), 0.4% overall of 259,310 placed cells | `make targets`, same inputs |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck` in `make signoff`, `top-route-7` |
-| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`) | see records |
-| Size | about 114,000 cells | **about 196,500 synthesized** (4 x 39,676 + 37,796) | synthesis, the insert buffer change on 3f20be9 (174,800 at 92ffb30) |
+| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`) | see records |
+| Size | about 114,000 cells | **about 196,400 synthesized and 259,310 placed** (4 x 39,676 + 37,772; 4 x 48,990 + 63,350) | synthesis and `make targets`, `top-route-9` with `port-route-8` |
 
 ## Documents
 
@@ -91,9 +92,9 @@ The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
 | Protocol models | The Murphi models of the retry protocol and the replay pipeline |
 | Runs | The run table and a record of each run that decided something |
 | Sign-off timing by mode and corner | Setup and hold of both levels in both modes at SS, TT and FF, written by `scripts/timing_table.py` from the sign-off reports |
-| Port budgets in place | The per-instance table of requirements 2 and 3 at SS, TT and FF, with the transmit window's parts, the register, fabric and partition budgets and every clock tree, written by `scripts/flat_timing.tcl` from `top-route-7` and `port-route-4` |
+| Port budgets in place | The per-instance table of requirements 2 and 3 at SS, TT and FF, with the transmit window's parts, the register, fabric and partition budgets and every clock tree, written by `scripts/flat_timing.tcl` from `top-route-9` and `port-route-8` |
 | Port margins in place | How far each placed port's forwarded clocks, the board and the chip may move before a budget fails, written by `scripts/port_margins.tcl` from the same runs |
-| lire_top pins and outline | The top's pins by edge and bus, its partitions and supply straps, written by `scripts/chip_pins.tcl` from `top-route-7` |
+| lire_top pins and outline | The top's pins by edge and bus, its partitions and supply straps, written by `scripts/chip_pins.tcl` from `top-route-9` |
 
 ## Tools
 
@@ -155,13 +156,33 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 ## What is open
 
 `signoff/pending` lists every check that does not pass, with its figure.
-The last sign-off of each level is still `port-route-4` and `top-route-7`,
-on the RTL and flow before this pass's fixes, and most rows give those runs'
-figures. The fixes below have been judged at placement and tree stage
-(`top-dev-8`, `clock-tree-1` to `clock-tree-4`). The partition that carries
-them, `port-route-8`, reads SIGNOFF OPEN: 26 checks pass, and the die-area
-goal is its one pending row. The top on it has no routed database yet
-(`top-route-8` was stopped by a session's end at global route).
+The last sign-off of each level is `port-route-8` (the partition, SIGNOFF
+OPEN with the die-area goal its one pending row; `--release` fails on that
+goal alone) and `top-route-9` (the top on it, routed clean). The top's rows
+give `top-route-9`'s figures and the causes read from its reports:
+
+- Top setup, -14.7 ps at SS: the crossbar's per-bank owner register drives
+  its bank's 256 mux selects through a serial chain of five buffers
+  (520 ps) and launches 97 ps after the write-data register's clock. A copy
+  of the register for each slice of the bank, in the RTL, is next.
+- fab_out setup, -32.5 ps at SS: the fab_clk select drives the tree root and
+  a clone root of the tree builder over 39 fF at 264 ps slew. The flow read
+  +54.5 ps on the same path with the same arrival, so its capture reference
+  differs from sign-off's; that difference is not yet traced.
+- Shift hold, -17.2 ps at SS on scan_in[39]: the capture passes the cfg_clk
+  select and its 17 balancing delay cells. The flow's ECO read +12.1 ps
+  after its swap with three corners in one session; sign-off, one corner at
+  a time, reads 29 ps less. The ECO should read one corner a session.
+- Signal slew: 852 pins over at SS, worst 0.418 ns at crossbar mux inputs.
+  Their drivers were not read in this session; the top's ECO takes swaps
+  alone, so nothing after the route repairs slew.
+- Clock-pin slew: 116.6 ps at TT on 69 pins of the register slave's branch.
+- Static drop: 2.0009% on VDD at a clock leaf buffer in the memory channel,
+  0.0009 points over; the register files are no longer the worst point.
+- Flat timing: north input setup -42.7 ps at `u_port3` and -2.7 ps at
+  `u_port0` (register bridge address to the partition's register decode,
+  with 320 ps of wire before the partition's input buffer), which the top's
+  sign-off on the partition's timing view read as met.
 
 - Replay throughput: 3.504 accesses per cycle on the workload's sign-off
   seed, with a thin margin. The same workload reads 3.491 on seed 9 and
@@ -174,33 +195,29 @@ goal is its one pending row. The top on it has no routed database yet
   goals of 12,220 and 153,100 um2 that were set for the RTL before this
   change. Both goals read as misses until they are revised.
 - Clock targets: the partition's tree is padded to 250 ps from its pin and
-  the top's trunks are balanced to the four partition pins, but at the tree
-  stage the top's registers still spread from 558 to 724 ps, and core_clk
-  insertion reads about 690 to 724 ps against 595 (flat, placement and
-  global-route estimates). fab_clk reads 432 ps against 350, with its second
-  stage's region 420 um from the pin. Balancing the top's gated branches one
-  by one and a lower partition budget are next (`clock-tree-4`).
-- Transmit window: 66.5 to 67.0 ps against 80 ps at the tree stage of the
-  launch tree and locked launch band (`clock-tree-4`), not yet in a routed
-  run. tx_fclk sits +5.4 to +13.5 ps from the eye centre against a
-  tolerance of 10 ps: the inner two instances carry four balance cells
-  whose rise and fall differ.
+  the top's trunks are balanced to the four partition pins. Flat at SS,
+  core_clk insertion is 774.3 ps against 595 with 162.2 ps of skew
+  (`top-route-7`: 660.6 ps): the trunk balance delays everything to the
+  latest partition pin. fab_clk reads 425.0 ps against 350. TT and FF meet.
+  Three attempts are on record (`clock-tree-1` to `clock-tree-4`); a lower
+  partition budget and balancing the top's gated branches one by one are
+  next.
+- Transmit window: 63.8 to 65.3 ps at SS against 80 ps (met), but tx_fclk
+  sits +13.4 to +23.3 ps from the eye centre against the specification's
+  +/-10 ps, worst at the inner instances. The flat timing script prints the
+  offset and does not judge it: that is a gap in the own check.
 - Static drop at the top: the register files carry 6.85 mW each in
   sign-off, their kit view's own 5.85 mW with the specification's 1.0 mW
-  added by the locked `macro_mw`, where the specification assumes 1.0 mW
-  for a 64x64 memory. The grid now feeds every rail and has M7 straps at
-  2.7 um; drop estimates on placed tops read about 2.1%, and the routed
-  run decides.
-- The top's hand-off model is now an early and a late Liberty for each
-  corner, written from flat timing of both levels with the hand-off
-  parasitics (`flow/handoff_model.tcl`). On the top of `top-route-8` after
-  its tree, with placement estimates, it agreed with flat timing within
-  0.96 ps at every port and corner. Its arcs are single values at the
-  constraints' loads and slews, and it has not yet been written from a
-  routed top. The partition's own views still come from
-  `write_timing_model`, with nominal arcs. Flat timing found one north
-  output of `u_port0` 3.4 ps short of hold at FF that the top's sign-off on
-  those views read as met (`top-route-7`).
+  added by the locked `macro_mw`. With every rail fed, M7 straps at 2.7 um
+  and the register files' own M5 straps, `top-route-9` reads 2.0009%.
+- The top's hand-off model is an early and a late Liberty for each corner,
+  written from flat timing of both levels with the hand-off parasitics
+  (`flow/handoff_model.tcl`). On `top-route-9` with `port-route-8` it agrees
+  with flat timing within 0.92 ps at 6,786 port checks at each corner. Its
+  arcs are single values at the constraints' loads and slews. The
+  partition's own views still come from `write_timing_model`, with nominal
+  arcs, and the top's sign-off on them missed the north input setup that
+  flat timing reads.
 - ECOs on the routed databases do not converge. An ECO that adds cells
   needs the router on the routed database, and there it stopped on pin
   access (DRT-1231) at an untouched flop, then stood at 367 violations
@@ -214,17 +231,10 @@ goal is its one pending row. The top on it has no routed database yet
   partition's miss from -15.9 to +12.0 ps at SS in sign-off (`port-route-8`).
   The port buffer itself is still a BUFx2 at 90 ps slew; a clock buffer
   there in the next partition build would leave the ECO nothing to do.
-- The top on the present partition has no routed run. It needs about
-  three hours on this machine (`top-route-7`: route stage 8,248 s) and
-  about 33 GB of memory in detailed routing.
-- The crossbar's per-bank owner register drives 256 mux selects through a
-  chain of buffers: -108.9 ps at the early global route of the present top
-  before repair, met by placement repair (`top-dev-8`). A copy of the
-  register for each slice of the bank is next if the routed top misses there.
 - A due frame can turn not due after waiting behind 32,768 sent live frames
   (design review T4), derived and not simulated.
-- The design is about 72% larger than planned (about 196,500 synthesized
-  cells), with `RULE_COUNT` at 4, the least the requirements accept.
+- The design is about 72% larger than planned (about 196,400 synthesized
+  cells, 259,310 placed), with `RULE_COUNT` at 4, the least the requirements accept.
 - Three mutants survive in the top's draw: `ack_ahead[8]` in the retry
   window is redundant when the acknowledgement equals the next sequence
   number, the descriptor register file's write enable stuck at 1 writes only
