@@ -338,10 +338,10 @@ Chip integration
 ----------------
 
 The test chip places four copies of ``lire_top``, each a hard block of
-560 x 279.72 um with its four partitions along the south edge, so every copy
+560 x 298.35 um with its four partitions along the south edge, so every copy
 faces the PHY adapters with its south edge. This section gives what a chip
 placement must know and keep. Its figures come from the routed top of run
-``top-route-7`` built on the partition of run ``port-route-4``, through three
+``top-route-9`` built on the partition of run ``port-route-8``, through three
 generated documents:
 
 * *lire_top pins and outline* (``make chip-pins``) lists every pin by bus,
@@ -501,27 +501,28 @@ Each clock select is an AND-OR cell (AO22) with no glitch filter, so
 are stopped low. To enter shift, we stop the clocks, raise ``scan_mode``,
 start ``scan_clk`` and raise ``scan_en``. The 40 chains run from
 ``scan_in[c]`` to ``scan_out[c]``. Chains ``8p`` to ``8p+7`` pass through
-partition ``u_port{p}`` (1,462 or 1,463 flops each), and chains 32 to 39
-are the top's own (1,128 or 1,129 flops, with lockup latches where they pass
-from ``cfg_clk`` to ``fab_clk`` to ``core_clk``), so a full load takes 1,463
-``scan_clk`` cycles (run ``top-route-7``). Leaving shift is the reverse, and
+partition ``u_port{p}`` (13,782 flops in its eight chains), and chains 32 to 39
+are the top's own (with lockup latches where they pass from ``cfg_clk`` to
+``fab_clk`` to ``core_clk``). The longest chain holds 1,723 flops, and
+``make scan-shift`` shifts each chain 1,755 ``scan_clk`` cycles (run
+``top-route-9``: 40 chains, 64,145 flops). Leaving shift is the reverse, and
 the functional resets are applied afterwards, because the chains leave every
 register at the shifted value.
 
 In shift, ``fab_out`` toggles with the chains. The top's shift-mode output
-hold at ``fab_out`` misses at TT and FF in run ``top-route-7`` (sign-off,
--13.8 ps at FF), so a neighbour must not capture ``fab_out`` while the block
-shifts.
+hold at ``fab_out`` meets at SS, TT and FF in run ``top-route-9`` (sign-off;
+it missed by 13.8 ps at FF in ``top-route-7``). One shift hold endpoint
+inside the top, at ``scan_in[39]``, misses by 17.2 ps at SS in the same run.
 
 Supply and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
 * There is one supply. The pins ``VDD`` and ``VSS`` are the top's M7 straps
-  over the whole die, 0.544 um wide at a pitch of 5.4 um per rail (103 VDD and
-  104 VSS straps in run ``top-route-7``). The chip's grid lands on them from
-  M8.
-* The static drop that sign-off read for run ``top-route-7`` (2.34% on VDD,
-  2.27% on VSS, against the top's 2% share of the specification's 3%) assumed
+  over the whole die, 0.544 um wide at a pitch of 2.7 um per rail (run
+  ``top-route-9``'s floorplan). The chip's grid lands on them from M8.
+* The static drop that sign-off read for run ``top-route-9`` (2.0009% on
+  VDD, which misses the top's 2% share of the specification's 3% by 0.0009
+  points, and under 2% on VSS) assumed
   a bump every 40 um in a checkerboard of VDD and VSS, each 16 um pad feeding
   the straps of its rail beneath it. A chip grid that feeds the straps more
   sparsely must analyse the drop again.

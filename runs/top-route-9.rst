@@ -33,7 +33,19 @@ SIGNOFF FAIL, 22 checks pass. The run found two pending rows of
 ``top-route-7`` that no longer fail (tap distance, shift-mode output hold)
 and two new slack misses. The pending list was then written for this run;
 a run over the open groups (``--only placement,slack,electrical,clocks,ir,levels,goals``)
-checks the new rows (see the README for its verdict).
+checks the new rows: placement passes, and slack, electrical, clocks, ir
+and levels each read OPEN, every miss under its row. Its goals group could
+not be judged, since the bench that gives the throughput and latency figures
+was left out of that run; the die-area goal read its pending row there, and
+the full run above judged the bench goals and passed them::
+
+    PASS  placement    4 of 4 items passed
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        39 of 42 items passed
+    OPEN  clocks       14 of 16 items passed
+    OPEN  ir           1 of 2 items passed
+    OPEN  levels       0 of 1 items passed
+    ERROR goals        0 of 4 items passed   (no bench figures in a run without bench)
 
 .. list-table::
    :header-rows: 1

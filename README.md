@@ -18,8 +18,9 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 **The design is not signed off.** The last sign-off of each level is
 `port-route-8` (SIGNOFF OPEN: the die-area goal alone) and `top-route-9`
 (routed clean on `port-route-8`; SIGNOFF FAIL in its full run, where two rows
-of `top-route-7` no longer failed, and OPEN over the open groups once the
-pending list was written for it). The top still misses setup by 14.7 ps at
+of `top-route-7` no longer failed; once the pending list was written for it,
+a run over the open groups read OPEN on slack, electrical, clocks, ir and
+levels, and could not judge goals without the bench). The top still misses setup by 14.7 ps at
 the crossbar's owner register, fab_out setup by 32.5 ps, one shift hold
 endpoint by 17.2 ps, signal and clock slew, and the drop limit by 0.0009
 points; flat timing adds a north input setup miss of 42.7 ps at `u_port3`
