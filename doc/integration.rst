@@ -536,7 +536,7 @@ Budgets that a chip placement must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are the outside budgets of the block's ports, the worst of the four
-instances and of SS, TT and FF for run ``top-route-7`` on ``port-route-4``.
+instances and of SS, TT and FF for run ``top-route-9`` on ``port-route-8``.
 The figures per instance and corner, and how each is derived from the flat
 timing, are in *Port margins in place*.
 
@@ -548,37 +548,40 @@ timing, are in *Port margins in place*.
      - Worst case
    * - Receive
      - Data at the pins 110 to 470 ps after ``rx_fclk[p]``. The clock may
-       reach its pin at most 49.9 ps later or 304.1 ps earlier than that.
+       reach its pin at most 51.6 ps later or 294.0 ps earlier than that.
      - hold at FF, setup at SS
    * - Transmit
      - The board may delay ``tx_fclk[p]`` against its data by at most
-       146.7 ps later or 60.2 ps earlier, and may load the ``tx_fclk[p]``
-       pin with 0 to 58.6 fF (2.4 ps of edge per fF at SS).
+       106.8 ps later or 117.8 ps earlier, and may load the ``tx_fclk[p]``
+       pin with 0 to 81.8 fF (1.3 ps of edge per fF at SS).
      - SS
    * - AXI4-Lite inputs
-     - From the ``cfg_clk`` mean arrival, at most 1,221.2 ps and at least
-       -68.0 ps outside.
+     - From the ``cfg_clk`` mean arrival, at most 1,315.8 ps and at least
+       -33.2 ps outside.
      - setup at SS, hold at FF
    * - AXI4-Lite outputs
-     - At most 1,582.6 ps and at least -37.4 ps outside.
+     - At most 1,539.0 ps and at least -35.0 ps outside.
      - setup at SS, hold at FF
    * - ``fab_in``
-     - From the ``fab_clk`` mean arrival, at most 587.0 ps and at least
-       -76.1 ps outside.
+     - From the ``fab_clk`` mean arrival, at most 698.4 ps and at least
+       -16.8 ps outside.
      - setup at SS, hold at FF
    * - ``fab_out``
-     - At most 602.1 ps and at least -94.9 ps outside.
+     - At most 417.5 ps and at least -161.3 ps outside. The 417.5 ps is
+       the 450 ps budget less the 32.5 ps by which ``fab_out[79]`` misses
+       it.
      - setup at SS, hold at FF
    * - Abutted copies
      - Where ``fab_out`` of one copy drives ``fab_in`` of the next, with
        their ``fab_clk`` means aligned, the wire between them may take at
-       most 219.1 ps.
+       most 146.0 ps.
      - SS
 
-The 272 transmit bits of each port leave within 90.7 to 91.4 ps at SS,
-which misses the specification's 80 ps, so a receiver on the chip sees that
-window and not the specified one. The crossings between each partition and
-the top are inside the block and need nothing from the chip, but in place
-one of them misses hold by 3.4 ps at FF (``u_port0``, see *Port budgets in
-place*). The tx_fclk load limits are timing limits only, and the pin's slew
+The 272 transmit bits of each port leave within 63.8 to 65.3 ps at SS,
+inside the specification's 80 ps, but ``tx_fclk[p]`` sits +13.4 to +23.3 ps
+from the eye centre at SS against the specification's +/-10 ps. The
+crossings between each partition and the top are inside the block and need
+nothing from the chip, but in place the north input setup of ``u_port3``
+misses by 42.7 ps at SS and that of ``u_port0`` by 2.7 ps (see *Port budgets
+in place*). The tx_fclk load limits are timing limits only, and the pin's slew
 at those loads was not checked against the electrical limits.

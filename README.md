@@ -92,6 +92,7 @@ The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
 | Halmahera-LIRE design review | Review findings, their fixes and the runs that cover them |
 | Protocol models | The Murphi models of the retry protocol and the replay pipeline |
 | Runs | The run table and a record of each run that decided something |
+| Release 1.0 notes (candidate) | What the release candidate is, its runs and figures, and its known misses |
 | Sign-off timing by mode and corner | Setup and hold of both levels in both modes at SS, TT and FF, written by `scripts/timing_table.py` from the sign-off reports |
 | Port budgets in place | The per-instance table of requirements 2 and 3 at SS, TT and FF, with the transmit window's parts, the register, fabric and partition budgets and every clock tree, written by `scripts/flat_timing.tcl` from `top-route-9` and `port-route-8` |
 | Port margins in place | How far each placed port's forwarded clocks, the board and the chip may move before a budget fails, written by `scripts/port_margins.tcl` from the same runs |
@@ -241,8 +242,9 @@ give `top-route-9`'s figures and the causes read from its reports:
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed in 1,091 s on a clean clone of 140e41d with an empty
-  HOME, against an aim of 20 minutes.
+- `make ci` passed in 1,360 s on a clean clone of 0998e11 with an empty
+  HOME (while sign-off runs shared the machine), against an aim of
+  20 minutes. Later commits change documents only.
 
 ## RTL freeze
 
