@@ -215,6 +215,13 @@ flat-timing-fails:
 	grep "^ERROR u_port0 is not linked to the partition's netlist" $(BUILD)/flat/cases/flat_partition_missing.log
 	grep "^MISS u_port1 rx_setup: " $(BUILD)/flat/cases/flat_rx_budget_late.log
 	grep "^MISS u_port2 north_in_setup: " $(BUILD)/flat/cases/flat_north_budget_short.log
+	@if FLAT_CORNER=typical FLAT_CASE=tests/cases/flat_tx_centre_late.tcl FLAT_OUT=$(BUILD)/flat/cases/flat_tx_centre_late \
+	    FLAT_DOC=$(BUILD)/flat/cases/flat_tx_centre_late/port_budgets.rst $(STA) scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/cases/flat_tx_centre_late.log 2>&1; then \
+	  echo "flat_timing passed the bad input flat_tx_centre_late"; exit 1; \
+	fi
+	grep "^MISS u_port2 tx_centre_offset: " $(BUILD)/flat/cases/flat_tx_centre_late.log
+	! grep -E "^MISS u_port[013] " $(BUILD)/flat/cases/flat_tx_centre_late.log
 
 # A receive window that opens before the clock leaves no margin for a late
 # rx_fclk, and the margins must say so for that port.

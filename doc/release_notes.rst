@@ -30,7 +30,8 @@ Runs
      - af6439a
      - SIGNOFF FAIL in the full run (22 checks pass), OPEN over the open
        groups once the pending list was written for this run
-     - see the README for its verdict
+     - FAIL (24 checks pass): ir, slack, clocks, electrical, levels and
+       goals, each a pending miss (its excerpt is kept with the run records)
 
 Figures
 -------

@@ -252,21 +252,22 @@ clock_figures clocks fab [dict values [latencies [all_registers -edge_triggered 
 stop_if_problems
 
 # JUDGEMENT
-# The specification's limits. A slack must not be negative, and the other figures are maxima.
+# The specification's limits. A slack must not be negative, the centring offset
+# is a tolerance on both sides, and the other figures are maxima.
 # Receive and transmit hold at every corner, and the clock tree targets at SS.
 set limits {
   rx_setup 0 rx_hold 0 tx_setup 0 tx_hold 0
   north_in_setup 0 north_in_hold 0 north_out_setup 0 north_out_hold 0
   axi_in_setup 0 axi_in_hold 0 axi_out_setup 0 axi_out_hold 0
   fab_in_setup 0 fab_in_hold 0 fab_out_setup 0 fab_out_hold 0
-  rx_insertion 350 rx_spread 80 tx_window 80
+  rx_insertion 350 rx_spread 80 tx_window 80 tx_centre_offset 10
   core_insertion 595 core_skew 100 fab_insertion 350 fab_skew 80
 }
 set slow_only {core_insertion core_skew fab_insertion fab_skew}
 set labels {
   rx_setup "receive setup slack" rx_hold "receive hold slack" tx_setup "transmit setup slack"
   tx_hold "transmit hold slack" rx_insertion "rx_fclk insertion" rx_spread "rx_fclk spread"
-  tx_window "transmit window" core_insertion "core_clk insertion" core_skew "core_clk skew"
+  tx_window "transmit window" tx_centre_offset "tx_fclk offset from the eye centre" core_insertion "core_clk insertion" core_skew "core_clk skew"
   fab_insertion "fab_clk insertion" fab_skew "fab_clk skew"
   north_in_setup "north input setup slack" north_in_hold "north input hold slack"
   north_out_setup "north output setup slack" north_out_hold "north output hold slack"
@@ -281,6 +282,15 @@ dict for {scope values} $figures {
     if {![dict exists $limits $name]} continue
     if {$name in $slow_only && $corner ne "slow"} continue
     set limit [dict get $limits $name]
+    # The forwarded clock's offset from the eye centre is a tolerance on
+    # both sides (specification, transmit budget).
+    if {$name eq "tx_centre_offset"} {
+      if {abs($value) > $limit} {
+        lappend misses [list $scope $name [format "%s at %s: %+.1f ps against +/-%s ps" \
+          [dict get $labels $name] $code $value $limit]]
+      }
+      continue
+    }
     if {[regexp {_(setup|hold)$} $name] ? $value < $limit : $value > $limit} {
       lappend misses [list $scope $name [format "%s at %s: %.1f ps against %s ps" \
         [dict get $labels $name] $code $value $limit]]

@@ -68,7 +68,7 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | rx_fclk insertion and spread, flat | 350 ps, 80 ps | 271.0 to 272.9 ps, spread 8.0 ps at each instance | `make flat-timing`, `top-route-9` with `port-route-8` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +294.0 ps SS, hold +54.3 ps SS and +51.6 ps FF or more at each instance | same |
 | Transmit window (req. 3) | 80 ps | 63.8 to 65.3 ps at SS (`top-route-7`: 90.7 to 91.4 ps) | same |
-| tx_fclk from the eye centre | +/-10 ps (specification) | **+13.4 to +23.3 ps at SS, missed** (read from the table; the script does not judge it) | same |
+| tx_fclk from the eye centre | +/-10 ps (specification) | **+13.4 to +23.3 ps at SS, missed**; TT and FF meet | same |
 | core_clk insertion and skew (flat) | 595 ps, 100 ps | **774.3 ps and 162.2 ps at SS, missed** (676.3 to 704.4 ps inside each partition, skew 64.2 ps); TT and FF meet | same |
 | fab_clk insertion and skew | 350 ps, 80 ps | **425.0 ps and 96.6 ps at SS, missed**; TT and FF meet | same |
 | Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +362.3 ps TT, rx hold +51.6 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
@@ -206,8 +206,8 @@ give `top-route-9`'s figures and the causes read from its reports:
   next.
 - Transmit window: 63.8 to 65.3 ps at SS against 80 ps (met), but tx_fclk
   sits +13.4 to +23.3 ps from the eye centre against the specification's
-  +/-10 ps, worst at the inner instances. The flat timing script prints the
-  offset and does not judge it: that is a gap in the own check.
+  +/-10 ps, worst at the inner instances. The flat timing script now judges
+  the offset against that tolerance (failing case `flat_tx_centre_late`).
 - Static drop at the top: the register files carry 6.85 mW each in
   sign-off, their kit view's own 5.85 mW with the specification's 1.0 mW
   added by the locked `macro_mw`. With every rail fed, M7 straps at 2.7 um
