@@ -242,9 +242,10 @@ give `top-route-9`'s figures and the causes read from its reports:
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed in 1,360 s on a clean clone of 0998e11 with an empty
-  HOME (while sign-off runs shared the machine), against an aim of
-  20 minutes. Later commits change documents only.
+- `make ci` passed on a clean clone of 388d902 with an empty HOME (about
+  21 minutes while flat timing shared the machine; 1,360 s on 0998e11),
+  against an aim of 20 minutes. `make flat-timing-fails` passed on
+  388d902 with its new centring case.
 
 ## RTL freeze
 
