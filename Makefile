@@ -84,10 +84,13 @@ $(BUILD)/$(1)/stitched.odb: $(BUILD)/$(1)/stitched.sha | $(BUILD)/$(1)/cts.odb
 	$$(call run,$(1),stitch,$(OPENROAD) flow/stitch.tcl)
 
 $(BUILD)/$(1)/post_cts.sha: $(BUILD)/$(1)/stitched.sha FORCE
-	@flow/stamp.sh $$@ $$< flow/post_cts.tcl flow/shift_hold.tcl "CLOCK TREE@flow/$(1)/settings.tcl"
+	@flow/stamp.sh $$@ $$< flow/post_cts.tcl flow/shift_hold.tcl $(if $(SHIFT_HOLD_CORNERS_$(1)),flow/shift_hold_corner.tcl "value:SHIFT_HOLD_CORNERS=$(SHIFT_HOLD_CORNERS_$(1))") \
+	  "CLOCK TREE@flow/$(1)/settings.tcl"
 $(BUILD)/$(1)/post_cts.odb: $(BUILD)/$(1)/post_cts.sha | $(BUILD)/$(1)/stitched.odb
 	$$(call run,$(1),post_cts,$(OPENROAD) flow/post_cts.tcl)
 	$$(call run,$(1),shift_hold,$(OPENROAD) flow/shift_hold.tcl)
+	$(foreach corner,$(SHIFT_HOLD_CORNERS_$(1)),$$(call run,$(1),shift_hold_$(corner),CORNER=$(corner) $(OPENROAD) flow/shift_hold_corner.tcl)
+	)
 
 $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/post_cts.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/detail_route.tcl ROUTING@flow/$(1)/settings.tcl
@@ -127,6 +130,12 @@ endef
 # PORT_VIEW_STAGE=post_cts writes them from the partition's tree instead, so
 # that the top can start while the partition routes.
 PORT_VIEW_STAGE ?= final
+
+# Corners whose shift hold gets a repair session of its own after the tree
+# stage's two-corner one (flow/shift_hold_corner.tcl). The partition's
+# port-route-8 was built without them.
+SHIFT_HOLD_CORNERS_lire_top ?= slow fast
+SHIFT_HOLD_CORNERS_lire_port ?=
 $(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/$(PORT_VIEW_STAGE).sha FORCE
 	@flow/stamp.sh $@ $< flow/abstract.tcl
 $(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/$(PORT_VIEW_STAGE).odb

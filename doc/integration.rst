@@ -68,7 +68,12 @@ crossing between partition and top is one full ``core_clk`` cycle of wire.
      - 46
      - north
      - Register access, one cycle long. ``reg_addr`` is the word index within
-       the port's 1 KB block (byte address bits 9:2).
+       the port's 1 KB block (byte address bits 9:2). The port reads
+       ``reg_write``, ``reg_addr``, ``reg_wdata`` and ``reg_wstrb`` only in
+       the cycle of its ``reg_valid``; between its accesses they may hold
+       another access. The top drives ``reg_write``, ``reg_addr`` and
+       ``reg_wstrb`` from a register of each port's own, loaded only for
+       that port's accesses.
    * - ``reg_rdata[31:0]``
      - out
      - 32

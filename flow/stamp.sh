@@ -5,8 +5,11 @@ shift
 
 digest() {
   for input in "$@"; do
+    # value:TEXT counts TEXT itself, such as a list of corners
+    if [[ $input == value:* ]]; then
+      printf '%s\n' "$input"
     # SECTION@FILE counts only the lines under "# SECTION" in FILE
-    if [[ $input == *@* ]]; then
+    elif [[ $input == *@* ]]; then
       section=${input%%@*}
       file=${input#*@}
       printf '%s ' "$input"

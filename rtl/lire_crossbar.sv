@@ -66,6 +66,15 @@ module lire_crossbar (
   // Each bank counts its own owner down from b, in step with the top's time
   // count from the same reset, so that the 256-bit store select starts at a
   // register beside the bank rather than at one counter bit for all four.
+  // The word select has a copy of the owner count for each 16-bit slice: one
+  // count for all 256 bits drove its selects through a serial chain of five
+  // buffers and missed setup into the bank's write data; in sign-off of run
+  // top-route-9, about 500 of the 852 pins over the slew limit sat on 15
+  // buffered select nets, 11 of them the owner's. Each copy counts from its
+  // own output, so no synthesis pass merges the copies.
+  localparam int SLICES = 16;
+  localparam int SLICE_BITS = 256 / SLICES;
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [1:0]      owner;
     logic [3:0][8:0] port_row;
@@ -102,7 +111,20 @@ module lire_crossbar (
     assign bank_write[b] = store_busy[b];
     assign bank_read[b] = |read_grant[b];
     assign bank_row[b] = store_busy[b] ? store_row[owner] : granted_row;
-    assign bank_data[b] = word[owner];
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      logic [1:0] slice_owner;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          slice_owner <= 2'(b);
+        else
+          slice_owner <= slice_owner - 2'd1;
+      end
+
+      assign bank_data[b][s * SLICE_BITS +: SLICE_BITS] = word[slice_owner][s * SLICE_BITS +: SLICE_BITS];
+    end
+
     assign bank_port[b] = granted_port;
     assign bank_index[b] = granted_index;
   end

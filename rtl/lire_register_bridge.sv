@@ -27,10 +27,10 @@ module lire_register_bridge (
 
   // PORT REGISTER BUS
   output logic [3:0]       reg_valid,
-  output logic             reg_write,
-  output logic [7:0]       reg_addr,
+  output logic [3:0]       reg_write,   // one copy per port
+  output logic [3:0][7:0]  reg_addr,    // one copy per port
   output logic [31:0]      reg_wdata,
-  output logic [3:0]       reg_wstrb,
+  output logic [3:0][3:0]  reg_wstrb,   // one copy per port
   input  logic [3:0][31:0] reg_rdata
 );
 
@@ -140,12 +140,41 @@ module lire_register_bridge (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      reg_write <= request_write;
-      reg_addr <= request_address;
       reg_wdata <= request_data;
-      reg_wstrb <= request_strobe;
       count_index <= {request_port, request_address[3:0]};
     end
+  end
+
+  // Each port gets its own copy of the write flag, the address and the
+  // strobes, loaded only for an access to that port, in the cycle that
+  // raises its reg_valid, so that each copy can sit by its partition's north
+  // edge: a single register for all four ran 320 ps of wire and buffers to
+  // the farthest partition's read decode, in flat timing of top-route-9 with
+  // port-route-8. A partition reads these pins only with its reg_valid (the
+  // write pipeline takes them with reg_valid and reg_write, the read data
+  // register with reg_valid and not reg_write), so between its accesses a
+  // copy may hold an older access. Copies loaded on every access were merged
+  // by synthesis into one register, so each copy loads for its own port only.
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    logic       load;
+    logic       write_copy;
+    logic [7:0] addr_copy;
+    logic [3:0] strobe_copy;
+
+    assign load = start & (request_target != TARGET_TIME) & (request_target != TARGET_COUNT) &
+                  (request_port == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        write_copy <= request_write;
+        addr_copy <= request_address;
+        strobe_copy <= request_strobe;
+      end
+    end
+
+    assign reg_write[p] = write_copy;
+    assign reg_addr[p] = addr_copy;
+    assign reg_wstrb[p] = strobe_copy;
   end
 
 endmodule

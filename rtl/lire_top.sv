@@ -195,10 +195,10 @@ module lire_top (
   logic [3:0][15:0]       partner_in_ack;
   logic [3:0][15:0]       event_pulse;
   logic [3:0]             reg_valid;
-  logic                   reg_write;
-  logic [7:0]             reg_addr;
+  logic [3:0]             reg_write;
+  logic [3:0][7:0]        reg_addr;
   logic [31:0]            reg_wdata;
-  logic [3:0]             reg_wstrb;
+  logic [3:0][3:0]        reg_wstrb;
   logic [3:0][31:0]       reg_rdata;
 
   // PORT 0
@@ -226,10 +226,10 @@ module lire_top (
     .scan_in                (scan_in[7:0]),
     .scan_out               (scan_out[7:0]),
     .reg_valid              (reg_valid[0]),
-    .reg_write              (reg_write),
-    .reg_addr               (reg_addr),
+    .reg_write              (reg_write[0]),
+    .reg_addr               (reg_addr[0]),
     .reg_wdata              (reg_wdata),
-    .reg_wstrb              (reg_wstrb),
+    .reg_wstrb              (reg_wstrb[0]),
     .reg_rdata              (reg_rdata[0]),
     .store_valid            (store_valid[0]),
     .store_first            (store_first[0]),
@@ -283,10 +283,10 @@ module lire_top (
     .scan_in                (scan_in[15:8]),
     .scan_out               (scan_out[15:8]),
     .reg_valid              (reg_valid[1]),
-    .reg_write              (reg_write),
-    .reg_addr               (reg_addr),
+    .reg_write              (reg_write[1]),
+    .reg_addr               (reg_addr[1]),
     .reg_wdata              (reg_wdata),
-    .reg_wstrb              (reg_wstrb),
+    .reg_wstrb              (reg_wstrb[1]),
     .reg_rdata              (reg_rdata[1]),
     .store_valid            (store_valid[1]),
     .store_first            (store_first[1]),
@@ -340,10 +340,10 @@ module lire_top (
     .scan_in                (scan_in[23:16]),
     .scan_out               (scan_out[23:16]),
     .reg_valid              (reg_valid[2]),
-    .reg_write              (reg_write),
-    .reg_addr               (reg_addr),
+    .reg_write              (reg_write[2]),
+    .reg_addr               (reg_addr[2]),
     .reg_wdata              (reg_wdata),
-    .reg_wstrb              (reg_wstrb),
+    .reg_wstrb              (reg_wstrb[2]),
     .reg_rdata              (reg_rdata[2]),
     .store_valid            (store_valid[2]),
     .store_first            (store_first[2]),
@@ -397,10 +397,10 @@ module lire_top (
     .scan_in                (scan_in[31:24]),
     .scan_out               (scan_out[31:24]),
     .reg_valid              (reg_valid[3]),
-    .reg_write              (reg_write),
-    .reg_addr               (reg_addr),
+    .reg_write              (reg_write[3]),
+    .reg_addr               (reg_addr[3]),
     .reg_wdata              (reg_wdata),
-    .reg_wstrb              (reg_wstrb),
+    .reg_wstrb              (reg_wstrb[3]),
     .reg_rdata              (reg_rdata[3]),
     .store_valid            (store_valid[3]),
     .store_first            (store_first[3]),

@@ -134,7 +134,7 @@ set cts_cluster_diameter 25
 # 560 ps late (run top-route-3), so they stay on the net. The partitions'
 # clock pins leave it before the tree and get trunks of their own after it.
 set cts_steps_before {partition_pins}
-set cts_steps_after {clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
+set cts_steps_after {leaf_recentre clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
 # Trunks from the core_clk select to the partitions' clock pins and from the
 # fab_clk pin to its selects (flow/lire_top/cts/clock_trunk.tcl). Stretches
 # of up to 120 um let the spine cross the memory row (84 um) without a buffer
@@ -154,12 +154,20 @@ set trunk_partition_insertion 250   ;# ps
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 18   ;# ps, about one BUFx4 at the slow corner
 set balance_limit 24
+# Selects whose tree branches are balanced against each other after the tree
+# builder's clone is put back (flow/lire_top/cts/trunk_balance.tcl), as clock
+# and select pairs
+set branch_balance_selects {fab_clk u_fab_clock_select}
+set branch_root_distance 20   ;# um, a root further from its select moves beside it
 # Global routing gives the clock layers only to clock nets that reach no
 # register clock pin, so a long net with one gets a buffer at each such pin
 # (flow/lire_top/cts/clock_leaf_buffers.tcl).
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_span 40      ;# um, half perimeter
 set clock_leaf_max_pins 4
+# A tree buffer that drives only register clock pins and stands further than
+# this from their box moves to their centre (flow/lire_top/cts/leaf_recentre.tcl).
+set clock_leaf_recentre_distance 20   ;# um
 set related_delay_root u_cfg_clock_select
 set related_delay_clock cfg_clk
 set related_delay_target core_clk
@@ -226,3 +234,14 @@ set route_threads 8
 set route_end_iterations 20   ;# bounded so that a top's route ends within a session
 set route_fanout_limit 1000
 set route_iterations 20
+# Sign-off of run top-route-9 found 852 pins over the slew limit at SS. About
+# 500 sat on 15 buffered select nets of fanout 48 to 86 (the crossbar's owner
+# selects, now split in the RTL, and three of the counters'); the rest on
+# nets of two to five loads driven by flops and INVx1 over long wires, which
+# routing made up to 12% slower than the repair after placement had left
+# them. The repair at global routing keeps a margin under the limit here too,
+# 20% as at the partition: it covers the 12%, and a margin of 30% on the
+# interrupted first try of top-route-10 buffered 1,094 nets and left setup at
+# -71.9 ps against -54.7 ps before the repair.
+set route_slew_margin 20   ;# percent
+set route_cap_margin 10    ;# percent

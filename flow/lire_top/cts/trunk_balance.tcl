@@ -75,12 +75,29 @@ set start $top_mean
 set tree_loads [lmap iterm [$core_net getITerms] {
   if {![$iterm isOutputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {set iterm} else continue
 }]
-if {$latest - $top_mean > $balance_step / 2.0} {
-  delay_chain $core_net $tree_loads 1
+# One buffer at a time, each measured: the first buffer added less delay than
+# the ones after it, and a count set from the first overshot the latest
+# partition by 49 ps (run top-route-9: 593.0 to 700.7 ps against 651.4 ps
+# with 5 buffers), which every partition branch then had to follow.
+while {$latest - $top_mean > $balance_step / 2.0 && $balance_count < $balance_limit} {
+  set was $top_mean
+  delay_chain [[lindex $tree_loads 0] getNet] $tree_loads 1
   set top_mean [dict get [register_means] core_clk]
-  set step [expr {max($top_mean - $start, 1.0)}]
-  delay_chain [[lindex $tree_loads 0] getNet] $tree_loads [expr {int(round(($latest - $top_mean) / $step))}]
-  set top_mean [dict get [register_means] core_clk]
+  if {$top_mean - $latest > $latest - $was} {
+    # This buffer overshoots by more than the gap it closed: take it out.
+    set buffer [[lindex $tree_loads 0] getNet]
+    set inst [[lindex [lmap iterm [$buffer getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0] getInst]
+    set input [[$inst findITerm A] getNet]
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffer
+    incr balance_count -1
+    set top_mean [dict get [register_means] core_clk]
+    break
+  }
 }
 utl::info FLW 93 [format "core_clk: top registers %.1f ps before and %.1f ps after %d delay buffers, latest partition %.1f ps" \
   $start $top_mean $balance_count $latest]
@@ -164,3 +181,98 @@ dict for {select mean} $means {
 }
 set means [fabric_means]
 utl::info FLW 96 "fab_clk registers after balance: [dict map {select mean} $means {format %.1f $mean}]"
+
+# BRANCHES OF ONE SELECT
+# The tree builder clones a select and builds the clone its own tree; cts.tcl
+# puts that tree back on the select's output, and the branches are then not
+# balanced against each other. In run top-route-9 the clone's root stood at
+# its registers by the east edge, 85 ps of wire from the select, and the
+# fab_out registers on it clocked 86 ps after the rest: fab_clk skew read
+# 96.6 ps, and output setup at fab_out[79] -32.5 ps in sign-off, where the
+# mean-arrival reference fell on the early branch (the flow's fell on the
+# late one and read +54.5 ps). Each branch's root gets delay buffers until
+# its registers' mean meets the latest branch's.
+proc branch_root {net select} {
+  set below ""
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver getName] eq $select} {
+      return $below
+    }
+    # Delay buffers put in by this balance keep the branch under its root.
+    if {![string match trunk_delay_* [$driver getName]]} {
+      set below $driver
+    }
+    set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+    set net [$input getNet]
+  }
+}
+
+proc branch_means {clock select} {
+  estimate_parasitics -placement
+  set sums {}
+  set counts {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set root [branch_root [[$inst findITerm CLK] getNet] $select]
+    if {$root eq ""} {
+      continue
+    }
+    set time [expr {[dict exists $corners slow] ? [dict get $corners slow] : [lindex [dict values $corners] 0]}]
+    set name [$root getName]
+    if {![dict exists $sums $name]} {
+      dict set sums $name 0.0
+      dict set counts $name 0
+    }
+    dict set sums $name [expr {[dict get $sums $name] + $time}]
+    dict incr counts $name
+  }
+  return [dict map {root sum} $sums {expr {1e12 * $sum / [dict get $counts $root]}}]
+}
+
+# A root far from its select is moved beside it first, so that the select
+# (an AO22) drives two short stubs, and the long wire to the clone's
+# registers hangs on a tree buffer instead (in top-route-9 the select drove
+# 39 fF at 264 ps of slew).
+foreach {clock select} $branch_balance_selects {
+  set select_box [[$block findInst $select] getBBox]
+  foreach iterm [[[[$block findInst $select] findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set root [$iterm getInst]
+    set box [$root getBBox]
+    set distance [expr {(abs([$box xMin] - [$select_box xMin]) + abs([$box yMin] - [$select_box yMin])) / 1000.0}]
+    if {$distance > $branch_root_distance} {
+      $root setLocation [$select_box xMax] [$select_box yMin]
+      utl::info FLW 58 [format "%s moved %.1f um to %s" [$root getName] $distance $select]
+    }
+  }
+}
+
+foreach {clock select} $branch_balance_selects {
+  set means [branch_means $clock $select]
+  utl::info FLW 56 "$clock branches of $select before balance: [dict map {root mean} $means {format %.1f $mean}]"
+  if {[dict size $means] < 2} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {root mean} $means {
+    set before $balance_count
+    set input [[$block findInst $root] findITerm A]
+    while {$latest - $mean > $balance_step / 2.0 && $balance_count - $before < $balance_limit} {
+      delay_chain [$input getNet] [list $input] 1
+      set mean [dict get [branch_means $clock $select] $root]
+    }
+    utl::info FLW 57 [format "%s branch %s at %.1f ps after %d delay buffers, latest %.1f ps" \
+      $clock $root $mean [expr {$balance_count - $before}] $latest]
+  }
+}

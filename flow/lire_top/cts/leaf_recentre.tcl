@@ -1,0 +1,74 @@
+# LEAF DRIVERS AT THEIR REGISTERS
+# In sign-off of run top-route-9, 69 clock pins were over the clock slew
+# limit at TT (116.6 ps against 60 ps). The worst leaf, clknet_4_9__leaf_cfg_clock,
+# had its BUFx12 driver at y = 248.9 um in the memory row and its nine
+# register slave flops at y = 159 to 194 um, 55 to 90 um away: the tree
+# builder leaves a leaf driver between its parent and its cluster, and the
+# legaliser had put it in a channel of the memory row. Each tree buffer that
+# drives only register and clock-gate clock pins, and stands more than
+# clock_leaf_recentre_distance from the box of those pins, moves to their
+# centre. The stage's detailed placement legalises it there.
+
+proc leaf_sinks_only {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $name]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [leaf_sinks_only [$output getNet]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set dx [expr {max(0, max($x0 - $cx, $cx - $x1))}]
+  set dy [expr {max(0, max($y0 - $cy, $cy - $y1))}]
+  set distance [expr {($dx + $dy) / 1000.0}]
+  if {$distance <= $clock_leaf_recentre_distance} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach x $xs y $ys {
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set nx [expr {$sum_x / [llength $xs]}]
+  set ny [expr {$sum_y / [llength $ys]}]
+  $inst setLocation [expr {$nx - [[$inst getMaster] getWidth] / 2}] [expr {$ny - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 64 [format "%s moved %.1f um to the centre of its %d clock pins" \
+    [$inst getName] $distance [llength $sinks]]
+  incr moved
+}
+utl::info FLW 65 "$moved leaf drivers moved to their clock pins"
