@@ -230,7 +230,10 @@ set eco_hold_clock_ports {}
 # on M6 at 32% use, with M7 at 3% (run top-route-6): M6 keeps 5%, and global
 # routing gets 20 iterations.
 set layer_adjustments {M6 0.05 M7 0.1}
-set route_threads 8
+# Twelve threads: the route stage of top-route-9 took about 2 hours at
+# eight, global route and repair included, and held 32 GB; the machine has
+# 15 cores and 48 GB.
+set route_threads 12
 set route_end_iterations 20   ;# bounded so that a top's route ends within a session
 set route_fanout_limit 1000
 set route_iterations 20
