@@ -184,8 +184,8 @@ ci-signoff: $(BUILD)/lire_port/global_place.odb $(BUILD)/lire_top/synth.v
 STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_CORNERS := slow typical fast
 # The runs that made the databases in the build folder, named in the documents.
-RUN_lire_port ?= port-route-8
-RUN_lire_top ?= top-route-9
+RUN_lire_port ?= port-route-9
+RUN_lire_top ?= top-route-10
 export FLAT_RUNS = $(RUN_lire_top) with $(RUN_lire_port)
 FLAT_CASES := flat_spef_wrong_instance flat_spef_missing flat_partition_missing flat_rx_budget_late flat_north_budget_short
 MARGIN_CASES := margins_rx_window_early
@@ -361,7 +361,7 @@ $(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
 # RUN_NAMES are the runs that built the present databases, which the
 # manifest and the timing table name.
 HANDOFF := $(BUILD)/handoff
-RUN_NAMES ?= lire_port=port-route-8 lire_top=top-route-9
+RUN_NAMES ?= lire_port=$(RUN_lire_port) lire_top=$(RUN_lire_top)
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo "-modified")
 HANDOFF_CODES := slow:SS typical:TT fast:FF
 corner_of = $(firstword $(subst :, ,$(1)))

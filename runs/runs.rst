@@ -281,3 +281,13 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router violations
      - 8,440
+   * - `port-route-9 <port-route-9.rst>`_
+     - 83aba80 (partition inputs as at af6439a)
+     - lire_port
+     - sign-off (rebuilt from an empty build folder on a new machine)
+     - +14.9
+     - 0
+     - +4.7 (FF); shift +11.7 at SS
+     - 0
+     - pass (sign-off)
+     - 8,767
