@@ -312,8 +312,12 @@ made yet, the last column says so.
      - low
      - Every stage pins its thread count, and the tools' versions feed the
        stamps. Two builds of one commit gave equal digests at every stage
-       through the tree.
-     - ``port-route-5``
+       through the tree. Open past the tree: the partition rebuilt from the
+       inputs of ``port-route-8`` on a new machine (``port-route-9``) read
+       setup +14.9 ps against +16.5 ps and 357,770 um of wire against
+       357,733 um, with the same placed cell count; where the two builds
+       part was not traced, since the first one's databases are gone.
+     - ``port-route-5``, ``port-route-9``
    * - C11
      - The top's timing model and the partition's views are written with
        nominal arcs and one clock-to-output delay, so they read input checks
@@ -347,23 +351,80 @@ made yet, the last column says so.
        scan_in[39] reads +12.1 ps in the flow's ECO with three corners
        loaded and -17.2 ps in sign-off.
      - high
-     - Open. The output case points at the capture reference of the
-       port budget, the shift case at corners mixed in one session; neither
-       is traced yet. Next: the shift hold ECO one corner a session, and the
-       flow's reference register compared with sign-off's.
-     - ``top-route-9``
+     - The output case: the fab_clk registers were bimodal (the tree
+       builder's clone branch about 86 ps late), so the reference register
+       fell on the early branch in sign-off and on the late one in the
+       flow. The clone root now moves beside the select and the two
+       branches are balanced with delay buffers (429.3 and 437.7 ps at the
+       tree stage of ``top-route-10``); fab_out setup then reads +217.1 ps
+       flat at SS and passes in sign-off. The shift case: one-corner
+       sessions on ``top-route-9`` read the scan input at -32.8 ps (slow
+       corner alone) against +12.1 ps with three corners loaded, so the
+       corners mix in one session. Shift hold now gets a session of each
+       corner alone after the tree; in ``top-route-10`` the scan input
+       misses are gone in sign-off. Still open: the routed ECO's own shift
+       hold session loads three corners together, and the routed top's
+       fab_clk branches part again (fab_clk port skew 58.5 ps against 50).
+     - ``top-route-9``, ``top-route-10``
    * - C14
      - Flat timing reads the north input setup of ``u_port3`` 42.7 ps short
        at SS (register bridge address into the partition's register
        decode), where the top's sign-off on the partition's timing view
        reads it as met.
      - high
-     - Open. The partition's views are still ``write_timing_model``'s
-       nominal arcs; the path also carries 320 ps of top wire ahead of the
-       partition's input buffer. Next: a register for the address at the
-       partition's north edge, or the partition's views from flat timing as
-       the top's model is.
-     - ``make flat-timing`` on ``top-route-9`` with ``port-route-8``
+     - The register bridge drives ``reg_write``, ``reg_addr`` and
+       ``reg_wstrb`` from a register of each port's own, loaded only for
+       that port's accesses, so each copy sits by its partition: north
+       input setup reads +69.3 ps or more at SS at every instance in flat
+       timing of ``top-route-10`` with ``port-route-9``. The partition's
+       views are still ``write_timing_model``'s nominal arcs, and flat
+       timing now finds a north output hold miss at ``u_port3`` (-13.1 ps
+       at SS) that the top's sign-off on those views reads as met.
+     - ``make flat-timing`` on ``top-route-9`` with ``port-route-8`` and on
+       ``top-route-10`` with ``port-route-9``
+   * - C15
+     - The core_clk trunk balance added its delay buffers in steps that
+       overshot: in ``top-route-9`` the top's registers ended at 700.7 ps
+       at the tree stage against partitions of 577 to 594 ps, and flat
+       core_clk insertion read 774.3 ps at SS.
+     - medium
+     - The trunk delay goes in one buffer at a time and the last buffer
+       comes out again when it overshoots the latest partition
+       (``trunk_balance.tcl``). At the tree stage of ``top-route-10``: top
+       registers 588.3 ps after 3 buffers, partitions 580.5 to 607.4 ps.
+       Open: routed and flat at SS, the top's registers average 596.0 ps
+       but the latest reach 744.1 ps (skew 220.1 ps), so the balance on
+       placement estimates does not hold after routing.
+     - tree log of ``top-route-10``; ``make flat-timing``
+   * - C16
+     - Leaf drivers of the tree stood far from the registers they drive: a
+       cfg_clk leaf buffer 55 to 90 um from its register box gave 116.6 ps
+       clock slew at TT in sign-off of ``top-route-9`` (limit 60 ps).
+     - medium
+     - A tree buffer that drives only register clock pins and stands more
+       than 20 um from their box moves to their centre
+       (``leaf_recentre.tcl``): two cfg_clk leaf drivers moved 52.2 and
+       44.2 um in ``top-route-10``. Open: clock slew still reads 118.0 ps
+       at 74 pins, at a leaf driver 50 to 75 um from its 16 registers that
+       the step skipped, since it also drives the tree builder's dummy load
+       beside itself.
+     - tree log and clock slew in sign-off of ``top-route-10``
+   * - C17
+     - One owner count per bank drove all 256 select inputs of the bank's
+       word mux: about 500 of the 852 pins over the slew limit in sign-off
+       of ``top-route-9`` sat on 15 buffered select nets of fanout 48 to 86,
+       11 of them the crossbar's, and the setup miss of -14.7 ps ran through
+       a serial chain of five select buffers.
+     - high
+     - A copy of the owner count for each 16-bit slice of the bank (128
+       flops); each copy counts from its own output, so synthesis keeps
+       them apart. The bench, coverage and mutant runs pass on the change.
+       In sign-off of ``top-route-10`` setup passes at SS, and 155 pins
+       stand over the slew limit at SS (852 before); the largest groups are
+       one buffered decode net in ``u_crossbar`` (23 pins, fanout 92) and
+       one in ``u_counters`` (38 pins, fanout 74).
+     - bench ``workload``; sign-off slack and electrical of
+       ``top-route-10``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -50,8 +50,11 @@ Against ``port-route-8``
 The same inputs did not give the same layout. ``runs/signoff.csv`` moved
 from ``port-route-8``'s figures to these: setup slack +16.5 to +14.9 ps,
 hold slack +3.2 to +4.7 ps (FF), power 23.4606 to 23.4594 mW, wire length
-357,733 to 357,770 um, and 48,990 to 49,053 placed cells; the shift hold
-ECO started at -30.2 ps against -29.4 ps. Every figure stays within the
+357,733 to 357,770 um; the shift hold ECO started at -30.2 ps against
+-29.4 ps. ``make targets`` counts 48,990 placed cells, as for
+``port-route-8`` (the sign-off command's own count for this run is 49,053,
+which counts other cells; the commit that first recorded this run compared
+that count with the targets count of ``port-route-8`` by mistake). Every figure stays within the
 sign-off's 2% record band except the two slacks, which are small numbers.
 Design review C10 had shown equal digests at every stage through the tree
 for two builds of one commit on one machine; where the two machines'

@@ -291,3 +291,13 @@ standard-cell area of the level.
      - 0
      - pass (sign-off)
      - 8,767
+   * - `top-route-10 <top-route-10.rst>`_
+     - 83aba80
+     - lire_top
+     - sign-off (on port-route-9)
+     - +27.2 (setup)
+     - 0
+     - +6.5 SS, -0.28 at FF on one endpoint (func and shift)
+     - 0
+     - clean (sign-off), 0 router violations
+     - 8,487

@@ -13,18 +13,22 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Top after routing](runs/img/lire_top_routed_9.png)
+![Top after routing](runs/img/lire_top_routed_10.png)
 
 **The design is not signed off.** The last sign-off of each level is
-`port-route-8` (SIGNOFF OPEN: the die-area goal alone) and `top-route-9`
-(routed clean on `port-route-8`; SIGNOFF FAIL in its full run, where two rows
-of `top-route-7` no longer failed; once the pending list was written for it,
-a run over the open groups read OPEN on slack, electrical, clocks, ir and
-levels, and could not judge goals without the bench). The top still misses setup by 14.7 ps at
-the crossbar's owner register, fab_out setup by 32.5 ps, one shift hold
-endpoint by 17.2 ps, signal and clock slew, and the drop limit by 0.0009
-points; flat timing adds a north input setup miss of 42.7 ps at `u_port3`
-and the clock insertion targets (see *What is open*).
+`port-route-9` (the partition rebuilt from an empty build folder; SIGNOFF
+OPEN: the die-area goal alone) and `top-route-10` (routed clean on it;
+SIGNOFF FAIL in its full run, where the rows of the pending list that it no
+longer failed stood as stale and one functional hold miss of 0.28 ps at FF
+was new; with the pending list rewritten for it, a run over the open groups
+read OPEN on slack, clocks, electrical, levels and goals, and PASS on ir and
+bench). Since `top-route-9` the top meets setup, fab_out setup,
+shift hold at SS, the drop limit, the transmit window with tx_fclk centred
+within +/-10 ps, and north input setup at every partition. It still misses
+hold by 0.28 ps at FF on one endpoint, signal slew (155 pins at SS), clock
+slew at one cfg_clk leaf, core_clk port skew at one register and fab_clk
+port skew; flat timing adds a north output hold miss at `u_port3` and the
+clock insertion and skew targets (see *What is open*).
 
 ## Targets and measured results
 
@@ -42,43 +46,43 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 3.3 M and 0.6 M states in two cut-down runs, with the two halves of insert slots and the early start) | `make model` on three threads, the insert buffer change on 3f20be9 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Partition setup, func | 0 ps | +16.5 ps at SS | `port-route-8` (`port-route-4`: +4.3 ps) |
-| Partition hold, func | 0 ps | +22.5 ps SS, +12.3 ps TT, +3.2 ps FF | `port-route-8` sign-off |
-| Partition hold, shift | 0 ps | +12.0 ps SS, +11.2 ps TT, +3.2 ps FF (`port-route-6`: -15.9 ps SS, -3.8 ps TT on scan_in[0]) | `port-route-8` sign-off |
-| Partition clock slew | 60 ps | 43.4 ps at TT | `port-route-4` |
+| Partition setup, func | 0 ps | +14.9 ps at SS | `port-route-9` (`port-route-8`: +16.5 ps) |
+| Partition hold, func | 0 ps | +24.4 ps SS, +13.9 ps TT, +4.7 ps FF | `port-route-9` sign-off |
+| Partition hold, shift | 0 ps | +11.7 ps SS, +10.6 ps TT, +4.7 ps FF (`port-route-6`: -15.9 ps SS, -3.8 ps TT on scan_in[0]) | `port-route-9` sign-off |
+| Partition clock slew | 60 ps | 50.9 ps | `port-route-9` sign-off |
 | Partition signal slew | 320 ps | 0 pins over, worst 283 ps at SS (`port-route-4`: 5 pins at 331 ps) | `port-route-6` |
 | Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-4` |
-| Partition static IR drop | 1.0% | 0.28% VDD, 0.26% VSS | `port-route-8` |
-| Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-8` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending) | `port-route-8` with `--record` |
-| Top detailed route | 0 violations | 0 after 6 iterations (route stage about 2 hours with global route and repair, 32 GB) | `top-route-9` |
-| Top setup, func | 0 ps | **-14.7 ps at SS on one endpoint (owner register to bank 0 write data), missed**; +118.7 ps TT, +114.8 ps FF (`top-route-7`: -34.7 ps) | `top-route-9` sign-off |
-| Top output setup, func | 0 ps | **-32.5 ps at SS at fab_out[79] (2 endpoints), missed** | `top-route-9` sign-off |
-| Top hold, func | 0 ps | +25.7 ps SS, +20.6 ps TT, +4.7 ps FF | `top-route-9` sign-off |
-| Top hold, shift | 0 ps | **-17.2 ps SS on one endpoint (scan_in[39]), missed**; +3.5 ps TT, +1.8 ps FF; output hold met (`top-route-7`: -13.8 ps FF at fab_out) | `top-route-9` sign-off |
-| Top tap distance | 30 um | met (`top-route-7`: 109 cells over) | `top-route-9` sign-off |
-| Top static IR drop | 2.0% | **2.0009% VDD at a clock leaf buffer, missed**; VSS met (`top-route-7`: 2.34% and 2.27%) | `top-route-9` sign-off |
-| Top clock-pin slew | 60 ps at TT | **116.6 ps at 69 of 9,092 pins, missed** (`top-route-7`: 145.1 ps at 90); port skew passes | `top-route-9` sign-off |
-| Top signal slew | 320 ps | **852 pins over at SS, worst 0.418 ns, missed** (`top-route-7`: 617) | `top-route-9` sign-off |
-| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-9` sign-off |
-| Top power | | 257.4 mW on the workload at TT, 209.7 mW of it in the memories and partitions | `top-route-9` sign-off with `--record` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the full run (22 checks pass; two rows of `top-route-7` no longer failed, and two slack misses were new); the pending list was then written for this run and checked by a run over the open groups | `top-route-9` |
+| Partition static IR drop | 1.0% | 0.28% VDD | `port-route-9` |
+| Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-9` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending) | `port-route-9` with `--record` (`port-route-8` the same) |
+| Top detailed route | 0 violations | 0 after 8 iterations on twelve threads (route stage 6,387 s with global route and repair, 35 GB) | `top-route-10` |
+| Top setup, func | 0 ps | +27.2 ps at SS, +113.1 ps TT, +112.7 ps FF (`top-route-9`: -14.7 ps) | `top-route-10` sign-off |
+| Top output setup, func | 0 ps | met at SS (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-10` sign-off |
+| Top hold, func | 0 ps | +6.5 ps SS, +3.8 ps TT, **-0.28 ps FF on one endpoint (g_manager[3] release time), missed** | `top-route-10` sign-off |
+| Top hold, shift | 0 ps | +6.5 ps SS, +3.8 ps TT, **-0.28 ps FF on the same endpoint, missed** (`top-route-9`: -17.2 ps SS at scan_in[39]) | `top-route-10` sign-off |
+| Top tap distance | 30 um | met | `top-route-10` sign-off |
+| Top static IR drop | 2.0% | 1.79% VDD, 1.84% VSS (`top-route-9`: 2.0009% VDD) | `top-route-10` sign-off |
+| Top clock-pin slew | 60 ps at TT | **118.0 ps at 74 of 9,268 pins, missed** (`top-route-9`: 116.6 ps at 69); **port skew missed: core_clk 114.9 ps at one register against 47.1, fab_clk 58.5 ps against 50** | `top-route-10` sign-off |
+| Top signal slew | 320 ps | **155 pins over at SS, worst 0.445 ns, missed** (`top-route-9`: 852) | `top-route-10` sign-off |
+| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-10` sign-off |
+| Top power | | 256.9 mW on the workload at TT, 209.8 mW of it in the memories and partitions | `top-route-10` sign-off with `--record` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the full run (23 checks pass; ir, slack and clocks failed on stale pending rows, the FF hold miss and the port skews); then OPEN on slack, clocks, electrical, levels and goals over the open groups with the rewritten pending list | `top-route-10` |
 | Top timing model | within 10 ps of flat timing | within 0.92 ps at 6,786 port checks at each of SS, TT and FF | `make handoff`, `top-route-9` with `port-route-8` |
-| Scan shift | every chain | partition 8 chains of 13,782 flops, top 40 chains of 64,145 flops, pass (`scripts/scan_shift.py`) | `make scan-shift`, `top-route-9` with `port-route-8` |
-| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 271.0 to 272.9 ps, spread 8.0 ps at each instance | `make flat-timing`, `top-route-9` with `port-route-8` |
-| Receive budgets in place (req. 2) | setup and hold met | setup +294.0 ps SS, hold +54.3 ps SS and +51.6 ps FF or more at each instance | same |
-| Transmit window (req. 3) | 80 ps | 63.8 to 65.3 ps at SS (`top-route-7`: 90.7 to 91.4 ps) | same |
-| tx_fclk from the eye centre | +/-10 ps (specification) | **+13.4 to +23.3 ps at SS, missed**; TT and FF meet | same |
-| core_clk insertion and skew (flat) | 595 ps, 100 ps | **774.3 ps and 162.2 ps at SS, missed** (676.3 to 704.4 ps inside each partition, skew 64.2 ps); TT and FF meet | same |
-| fab_clk insertion and skew | 350 ps, 80 ps | **425.0 ps and 96.6 ps at SS, missed**; TT and FF meet | same |
-| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +362.3 ps TT, rx hold +51.6 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
-| Partition north crossings in place | 0 ps | **setup -42.7 ps at `u_port3` and -2.7 ps at `u_port0` at SS, missed**; hold +0.9 ps at FF or more | same |
-| AXI4-Lite and fabric ports in place | 0 ps | AXI4-Lite and fabric inputs met (hold +16.8 ps FF or more); **fab_out setup -32.5 ps at SS** | same |
-| Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-8` and `top-route-9` |
-| SLVT share | at most 25% | 0.2% (partition), 0.9% (top), 0.4% overall of 259,310 placed cells | `make targets`, same inputs |
+| Scan shift | every chain | partition 8 chains of 13,782 flops, top 40 chains of 64,316 flops, pass (`scripts/scan_shift.py`) | `make scan-shift`, `top-route-10` with `port-route-9` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 271.9 to 274.9 ps, spread 7.7 ps at each instance | `make flat-timing`, `top-route-10` with `port-route-9` |
+| Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +51.8 ps SS and +49.8 ps FF or more at each instance | same |
+| Transmit window (req. 3) | 80 ps | 61.3 to 62.5 ps at SS (`top-route-9`: 63.8 to 65.3 ps) | same |
+| tx_fclk from the eye centre | +/-10 ps (specification) | -0.1 to +7.0 ps at SS, -5.5 to +1.5 ps TT, -9.4 to 0.0 ps FF (`top-route-9`: +13.4 to +23.3 ps at SS) | same |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | **744.1 ps and 243.6 ps at SS, missed** (the top's registers: mean 596.0 ps, latest 744.1 ps; 563.5 to 636.6 ps inside each partition, skew 63.1 ps); TT insertion 574.7 ps | same |
+| fab_clk insertion and skew | 350 ps, 80 ps | **470.2 ps and 120.4 ps at SS, missed** (`top-route-9`: 425.0 and 96.6 ps); FF meets | same |
+| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +360.5 ps TT, rx hold +49.8 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
+| Partition north crossings in place | 0 ps | setup +69.3 ps or more at SS (`top-route-9`: -42.7 ps at `u_port3`); **hold -13.1 ps SS, -9.3 ps TT, -5.2 ps FF at `u_port3`'s north outputs, missed** | same |
+| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +217.1 ps at SS (`top-route-9`: -32.5 ps), AXI4-Lite input hold +94.0 ps, fabric input hold +34.9 ps at SS | same |
+| Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-9` and `top-route-10` |
+| SLVT share | at most 25% | 0.2% (partition), 0.5% (top), 0.3% overall of 259,737 placed cells | `make targets`, same inputs |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck` in `make signoff`, `top-route-7` |
-| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`) | see records |
-| Size | about 114,000 cells | **about 196,400 synthesized and 259,310 placed** (4 x 39,676 + 37,772; 4 x 48,990 + 63,350) | synthesis and `make targets`, `top-route-9` with `port-route-8` |
+| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`) | see records |
+| Size | about 114,000 cells | **about 196,700 synthesized and 259,737 placed** (4 x 39,676 + 38,044; 4 x 48,990 + 63,777) | synthesis and `make targets`, `top-route-10` with `port-route-9` |
 
 ## Documents
 
@@ -96,7 +100,7 @@ The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
 | Sign-off timing by mode and corner | Setup and hold of both levels in both modes at SS, TT and FF, written by `scripts/timing_table.py` from the sign-off reports |
 | Port budgets in place | The per-instance table of requirements 2 and 3 at SS, TT and FF, with the transmit window's parts, the register, fabric and partition budgets and every clock tree, written by `scripts/flat_timing.tcl` from `top-route-9` and `port-route-8` |
 | Port margins in place | How far each placed port's forwarded clocks, the board and the chip may move before a budget fails, written by `scripts/port_margins.tcl` from the same runs |
-| lire_top pins and outline | The top's pins by edge and bus, its partitions and supply straps, written by `scripts/chip_pins.tcl` from `top-route-9` |
+| lire_top pins and outline | The top's pins by edge and bus, its partitions and supply straps, written by `scripts/chip_pins.tcl` from `top-route-10` |
 
 ## Tools
 
@@ -158,33 +162,35 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 ## What is open
 
 `signoff/pending` lists every check that does not pass, with its figure.
-The last sign-off of each level is `port-route-8` (the partition, SIGNOFF
-OPEN with the die-area goal its one pending row; `--release` fails on that
-goal alone) and `top-route-9` (the top on it, routed clean). The top's rows
-give `top-route-9`'s figures and the causes read from its reports:
+The last sign-off of each level is `port-route-9` (the partition, SIGNOFF
+OPEN with the die-area goal its one pending row) and `top-route-10` (the top
+on it, routed clean). The top's rows give `top-route-10`'s figures and the
+causes read from its reports:
 
-- Top setup, -14.7 ps at SS: the crossbar's per-bank owner register drives
-  its bank's 256 mux selects through a serial chain of five buffers
-  (520 ps) and launches 97 ps after the write-data register's clock. A copy
-  of the register for each slice of the bank, in the RTL, is next.
-- fab_out setup, -32.5 ps at SS: the fab_clk select drives the tree root and
-  a clone root of the tree builder over 39 fF at 264 ps slew. The flow read
-  +54.5 ps on the same path with the same arrival, so its capture reference
-  differs from sign-off's; that difference is not yet traced.
-- Shift hold, -17.2 ps at SS on scan_in[39]: the capture passes the cfg_clk
-  select and its 17 balancing delay cells. The flow's ECO read +12.1 ps
-  after its swap with three corners in one session; sign-off, one corner at
-  a time, reads 29 ps less. The ECO should read one corner a session.
-- Signal slew: 852 pins over at SS, worst 0.418 ns at crossbar mux inputs.
-  Their drivers were not read in this session; the top's ECO takes swaps
-  alone, so nothing after the route repairs slew.
-- Clock-pin slew: 116.6 ps at TT on 69 pins of the register slave's branch.
-- Static drop: 2.0009% on VDD at a clock leaf buffer in the memory channel,
-  0.0009 points over; the register files are no longer the worst point.
-- Flat timing: north input setup -42.7 ps at `u_port3` and -2.7 ps at
-  `u_port0` (register bridge address to the partition's register decode,
-  with 320 ps of wire before the partition's input buffer), which the top's
-  sign-off on the partition's timing view read as met.
+- Hold, -0.28 ps at FF on one endpoint, in func and shift alike:
+  `g_manager[3]`'s release-time register into its frame register, both top
+  core_clk registers. The routed ECO swaps for setup and for shift hold at
+  scan inputs only; a functional hold step, one corner a session, is next.
+- Signal slew: 155 pins over at SS (852 in `top-route-9`), 38 of them on
+  one buffered select net of `u_counters` and 23 on one of `u_crossbar`;
+  the worst are single loads reached over 85 um from a flop output. The
+  top's ECO takes swaps alone, so nothing after the route repairs slew.
+- Clock-pin slew: 118.0 ps at TT on 74 pins of one cfg_clk leaf whose
+  driver stands 50 to 75 um from its registers. The step that moves leaf
+  drivers to their registers (design review C16) skipped it, since the
+  driver also feeds the tree builder's dummy load.
+- Port skew: core_clk 114.9 ps at one port register (`g_bank[2]`'s
+  `data_half`, on the top's latest leaf group) against 47.1 ps; fab_clk
+  58.5 ps against 50 ps, where the two branches that the tree stage
+  balanced to 429.3 and 437.7 ps part again after routing.
+- Flat timing: north output hold at `u_port3` misses by 13.1 ps at SS,
+  9.3 at TT and 5.2 at FF (the partition's register launches at 484 ps,
+  the top's manager captures at 657 ps), which the top's sign-off on the
+  partition's timing view reads as met. core_clk insertion is 744.1 ps
+  against 595 with 243.6 ps of skew at SS: the trunk balance met the
+  latest partition at the tree stage on placement estimates (588.3 against
+  589.8 ps), but routed, the top's latest leaves come about 150 ps later
+  (design review C15). fab_clk reads 470.2 ps against 350.
 
 - Replay throughput: 3.504 accesses per cycle on the workload's sign-off
   seed, with a thin margin. The same workload reads 3.491 on seed 9 and
@@ -197,21 +203,22 @@ give `top-route-9`'s figures and the causes read from its reports:
   goals of 12,220 and 153,100 um2 that were set for the RTL before this
   change. Both goals read as misses until they are revised.
 - Clock targets: the partition's tree is padded to 250 ps from its pin and
-  the top's trunks are balanced to the four partition pins. Flat at SS,
-  core_clk insertion is 774.3 ps against 595 with 162.2 ps of skew
-  (`top-route-7`: 660.6 ps): the trunk balance delays everything to the
-  latest partition pin. fab_clk reads 425.0 ps against 350. TT and FF meet.
-  Three attempts are on record (`clock-tree-1` to `clock-tree-4`); a lower
-  partition budget and balancing the top's gated branches one by one are
-  next.
-- Transmit window: 63.8 to 65.3 ps at SS against 80 ps (met), but tx_fclk
-  sits +13.4 to +23.3 ps from the eye centre against the specification's
-  +/-10 ps, worst at the inner instances. The flat timing script now judges
-  the offset against that tolerance (failing case `flat_tx_centre_late`).
+  the top's trunks are balanced to the four partition pins, now one delay
+  buffer at a time. Flat at SS (`top-route-10`), core_clk insertion is
+  744.1 ps against 595 with 243.6 ps of skew (`top-route-9`: 774.3 and
+  162.2 ps), and fab_clk 470.2 ps with 120.4 ps of skew. Attempts on record:
+  `clock-tree-1` to `clock-tree-4`, and the stepped balance with the
+  branch balance of `top-route-10`. Balancing on routed estimates, or a
+  balance step after global route, is next.
+- The transmit window (61.3 to 62.5 ps at SS) and tx_fclk centring (-9.4 to
+  +7.0 ps over SS, TT and FF against the specification's +/-10 ps) meet in
+  `top-route-10`; nothing in this run aimed at the centring, so the margin
+  of 0.6 ps at FF rests on the layout as it came out.
 - Static drop at the top: the register files carry 6.85 mW each in
   sign-off, their kit view's own 5.85 mW with the specification's 1.0 mW
-  added by the locked `macro_mw`. With every rail fed, M7 straps at 2.7 um
-  and the register files' own M5 straps, `top-route-9` reads 2.0009%.
+  added by the locked `macro_mw`. `top-route-10` reads 1.79% on VDD, worst
+  at a register file, and 1.84% on VSS (`top-route-9`: 2.0009% at a clock
+  leaf buffer that now stands elsewhere).
 - The top's hand-off model is an early and a late Liberty for each corner,
   written from flat timing of both levels with the hand-off parasitics
   (`flow/handoff_model.tcl`). On `top-route-9` with `port-route-8` it agrees
@@ -235,15 +242,15 @@ give `top-route-9`'s figures and the causes read from its reports:
   there in the next partition build would leave the ECO nothing to do.
 - A due frame can turn not due after waiting behind 32,768 sent live frames
   (design review T4), derived and not simulated.
-- The design is about 72% larger than planned (about 196,400 synthesized
-  cells, 259,310 placed), with `RULE_COUNT` at 4, the least the requirements accept.
+- The design is about 73% larger than planned (about 196,700 synthesized
+  cells, 259,737 placed), with `RULE_COUNT` at 4, the least the requirements accept.
 - Three mutants survive in the top's draw: `ack_ahead[8]` in the retry
   window is redundant when the acknowledgement equals the next sequence
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed on a clean clone of 388d902 with an empty HOME (about
-  21 minutes while flat timing shared the machine; 1,360 s on 0998e11),
+- `make ci` passed on a clean clone of 23166ce with an empty HOME in
+  1,201 s while the top's route shared the machine (1,360 s on 0998e11),
   against an aim of 20 minutes. `make flat-timing-fails` passed on
   388d902 with its new centring case.
 
