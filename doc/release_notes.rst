@@ -55,7 +55,9 @@ all with their limits.
   transmit window 61.3 to 62.5 ps against 80 ps at SS, tx_fclk within
   -9.4 to +7.0 ps of the eye centre, north input setup +69.3 ps or more,
   fab_out setup +217.1 ps.
-- Hand-off (``make handoff``): the views of both levels with a manifest.
+- Hand-off (``make handoff``): the views of both levels with a manifest of
+  39 files; the top's early and late model within 0.24 ps of flat timing at
+  6,786 port checks at each corner; 504 and 522 spare cells listed.
 
 Known misses and limits
 -----------------------

@@ -166,3 +166,11 @@ Every failing item is on the pending list. Not made on this run: the
 release run (``--release``) of the top. Pictures:
 ``img/top-route-10-placement.png``, ``img/top-route-10-clock.png``,
 ``img/top-route-10-congestion.png`` and ``img/lire_top_routed_10.png``.
+
+Hand-off (``make handoff``): 39 files in the manifest; the top's model
+within +0.24 ps of flat timing at 6,786 port checks at SS, TT and FF
+(``MODEL CHECK PASS``); 504 spare cells listed in the partition and 522 in
+the top. ``make scan-shift``: 8 chains of 13,782 flops in the partition and
+40 chains of 64,316 flops in the top, each shifted 1,755 cycles, pass.
+``make xcheck`` passes. ``make targets``: TARGETS PASS (58.0% and 52.0% at
+the start, SLVT 0.3% of 259,737 placed cells).

@@ -67,7 +67,7 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-10` sign-off |
 | Top power | | 256.9 mW on the workload at TT, 209.8 mW of it in the memories and partitions | `top-route-10` sign-off with `--record` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the full run (23 checks pass; ir, slack and clocks failed on stale pending rows, the FF hold miss and the port skews); then OPEN on slack, clocks, electrical, levels and goals over the open groups with the rewritten pending list | `top-route-10` |
-| Top timing model | within 10 ps of flat timing | within 0.92 ps at 6,786 port checks at each of SS, TT and FF | `make handoff`, `top-route-9` with `port-route-8` |
+| Top timing model | within 10 ps of flat timing | within 0.24 ps at 6,786 port checks at each of SS, TT and FF | `make handoff`, `top-route-10` with `port-route-9` |
 | Scan shift | every chain | partition 8 chains of 13,782 flops, top 40 chains of 64,316 flops, pass (`scripts/scan_shift.py`) | `make scan-shift`, `top-route-10` with `port-route-9` |
 | rx_fclk insertion and spread, flat | 350 ps, 80 ps | 271.9 to 274.9 ps, spread 7.7 ps at each instance | `make flat-timing`, `top-route-10` with `port-route-9` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +51.8 ps SS and +49.8 ps FF or more at each instance | same |
@@ -80,7 +80,7 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +217.1 ps at SS (`top-route-9`: -32.5 ps), AXI4-Lite input hold +94.0 ps, fabric input hold +34.9 ps at SS | same |
 | Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-9` and `top-route-10` |
 | SLVT share | at most 25% | 0.2% (partition), 0.5% (top), 0.3% overall of 259,737 placed cells | `make targets`, same inputs |
-| Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck` in `make signoff`, `top-route-7` |
+| Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the netlists of `top-route-10` with `port-route-9` |
 | Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`) | see records |
 | Size | about 114,000 cells | **about 196,700 synthesized and 259,737 placed** (4 x 39,676 + 38,044; 4 x 48,990 + 63,777) | synthesis and `make targets`, `top-route-10` with `port-route-9` |
 
@@ -221,8 +221,8 @@ causes read from its reports:
   leaf buffer that now stands elsewhere).
 - The top's hand-off model is an early and a late Liberty for each corner,
   written from flat timing of both levels with the hand-off parasitics
-  (`flow/handoff_model.tcl`). On `top-route-9` with `port-route-8` it agrees
-  with flat timing within 0.92 ps at 6,786 port checks at each corner. Its
+  (`flow/handoff_model.tcl`). On `top-route-10` with `port-route-9` it agrees
+  with flat timing within 0.24 ps at 6,786 port checks at each corner. Its
   arcs are single values at the constraints' loads and slews. The
   partition's own views still come from `write_timing_model`, with nominal
   arcs, and the top's sign-off on them missed the north input setup that
