@@ -27,8 +27,8 @@ Runs
      - ``port-route-9``
      - 83aba80, from an empty build folder
      - SIGNOFF OPEN: 26 checks pass, the die-area goal pending
-     - not made on this run; ``port-route-8``'s release run failed on the
-       die-area goal alone (27 checks pass)
+     - FAIL on the die-area goal alone (27 checks pass, the record check
+       among them; excerpt in ``runs/port-route-9-release.txt``)
    * - ``lire_top``
      - ``top-route-10``, on ``port-route-9``
      - 83aba80, from an empty build folder

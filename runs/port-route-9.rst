@@ -61,5 +61,8 @@ for two builds of one commit on one machine; where the two machines'
 builds part was not traced, since ``port-route-8``'s databases are gone.
 This stays listed as open under C10.
 
+Release run (``--release``): SIGNOFF FAIL on the die-area goal alone, 27
+checks pass, the record check among them (``port-route-9-release.txt``).
+
 Pictures: ``img/port-route-9-placement.png``, ``img/port-route-9-clock.png``,
 ``img/port-route-9-congestion.png`` and ``img/lire_port_routed_9.png``.

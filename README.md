@@ -249,8 +249,9 @@ causes read from its reports:
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed on a clean clone of 23166ce with an empty HOME in
-  1,201 s while the top's route shared the machine (1,360 s on 0998e11),
+- `make ci` passed on a clean clone of e92e350 with an empty HOME in
+  1,174 s while a partition sign-off run shared the machine (1,201 s on
+  23166ce),
   against an aim of 20 minutes. `make flat-timing-fails` passed on
   388d902 with its new centring case.
 
