@@ -111,3 +111,16 @@ if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks fab_clk]
   set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 }
+
+# PARTITION OUTPUTS IN THE FLOW
+# A partition's timing view gives each output one arc, from its latest path. The earliest path to
+# the same output reaches the pin up to 14 ps (about 4%) sooner, which only flat timing sees: the
+# top's sign-off read hold at u_port3's store_release_at[14] met by 0.6 ps at SS, flat timing
+# -11.0 ps (run top-route-11 with port-route-9), and flat timing reads a block's own hold a few ps
+# worse again. The flow's repairs after the tree therefore take the partitions' arcs with an early
+# derate 6 points below the design's, so that hold into the top's registers keeps that spread in
+# hand. The flow's settings give the derate and the stages; sign-off reads neither, so this
+# derate is the flow's margin and never part of the sign-off constraints.
+if {[info exists ::partition_early_derate] && [info exists ::stage] && $::stage in $::partition_early_derate_stages} {
+  set_timing_derate -early -cell_delay $::partition_early_derate [get_cells u_port*]
+}

@@ -134,7 +134,7 @@ set cts_cluster_diameter 25
 # 560 ps late (run top-route-3), so they stay on the net. The partitions'
 # clock pins leave it before the tree and get trunks of their own after it.
 set cts_steps_before {partition_pins}
-set cts_steps_after {leaf_recentre clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
+set cts_steps_after {leaf_recentre leaf_split clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
 # Trunks from the core_clk select to the partitions' clock pins and from the
 # fab_clk pin to its selects (flow/lire_top/cts/clock_trunk.tcl). Stretches
 # of up to 120 um let the spine cross the memory row (84 um) without a buffer
@@ -168,6 +168,13 @@ set clock_leaf_max_pins 4
 # A tree buffer that drives only register clock pins and stands further than
 # this from their box moves to their centre (flow/lire_top/cts/leaf_recentre.tcl).
 set clock_leaf_recentre_distance 20   ;# um
+# A tree buffer whose register clock pins span more than this, as half
+# perimeter, gets a copy for each part (flow/lire_top/cts/leaf_split.tcl).
+# The tree builder clusters at 25 um of diameter, yet on the tree of
+# top-route-11's placement 55 tree buffers drove registers over more than
+# 50 um, up to 186 um; leaves of 20 registers over 40 um read up to 59 ps of
+# clock slew at TT in its sign-off.
+set clock_leaf_split_span 50   ;# um
 set related_delay_root u_cfg_clock_select
 set related_delay_clock cfg_clk
 set related_delay_target core_clk
@@ -177,6 +184,13 @@ set related_delay_limit 24
 set electrical_slew_margin 20   ;# percent
 set electrical_cap_margin 10    ;# percent
 set electrical_max_fanout 48     ;# loads a net, in the same repair
+# Sign-off of run top-route-11 left 13 pins over the slew limit at SS, each
+# a single load at the end of 100 to 228 um of wire from a BUFx2 or BUFx3
+# already in SLVT. A wire limit in the same repair splits the longest nets:
+# at 80 um it buffered 6,548 nets of the tree stage (9,196 buffers), so the
+# limit is the repair's own shortest length that adds no wire delay (RSZ-0065
+# names 151 um), about 520 nets of the top-route-11 tree stage.
+set electrical_max_wire_length 150   ;# um, in the same repair
 # Shift mode: delay buffers on scan_clk ahead of the fab_clk select only
 # (flow/lire_top/cts/shift_clock_delay.tcl), which uses the arrival procedures
 # of the related clock step before it.
@@ -195,6 +209,12 @@ set forwarded_port_buffer BUFx4_ASAP7_75t_L
 # repairs hold with 10 ps more than the partition.
 set setup_margin 25   ;# ps
 set hold_margin 25    ;# ps
+# The partitions' clock-to-output arcs take this early derate in the stages
+# that repair hold after the tree (constraints of the functional mode, section
+# on partition outputs), against the design's 0.95: about 20 ps on an arc of
+# 335 ps at SS, the view's spread of 14 ps and flat timing's few ps more.
+set partition_early_derate 0.89
+set partition_early_derate_stages {cts global_route eco}
 
 # ECO
 # Sizing, buffering and threshold-voltage swaps on the routed database, with

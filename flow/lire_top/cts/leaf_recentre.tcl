@@ -39,13 +39,19 @@ proc leaf_sinks_only {net} {
   return [list $sinks $dummies]
 }
 
+#
+# The tree builder's repair of long clock wires (-repair_clock_nets) puts its
+# buffers (wire*) along the wire, not at its end: in top-route-11, wire32000
+# stood 90 um from its 11 cfg_clk registers, whose box was 5 x 2 um, and they
+# read up to 80 ps of clock slew at TT in sign-off. Such a buffer on a clock
+# net moves to its registers as a tree buffer does.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![regexp {^(clkbuf_|wire)} [$inst getName]]} {
     continue
   }
   set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
   lassign [leaf_sinks_only [$output getNet]] sinks dummies

@@ -1,0 +1,159 @@
+# LONG LEAVES SPLIT
+# In sign-off of run top-route-11, 52 clock pins were over the clock slew
+# limit at TT (138.2 ps against 60 ps), all of them cfg_clk register pins on
+# five leaves whose registers stand in columns beside the north pins: three
+# level-4 leaves (clknet_4_9__leaf_cfg_clock: 9 registers in a box of 8.5 x
+# 160 um, clknet_4_12: 8 in 11.7 x 179 um, clknet_4_3: 11 in 5.6 x 71 um)
+# and two nets of a repair buffer on the tree (12 registers in 47.5 x 46.8
+# um, 9 in 53 x 44 um). Their drivers already stand at the centre of their
+# registers' box (flow/lire_top/cts/leaf_recentre.tcl), so the far registers
+# hang at the end of 80 um or more of M2 and M3.
+#
+# Each tree buffer that drives only register and clock-gate clock pins (and
+# the tree builder's dummy loads), whose pins span more than
+# clock_leaf_split_span as half perimeter, gets its registers split in two at
+# the median along the box's longer side, again and again until each group
+# spans no more than that. The first group stays on the buffer, which moves to
+# its centre with its dummy loads; each other group gets a copy of the buffer
+# at its centre, driven from the buffer's own input net. Every register keeps
+# the depth of its tree, and the long wire moves to the net above, which
+# reaches only buffers and keeps to the clock layers.
+
+proc split_sinks_only {net} {
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+      continue
+    }
+    if {![regexp {^(S?DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      return {{} {}}
+    }
+    lappend sinks $iterm
+  }
+  return [list $sinks $dummies]
+}
+
+proc split_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Half perimeter of the pins' box, in database units
+proc split_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [split_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of at most limit database units each, by median cuts
+proc split_groups {sinks limit} {
+  if {[llength $sinks] < 2 || [split_span $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $sinks {
+    lassign [split_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc split_group_centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [split_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Places an instance with its centre at the point, on the manufacturing grid
+proc split_place {inst x y} {
+  set master [$inst getMaster]
+  set x0 [expr {$x - [$master getWidth] / 2}]
+  set y0 [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation [expr {$x0 - $x0 % 4}] [expr {$y0 - $y0 % 4}]
+  $inst setPlacementStatus PLACED
+}
+
+set split_limit [expr {round($clock_leaf_split_span * [$block getDbUnitsPerMicron])}]
+set split_nets 0
+set split_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^BUF} [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [split_sinks_only $net] sinks dummies
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set span [split_span $sinks]
+  if {$span <= $split_limit} {
+    continue
+  }
+  set groups [split_groups $sinks $split_limit]
+  set parent [$input getNet]
+  # The first group keeps the buffer, which moves with its dummy loads.
+  lassign [split_group_centre [lindex $groups 0]] x y
+  set box [$inst getBBox]
+  set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+  split_place $inst $x $y
+  foreach dummy $dummies {
+    lassign [$dummy getLocation] dummy_x dummy_y
+    $dummy setLocation [expr {$dummy_x + $dx - ($dummy_x + $dx) % 4}] [expr {$dummy_y + $dy - ($dummy_y + $dy) % 4}]
+    $dummy setPlacementStatus PLACED
+  }
+  foreach group [lrange $groups 1 end] {
+    set name clock_split_$split_copies
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [split_group_centre $group] x y
+    split_place $copy $x $y
+    incr split_copies
+  }
+  incr split_nets
+  utl::info FLW 130 [format "%s: %d clock pins over %.1f um in %d groups" [$net getName] \
+    [llength $sinks] [expr {$span / double([$block getDbUnitsPerMicron])}] [llength $groups]]
+}
+utl::info FLW 131 "$split_nets long leaves split with $split_copies buffer copies"
