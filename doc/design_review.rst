@@ -423,7 +423,7 @@ made yet, the last column says so.
        sign-off of ``top-route-11`` reads 138.2 ps at 52 pins, on a leaf
        whose 9 registers stand in a column 8.5 um wide and 160 um tall
        with the driver inside their box; leaf nets of more than 4 register
-       pins get no buffer at their far group.
+       pins get no buffer at their far group. C21 takes this up.
      - tree log and clock slew in sign-off of ``top-route-10`` and
        ``top-route-11``
    * - C17
@@ -470,7 +470,7 @@ made yet, the last column says so.
        path, ``store_release_at[15]`` into ``g_manager[3]``'s
        ``in_release_at[15]``, has no top cell between pin and register, so
        the swap ECO cannot slow it; the top's hold repair needs that spread
-       as margin on the partition's outputs.
+       as margin on the partition's outputs, which C23 gives.
      - the view sessions on ``port-route-9``; sign-off and ``make
        flat-timing`` of ``top-route-11``
    * - C19
@@ -515,8 +515,59 @@ made yet, the last column says so.
        13 pins over at SS, 2 at TT and 1 at FF (155, 56 and 67 before),
        each a single load at the end of a wire of 100 to 228 um whose
        driver is already SLVT. Open: those, which need buffers after
-       routing (C19) or a wire-length limit at global route.
+       routing (C19); the wire limit tried in C22 did not remove them.
      - ``top-route-10`` trial sign-off; sign-off of ``top-route-11``
+   * - C21
+     - Clock-pin slew of 138.2 ps at TT against 60 ps on 52 cfg_clk
+       register pins in sign-off of ``top-route-11``, on five nets: three
+       level-4 leaves whose registers stand in columns 71 to 179 um tall
+       beside the north pins, and two nets of the tree builder's wire
+       repeaters (``wire32000``, ``wire32001``), which stood 74 to 77 um
+       from their registers' box of 5 x 2 um. Leaf drivers that stand
+       inside a long box, and repeaters, were left by the move of C16.
+     - medium
+     - A tree buffer whose register clock pins span more than 50 um gets a
+       copy for each part of them, cut at the median, driven from its own
+       input net (``leaf_split.tcl``: 55 leaves, 68 copies in
+       ``top-route-12``); wire repeaters on clock nets move to their
+       registers as leaf drivers do (three moved 70 to 77 um). Sign-off of
+       ``top-route-12`` reads clock-pin slew met at TT in both modes. Cost,
+       open: three core_clk leaves of two registers 71 um apart became
+       leaves of one register each, two of them hung on the level-4 net
+       that already carried the latest leaves; those registers read 678.8 to 707.3 ps
+       flat at SS, and flat core_clk skew rose from 150.2 to 217.6 ps at
+       SS. A split should keep several registers in a group and stay off
+       the nets of the latest leaves.
+     - tree log and sign-off of ``top-route-12``; ``make flat-timing``
+   * - C22
+     - The 13 signal slew misses of ``top-route-11`` were single loads at
+       the end of 100 to 228 um of wire; the question was whether a wire
+       limit in the tree stage's repair would remove them.
+     - medium
+     - At 80 um the repair buffered 6,548 nets of the tree stage (9,196
+       buffers, a trial outside the build); at 150 um, the repair's own
+       shortest length that adds no wire delay, it buffered 592 in
+       ``top-route-12``. The misses rose to 27 pins at SS, 8 at TT and 5 at
+       FF (worst 0.444 ns), on nets of 63 to 150 um from BUFx2 and BUFx3
+       repair buffers, flop outputs and small inverters, and on the
+       repeaters' own 150 um nets. Open: a wire limit does not reach the
+       cause, which is weak drivers on long nets; the limit should come out
+       again, and those drivers need a stronger cell at global route or
+       buffers after routing with a route that keeps untouched nets (C19).
+     - tree trial; sign-off of ``top-route-12``
+   * - C23
+     - The partition's view has one arc per output, from the latest path,
+       and the earliest path reaches the pin about 14 ps sooner (C18), so
+       flat timing read the north output hold of ``u_port3`` at -11.0 ps at
+       SS where the top's sign-off read +0.6 ps (``top-route-11``).
+     - high
+     - In the flow's stages after the tree, the top's constraints give the
+       partitions' arcs an early derate of 0.89 against the design's 0.95
+       (about 20 ps on an arc of 335 ps at SS), set by the flow's settings;
+       sign-off reads the constraints without it. Flat timing of
+       ``top-route-12`` reads north output hold met at every instance:
+       +23.7 ps or more at SS, +23.5 ps at TT, +19.5 ps at FF.
+     - ``make flat-timing`` of ``top-route-12``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -346,7 +346,7 @@ The test chip places four copies of ``lire_top``, each a hard block of
 560 x 298.35 um with its four partitions along the south edge, so every copy
 faces the PHY adapters with its south edge. This section gives what a chip
 placement must know and keep. Its figures come from the routed top of run
-``top-route-11`` built on the partition of run ``port-route-9``, through three
+``top-route-12`` built on the partition of run ``port-route-9``, through three
 generated documents:
 
 * *lire_top pins and outline* (``make chip-pins``) lists every pin by bus,
@@ -515,7 +515,7 @@ the functional resets are applied afterwards, because the chains leave every
 register at the shifted value.
 
 In shift, ``fab_out`` toggles with the chains. The top's shift-mode output
-hold at ``fab_out`` meets at SS, TT and FF in run ``top-route-11`` (sign-off;
+hold at ``fab_out`` meets at SS, TT and FF in run ``top-route-12`` (sign-off;
 it missed by 13.8 ps at FF in ``top-route-7``), and so does every hold check
 inside the top in shift and in the functional mode.
 
@@ -524,8 +524,8 @@ Supply and keep-outs
 
 * There is one supply. The pins ``VDD`` and ``VSS`` are the top's M7 straps
   over the whole die, 0.544 um wide at a pitch of 2.7 um per rail (run
-  ``top-route-11``'s floorplan). The chip's grid lands on them from M8.
-* The static drop that sign-off read for run ``top-route-11`` (1.79% on
+  ``top-route-12``'s floorplan). The chip's grid lands on them from M8.
+* The static drop that sign-off read for run ``top-route-12`` (1.79% on
   VDD and 1.84% on VSS, within the top's 2% share of the specification's
   3%) assumed
   a bump every 40 um in a checkerboard of VDD and VSS, each 16 um pad feeding
@@ -541,7 +541,7 @@ Budgets that a chip placement must keep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These are the outside budgets of the block's ports, the worst of the four
-instances and of SS, TT and FF for run ``top-route-11`` on ``port-route-9``.
+instances and of SS, TT and FF for run ``top-route-12`` on ``port-route-9``.
 The figures per instance and corner, and how each is derived from the flat
 timing, are in *Port margins in place*.
 
@@ -553,39 +553,38 @@ timing, are in *Port margins in place*.
      - Worst case
    * - Receive
      - Data at the pins 110 to 470 ps after ``rx_fclk[p]``. The clock may
-       reach its pin at most 45.5 ps later or 291.3 ps earlier than that.
-     - hold at SS, setup at SS
+       reach its pin at most 51.2 ps later or 291.3 ps earlier than that.
+     - hold at FF, setup at SS
    * - Transmit
      - The board may delay ``tx_fclk[p]`` against its data by at most
-       124.8 ps later or 110.2 ps earlier, and may load the ``tx_fclk[p]``
-       pin with 0 to 95.2 fF (1.3 ps of edge per fF at SS).
+       124.4 ps later or 110.4 ps earlier, and may load the ``tx_fclk[p]``
+       pin with 0 to 95.0 fF (1.3 ps of edge per fF at SS).
      - SS
    * - AXI4-Lite inputs
-     - From the ``cfg_clk`` mean arrival, at most 1,316.6 ps and at least
-       -46.7 ps outside.
+     - From the ``cfg_clk`` mean arrival, at most 1,302.9 ps and at least
+       -45.9 ps outside.
      - setup at SS, hold at FF
    * - AXI4-Lite outputs
-     - At most 1,561.3 ps and at least -32.2 ps outside.
+     - At most 1,560.1 ps and at least -36.0 ps outside.
      - setup at SS, hold at FF
    * - ``fab_in``
-     - From the ``fab_clk`` mean arrival, at most 650.3 ps and at least
-       -17.3 ps outside.
+     - From the ``fab_clk`` mean arrival, at most 643.1 ps and at least
+       -16.3 ps outside.
      - setup at SS, hold at FF
    * - ``fab_out``
-     - At most 701.4 ps and at least -63.6 ps outside.
+     - At most 709.3 ps and at least -63.7 ps outside.
      - setup at SS, hold at FF
    * - Abutted copies
      - Where ``fab_out`` of one copy drives ``fab_in`` of the next, with
        their ``fab_clk`` means aligned, the wire between them may take at
-       most 381.7 ps.
+       most 382.3 ps.
      - SS
 
-The 272 transmit bits of each port leave within 61.7 to 62.8 ps at SS,
-inside the specification's 80 ps, and ``tx_fclk[p]`` sits -10.1 to +6.3 ps
-from the eye centre over SS, TT and FF: ``u_port1`` is 0.1 ps outside the
+The 272 transmit bits of each port leave within 61.8 to 63.1 ps at SS,
+inside the specification's 80 ps, and ``tx_fclk[p]`` sits -10.6 to +7.0 ps
+from the eye centre over SS, TT and FF: ``u_port1`` is 0.6 ps outside the
 specification's +/-10 ps at FF, which the chip's clock routing cannot mend.
 The crossings between each partition and the top are inside the
-block and need nothing from the chip, but in place the north output hold of
-``u_port3`` misses by 11.0 ps at SS and 2.2 ps at TT (see *Port budgets in
-place*). The tx_fclk load limits are timing limits only, and the pin's slew
+block and need nothing from the chip; in place they meet at SS, TT and FF
+(see *Port budgets in place*). The tx_fclk load limits are timing limits only, and the pin's slew
 at those loads was not checked against the electrical limits.

@@ -8,10 +8,9 @@ is not yet release 1.0: the release asks that ``make signoff`` from a clean
 checkout with an empty build folder reproduce the figures below, and that
 run has not been made as one command. The partition's run below was made
 from an empty build folder on a new machine (``make layout-lire_port``); the
-top's was made stage by stage in the build folder that held the top before
-it, from the floorplan on, since the partition's timing views were written
-again (``make layout-lire_top``); then the sign-off command and the
-project's own checks. Neither level passes ``signoff run --release``; the misses are
+top's was made in one ``make layout-lire_top`` in the build folder that held
+the top before it, from the floorplan on, since the top's constraints
+changed; then the sign-off command and the project's own checks. Neither level passes ``signoff run --release``; the misses are
 listed below.
 
 Runs
@@ -32,15 +31,14 @@ Runs
      - FAIL on the die-area goal alone (27 checks pass, the record check
        among them; excerpt in ``runs/port-route-9-release.txt``)
    * - ``lire_top``
-     - ``top-route-11``, on ``port-route-9`` with its views written again
-     - 39aa659 (floorplan to route) and 55bca08 (ECO to GDS), from the
-       build folder of ``top-route-10``
-     - SIGNOFF OPEN with ``--record`` (25 checks pass; clocks, electrical,
-       levels and goals open); the first full run read FAIL on its stale
-       pending rows and the moved cell area alone
-     - FAIL on clocks, electrical, levels and goals, each on its pending row
-       (26 checks pass, the record check among them; excerpt in
-       ``runs/top-route-11-release.txt``)
+     - ``top-route-12``, on ``port-route-9``
+     - 8503dc7 (floorplan to GDS), from the build folder of
+       ``top-route-11``
+     - SIGNOFF OPEN with ``--record`` (26 checks pass; electrical, levels
+       and goals open); the first full run read FAIL on its stale clock-slew
+       row and the moved cell area alone
+     - the first release run on ``top-route-12`` was killed when the
+       machine ran out of memory; it is being run again
 
 Figures
 -------
@@ -52,15 +50,16 @@ all with their limits.
   10 cycles with no spread (bench ``workload``, sign-off of both levels).
 - Partition: setup +14.9 ps, hold +4.7 ps (FF), shift hold +11.7 ps (SS),
   drop 0.28%, 23.46 mW (``port-route-9``).
-- Top: routed with 0 router violations, DRC and LVS clean, setup +28.5 ps
-  at SS, hold met in both modes at SS, TT and FF (+0.6 ps at SS), both port
-  skews met, drop 1.79% on VDD and 1.84% on VSS, 257.4 mW on the workload
-  (``top-route-11``).
-- In place (``make flat-timing``, ``top-route-11`` with ``port-route-9``):
-  receive setup +291.3 ps and hold +45.5 ps or more, rx_fclk spread 7.7 ps,
-  transmit window 61.7 to 62.8 ps against 80 ps at SS, north input setup
-  +64.1 ps or more, fab_out setup +251.4 ps, core_clk insertion 641.9 ps
-  (744.1 ps in ``top-route-10``).
+- Top: routed with 0 router violations, DRC and LVS clean, setup +27.8 ps
+  at SS, hold met in both modes at SS, TT and FF (+4.3 ps at FF in shift),
+  clock-pin slew 56.5 ps at TT against 60, the port skews met (fab_clk
+  49.7 ps against 50), drop 1.79% on VDD and 1.84% on VSS, 258.1 mW on the
+  workload (``top-route-12``).
+- In place (``make flat-timing``, ``top-route-12`` with ``port-route-9``):
+  receive setup +291.3 ps and hold +54.3 ps or more, rx_fclk spread 7.7 ps,
+  transmit window 61.8 to 63.1 ps against 80 ps at SS, north input setup
+  +63.2 ps or more, north output hold +19.5 ps or more at every corner,
+  fab_out setup +259.3 ps.
 - Hand-off (``make handoff`` on ``top-route-11`` and ``port-route-9``): the
   views of both levels with a manifest of 39 files; the top's early and late
   model within 0.28 ps of flat timing at 6,786 port checks at each corner;
@@ -71,15 +70,14 @@ Known misses and limits
 
 Each is on the pending list with its cause:
 
-- 13 signal pins over the slew limit at SS (2 at TT, 1 at FF), single loads
-  at the end of long wires whose drivers are already SLVT; clock-pin slew
-  138.2 ps at TT on 52 pins of one cfg_clk leaf;
-- in place: north output hold -11.0 ps at SS and -2.2 ps at TT at
-  ``u_port3``, which the top's sign-off on the partition's view reads as met
-  (+0.6 ps); tx_fclk 10.1 ps from the eye centre at FF at ``u_port1``
-  against 10 ps; core_clk insertion 641.9 ps against 595 and skew 150.2 ps
-  against 100; fab_clk 466.0 ps against 350 with skew 105.0 ps against 80,
-  all at SS;
+- 27 signal pins over the slew limit at SS (8 at TT, 5 at FF), on long
+  nets from weak drivers (13 at SS in ``top-route-11``, before a wire limit
+  that did not reach their cause);
+- in place: tx_fclk 10.6 ps from the eye centre at FF at ``u_port1``
+  against 10 ps; core_clk insertion 707.3 ps against 595 and skew 217.6 ps
+  against 100 (641.9 and 150.2 ps in ``top-route-11``, before the leaf
+  split that met clock-pin slew); fab_clk 462.6 ps against 350 with skew
+  103.9 ps against 80, all at SS;
 - die-area goals (14,005 and 167,076 um2 against 12,220 and 153,100 um2),
   set for the RTL before the insert buffer of two frames;
 - about 196,700 synthesized cells against about 114,000 planned;

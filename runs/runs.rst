@@ -311,3 +311,13 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router violations
      - 8,683
+   * - `top-route-12 <top-route-12.rst>`_
+     - 8503dc7
+     - lire_top
+     - sign-off (on port-route-9)
+     - +27.8 (setup)
+     - 0
+     - +29.4 SS, +21.1 TT, +6.7 FF (func); +4.3 FF (shift)
+     - 0
+     - clean (sign-off), 0 router violations
+     - 8,884

@@ -18,16 +18,16 @@ lire_port,wire_length_um,357770
 lire_top,bench_replay_accesses_per_cycle,3.504
 lire_top,bench_unimpaired_latency_cycles,10
 lire_top,bench_unimpaired_latency_spread_cycles,0
-lire_top,cell_area_um2,8683.05
+lire_top,cell_area_um2,8884
 lire_top,core_area_um2,165541
 lire_top,die_area_um2,167076
 lire_top,excepted_endpoints,80
 lire_top,exceptions,14
-lire_top,hold_slack_ns,0.000587
+lire_top,hold_slack_ns,0.00432
 lire_top,max_delays_ns,0.941
 lire_top,period_ns,0.941
-lire_top,power_mw,257.393
-lire_top,setup_slack_ns,0.028456
+lire_top,power_mw,258.07
+lire_top,setup_slack_ns,0.027795
 lire_top,synth_cells,38044
 lire_top,timed_endpoints,49090
-lire_top,wire_length_um,1.70343e+06
+lire_top,wire_length_um,1.70361e+06

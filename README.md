@@ -13,24 +13,26 @@ sit along the south edge, facing the PHY adapters. The top `lire_top` holds
 the replay buffer with its crossbar and bank arbiters, the descriptor
 memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
-![Top after routing](runs/img/lire_top_routed_11.png)
+![Top after routing](runs/img/lire_top_routed_12.png)
 
 **The design is not signed off.** The last sign-off of each level is
 `port-route-9` (the partition; SIGNOFF OPEN on the die-area goal alone) and
-`top-route-11` (the top on it, routed clean; SIGNOFF OPEN on clocks, electrical, levels
-and goals, with 25 checks passing, slack among them). Since
-`top-route-10` the top meets hold in both modes at every corner and both
-port skews, and its signal slew misses fell from 155 pins to 13 at SS; it
-still misses signal slew on 13 long single-load wires and clock-pin slew at
-one cfg_clk leaf (138.2 ps at TT). Flat timing still misses the north output
-hold at `u_port3` (-11.0 ps at SS, -2.2 ps at TT), tx_fclk centring at
-`u_port1` at FF by 0.1 ps, and the clock insertion and skew targets at SS,
-though core_clk insertion fell from 744.1 to 641.9 ps (see *What is open*).
+`top-route-12` (the top on it, routed clean; SIGNOFF OPEN on electrical,
+levels and goals, with 26 checks passing, clocks and slack among them).
+Against `top-route-11`, the top now meets clock-pin slew (138.2 ps at TT
+before), and flat timing meets the north output hold of every partition at
+SS, TT and FF (-11.0 ps at SS at `u_port3` before). Two things went the
+other way in the same run: signal slew misses rose from 13 to 27 pins at SS
+under a wire limit that did not reach their cause, and flat core_clk
+insertion and skew at SS rose from 641.9 and 150.2 ps to 707.3 and 217.6 ps,
+from leaves of one register that the new leaf split made (see *What is
+open*). tx_fclk centring at `u_port1` reads -10.6 ps at FF against +/-10 ps.
 Under the release bars (`signoff run --release`) the partition reads FAIL on
-its die-area goal alone (`runs/port-route-9-release.txt`) and the top FAIL
-on clocks, electrical, levels and goals, each on its pending row, with 26
-checks passing (`runs/top-route-11-release.txt`). `make signoff` from a
-clean checkout with an empty build folder has not been run as one command.
+its die-area goal alone (`runs/port-route-9-release.txt`); the top's release
+run on `top-route-12` was killed when the machine ran out of memory, and
+`top-route-11`'s read FAIL on clocks, electrical, levels and goals, each on
+its pending row (`runs/top-route-11-release.txt`). `make signoff` from a clean checkout with
+an empty build folder has not been run as one command.
 
 ## Targets and measured results
 
@@ -57,34 +59,34 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Partition static IR drop | 1.0% | 0.28% VDD | `port-route-9` |
 | Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-9` |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending) | `port-route-9` with `--record` (`port-route-8` the same) |
-| Top detailed route | 0 violations | 0 after 8 iterations on twelve threads (route stage 5,566 s with global route and repair, 34.3 GB) | `top-route-11` |
-| Top setup, func | 0 ps | +28.5 ps at SS, +249.9 ps TT, +329.9 ps FF (`top-route-10`: +27.2 ps at SS) | `top-route-11` sign-off |
-| Top output setup, func | 0 ps | met at SS, TT and FF (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-11` sign-off |
-| Top hold, func | 0 ps | +0.6 ps SS (at `u_port3`'s north output into `g_manager[3]`, which flat timing reads at -11.0 ps), +6.8 ps TT, +6.4 ps FF (`top-route-10`: -0.28 ps at FF) | `top-route-11` sign-off |
-| Top hold, shift | 0 ps | +0.6 ps SS (the same path), +6.8 ps TT, +5.6 ps FF (`top-route-10`: -0.28 ps at FF; `top-route-9`: -17.2 ps SS at scan_in[39]) | `top-route-11` sign-off |
-| Top tap distance | 30 um | met | `top-route-11` sign-off |
-| Top static IR drop | 2.0% | 1.79% VDD, 1.84% VSS (`top-route-9`: 2.0009% VDD) | `top-route-11` sign-off |
-| Top clock-pin slew | 60 ps at TT | **138.2 ps at 52 of 9,268 pins, missed** (`top-route-10`: 118.0 ps at 74); port skew met for core_clk and fab_clk (`top-route-10`: 114.9 ps against 47.1 and 58.5 ps against 50) | `top-route-11` sign-off |
-| Top signal slew | 320 ps | **13 pins over at SS, 2 at TT, 1 at FF, worst 0.383 ns, missed** (`top-route-10`: 155 at SS) | `top-route-11` sign-off |
-| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-11` sign-off |
-| Top power | | 257.4 mW on the workload at TT | `top-route-11` sign-off with `--record` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass, slack among them; open: clock-pin slew, signal slew, the partition's level and the die-area goal); the first full run read FAIL on stale pending rows and the moved cell area alone | `top-route-11` |
+| Top detailed route | 0 violations | 0 after 10 iterations on twelve threads (route stage 6,141 s with global route and repair, 35.4 GB) | `top-route-12` |
+| Top setup, func | 0 ps | +27.8 ps at SS, +246.1 ps TT, +321.7 ps FF (`top-route-11`: +28.5 ps at SS) | `top-route-12` sign-off |
+| Top output setup, func | 0 ps | met at SS, TT and FF (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-12` sign-off |
+| Top hold, func | 0 ps | +29.4 ps SS, +21.1 ps TT, +6.7 ps FF (`top-route-11`: +0.6 ps SS at `u_port3`'s north output into `g_manager[3]`) | `top-route-12` sign-off |
+| Top hold, shift | 0 ps | +11.9 ps SS, +19.0 ps TT, +4.3 ps FF (`top-route-11`: +0.6, +6.8 and +5.6 ps; `top-route-9`: -17.2 ps SS at scan_in[39]) | `top-route-12` sign-off |
+| Top tap distance | 30 um | met | `top-route-12` sign-off |
+| Top static IR drop | 2.0% | 1.79% VDD, 1.84% VSS (`top-route-9`: 2.0009% VDD) | `top-route-12` sign-off |
+| Top clock-pin slew | 60 ps at TT | 56.5 ps, 0 of 9,268 pins over (`top-route-11`: 138.2 ps at 52 pins); port skew met for core_clk (26.7 ps against 47.1) and fab_clk (49.7 ps against 50, a margin of 0.3 ps) | `top-route-12` sign-off |
+| Top signal slew | 320 ps | **27 pins over at SS, 8 at TT, 5 at FF, worst 0.444 ns, missed** (`top-route-11`: 13, 2 and 1) | `top-route-12` sign-off |
+| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-12` sign-off |
+| Top power | | 258.1 mW on the workload at TT (`top-route-11`: 257.4 mW) | `top-route-12` sign-off with `--record` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass, clocks and slack among them; open: signal slew, the partition's level and the die-area goal); the first full run read FAIL on the stale clock-slew row and the moved cell area alone | `top-route-12` |
 | Top timing model | within 10 ps of flat timing | within 0.28 ps at 6,786 port checks at each of SS, TT and FF (`top-route-10`: 0.24 ps) | `make handoff`, `top-route-11` with `port-route-9` |
 | Scan shift | every chain | partition 8 chains of 13,782 flops (`port-route-9`), top 40 chains of 64,316 flops (`top-route-11`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
-| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 271.5 to 281.2 ps, spread 7.7 ps at each instance | `make flat-timing`, `top-route-11` with `port-route-9` |
-| Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +45.5 ps SS and +46.8 ps FF or more at each instance | same |
-| Transmit window (req. 3) | 80 ps | 61.7 to 62.8 ps at SS (`top-route-10`: 61.3 to 62.5 ps) | same |
-| tx_fclk from the eye centre | +/-10 ps (specification) | -1.2 to +6.3 ps at SS, -6.9 to -5.3 ps TT, **-10.1 to -6.6 ps FF: `u_port1` missed by 0.1 ps** (`top-route-10`: -9.4 to 0.0 ps FF) | same |
-| core_clk insertion and skew (flat) | 595 ps, 100 ps | **641.9 ps and 150.2 ps at SS, missed** (`top-route-10`: 744.1 and 243.6 ps; the top's registers: mean 590.1 ps, latest 641.9 ps; 554.8 to 578.6 ps inside each partition, skew 63.1 ps); TT 483.0 ps and 111.2 ps, FF 392.8 and 90.8 ps | same |
-| fab_clk insertion and skew | 350 ps, 80 ps | **466.0 ps and 105.0 ps at SS, missed** (`top-route-10`: 470.2 and 120.4 ps); TT 347.5 and 58.2 ps, FF 278.8 and 31.4 ps | same |
-| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +360.4 ps TT, rx hold +46.8 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
-| Partition north crossings in place | 0 ps | setup +64.1 ps or more at SS; **hold -11.0 ps SS, -2.2 ps TT at `u_port3`'s north outputs, missed**, +0.9 ps FF (`top-route-10`: -13.1, -9.3 and -5.2 ps) | same |
-| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +251.4 ps at SS, AXI4-Lite input hold +130.6 ps, fabric input hold +36.4 ps at SS | same |
-| Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-9` and `top-route-11` |
-| SLVT share | at most 25% | 0.2% (partition), 0.5% (top), 0.3% overall of 261,167 placed cells | `make targets`, same inputs |
-| Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the netlists of `top-route-11` with `port-route-9` |
-| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`, `top-route-11` after 9 extra iterations) | see records |
-| Size | about 114,000 cells | **about 196,700 synthesized and 261,167 placed** (4 x 39,676 + 38,044; 4 x 48,990 + 65,207) | synthesis and `make targets`, `top-route-11` with `port-route-9` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 268.8 to 272.5 ps, spread 7.7 ps at each instance | `make flat-timing`, `top-route-12` with `port-route-9` |
+| Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +54.3 ps SS and +51.2 ps FF or more at each instance | same |
+| Transmit window (req. 3) | 80 ps | 61.8 to 63.1 ps at SS (`top-route-11`: 61.7 to 62.8 ps) | same |
+| tx_fclk from the eye centre | +/-10 ps (specification) | -0.9 to +7.0 ps at SS, -6.4 to -1.9 ps TT, **-10.6 to -3.0 ps FF: `u_port1` missed by 0.6 ps** (`top-route-11`: -10.1 ps at FF) | same |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | **707.3 ps and 217.6 ps at SS, missed** (`top-route-11`: 641.9 and 150.2 ps; the top's registers: mean 589.6 ps, latest 707.3 ps on leaves of one register made by the leaf split, design review C21; 552.8 to 582.4 ps inside each partition, skew 63.1 ps); TT 549.7 ps and 174.1 ps, FF 459.1 and 149.4 ps | same |
+| fab_clk insertion and skew | 350 ps, 80 ps | **462.6 ps and 103.9 ps at SS, missed** (`top-route-11`: 466.0 and 105.0 ps); TT 345.3 and 58.4 ps, FF 277.0 and 32.1 ps | same |
+| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +360.4 ps TT, rx hold +51.2 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
+| Partition north crossings in place | 0 ps | setup +63.2 ps or more at SS; hold +23.7 ps SS, +23.5 ps TT, +19.5 ps FF or more (`top-route-11`: -11.0 and -2.2 ps at SS and TT at `u_port3`) | same |
+| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +259.3 ps at SS, AXI4-Lite input hold +117.4 ps, fabric input hold +39.8 ps at SS | same |
+| Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-9` and `top-route-12` |
+| SLVT share | at most 25% | 0.2% (partition), 0.7% (top), 0.3% overall of 262,280 placed cells | `make targets`, same inputs |
+| Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the synthesized netlists of both levels, unchanged since `top-route-11` and `port-route-9` |
+| Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`, `top-route-11` after 9 extra iterations, `top-route-12` after 10) | see records |
+| Size | about 114,000 cells | **about 196,700 synthesized and 262,280 placed** (4 x 39,676 + 38,044; 4 x 48,990 + 66,320) | synthesis and `make targets`, `top-route-12` with `port-route-9` |
 
 ## Documents
 
@@ -165,38 +167,34 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 
 `signoff/pending` lists every check that does not pass, with its figure.
 The last sign-off of each level is `port-route-9` (the partition, SIGNOFF
-OPEN with the die-area goal its one pending row) and `top-route-11` (the top
-on it, routed clean). The top's rows give `top-route-11`'s figures and the
+OPEN with the die-area goal its one pending row) and `top-route-12` (the top
+on it, routed clean). The top's rows give `top-route-12`'s figures and the
 causes read from its reports:
 
-- Signal slew: 13 pins over at SS, 2 at TT and 1 at FF (155, 56 and 67 in
-  `top-route-10`). Each is a single load at the end of a horizontal wire of
-  100 to 228 um from a driver that the routed ECO has already swapped to
-  SLVT; they need buffers, which an ECO on the routed top cannot add
-  without routing every net again (design review C19). A wire-length limit
-  in the repair at global route is next.
-- Clock-pin slew: 138.2 ps at TT on 52 pins of one cfg_clk leaf whose 9
-  registers stand in a column 8.5 um wide and 160 um tall, with the driver
-  inside their box. The leaf with a dummy load of `top-route-10` is gone
-  (design review C16); leaf nets of more than four register pins get no
-  buffer at their far group, which is next.
-- Top hold at SS is +0.6 ps on `u_port3`'s north outputs into
-  `g_manager[3]`, where flat timing reads -11.0 ps at SS and -2.2 ps at TT.
-  The partition's timing views now hold the latest path of each output
-  without the 6 to 15 ps that the old view sessions added (design review
-  C18), but a view has one arc per output, and the earliest path reaches
-  the pin about 14 ps sooner. The missing paths run from the partition's
-  pin straight into the register, so the swap ECO has no cell to slow; a
-  hold margin on the partition's outputs in the top's repair is next.
-- tx_fclk centring at `u_port1` reads -10.1 ps at FF against +/-10 ps
-  (+6.3 ps at SS, -6.1 ps at TT); nothing in the flow aims at it, and the
-  margin that `top-route-10` left at FF (0.6 ps) went with the new layout.
-- Clock targets, flat at SS: core_clk insertion 641.9 ps against 595 with
-  150.2 ps of skew (744.1 and 243.6 ps in `top-route-10`), fab_clk 466.0 ps
-  with 105.0 ps of skew. TT meets the insertion of both and fab_clk's skew;
-  core_clk skew reads 111.2 ps at TT. The spread of the top's own tree was
-  there at the tree stage already (design review C15, corrected: it had put
-  150 ps of it on routing).
+- Signal slew: 27 pins over at SS, 8 at TT and 5 at FF, worst 0.444 ns (13,
+  2 and 1 in `top-route-11`). `top-route-12` tried a wire limit of 150 um in
+  the tree stage's repair (design review C22); the misses sit on nets of 63
+  to 150 um from weak drivers (BUFx2 and BUFx3 repair buffers, flop
+  outputs, small inverters) and on the limit's own repeater nets, so the
+  limit does not reach the cause and should come out again. Those drivers
+  need a stronger cell at global route, or buffers after routing, which an
+  ECO on the routed top cannot add without routing every net again (C19).
+- tx_fclk centring at `u_port1` reads -10.6 ps at FF against +/-10 ps (+6.1
+  ps at SS, -6.4 ps at TT). Its offset moves 16.7 ps from SS to FF, which
+  leaves a fixed trim 3.3 ps of room; nothing in the flow aims at it yet.
+- Clock targets, flat at SS: core_clk insertion 707.3 ps against 595 with
+  217.6 ps of skew (641.9 and 150.2 ps in `top-route-11`), fab_clk 462.6 ps
+  with 103.9 ps of skew. The leaf split that met clock-pin slew (C21) also
+  turned three core_clk leaves of two registers 71 um apart into leaves of
+  one register each, two of them on the level-4 net that already carried
+  the latest leaves: those registers read 678.8 to 707.3 ps. A split that keeps
+  several registers to a group and stays off the latest nets is next. The
+  spread of the top's own tree was there at the tree stage already (C15).
+- The north output hold that flat timing missed at `u_port3` in
+  `top-route-11` is met: the flow's stages after the tree give the
+  partitions' arcs an early derate of 0.89 against the design's 0.95 (C23),
+  a flow margin that sign-off does not read, for the view's one arc per
+  output, which takes the latest path.
 
 - Replay throughput: 3.504 accesses per cycle on the workload's sign-off
   seed, with a thin margin. The same workload reads 3.491 on seed 9 and
@@ -210,18 +208,20 @@ causes read from its reports:
   change. Both goals read as misses until they are revised.
 - Clock targets: the partition's tree is padded to 250 ps from its pin and
   the top's trunks are balanced to the four partition pins, one delay
-  buffer at a time. Flat at SS (`top-route-11`), core_clk insertion is
-  641.9 ps against 595 with 150.2 ps of skew (`top-route-10`: 744.1 and
-  243.6 ps), and fab_clk 466.0 ps with 105.0 ps of skew. Attempts on record:
+  buffer at a time. Flat at SS (`top-route-12`), core_clk insertion is
+  707.3 ps against 595 with 217.6 ps of skew (`top-route-11`: 641.9 and
+  150.2 ps), and fab_clk 462.6 ps with 103.9 ps of skew. Attempts on record:
   `clock-tree-1` to `clock-tree-4`, the stepped balance with the branch
-  balance of `top-route-10`, and the port-register balance by swaps after
-  routing of `top-route-11`. Bounding the top's own leaf spread at the tree
-  stage is next.
+  balance of `top-route-10`, the port-register balance by swaps after
+  routing of `top-route-11`, and the leaf split of `top-route-12`, which
+  met clock-pin slew and raised the spread. Bounding the top's own leaf
+  spread at the tree stage is next.
 - Static drop at the top: the register files carry 6.85 mW each in
   sign-off, their kit view's own 5.85 mW with the specification's 1.0 mW
-  added by the locked `macro_mw`. `top-route-11` reads 1.79% on VDD, worst
-  at a register file, and 1.84% on VSS, as `top-route-10` did
-  (`top-route-9`: 2.0009% at a clock leaf buffer that now stands elsewhere).
+  added by the locked `macro_mw`. `top-route-12` reads 1.79% on VDD, worst
+  at a register file, and 1.84% on VSS, as `top-route-11` did
+  (`top-route-9`: 2.0009% at a clock leaf buffer that now stands
+  elsewhere).
 - The top's hand-off model is an early and a late Liberty for each corner,
   written from flat timing of both levels with the hand-off parasitics
   (`flow/handoff_model.tcl`). On `top-route-11` with `port-route-9` it agrees
@@ -244,7 +244,7 @@ causes read from its reports:
 - A due frame can turn not due after waiting behind 32,768 sent live frames
   (design review T4), derived and not simulated.
 - The design is about 73% larger than planned (about 196,700 synthesized
-  cells, 261,167 placed), with `RULE_COUNT` at 4, the least the requirements accept.
+  cells, 262,280 placed), with `RULE_COUNT` at 4, the least the requirements accept.
 - Three mutants survive in the top's draw: `ack_ahead[8]` in the retry
   window is redundant when the acknowledgement equals the next sequence
   number, the descriptor register file's write enable stuck at 1 writes only
