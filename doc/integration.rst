@@ -510,7 +510,7 @@ partition ``u_port{p}`` (13,782 flops in its eight chains), and chains 32 to 39
 are the top's own (with lockup latches where they pass from ``cfg_clk`` to
 ``fab_clk`` to ``core_clk``). The longest chain holds 1,723 flops, and
 ``make scan-shift`` shifts each chain 1,755 ``scan_clk`` cycles (run
-``top-route-11``: 40 chains, 64,316 flops). Leaving shift is the reverse, and
+``top-route-12``: 40 chains, 64,316 flops). Leaving shift is the reverse, and
 the functional resets are applied afterwards, because the chains leave every
 register at the shifted value.
 

@@ -37,8 +37,10 @@ Runs
      - SIGNOFF OPEN with ``--record`` (26 checks pass; electrical, levels
        and goals open); the first full run read FAIL on its stale clock-slew
        row and the moved cell area alone
-     - the first release run on ``top-route-12`` was killed when the
-       machine ran out of memory; it is being run again
+     - FAIL on electrical, levels and goals, each on its pending row (27
+       checks pass, the record check among them; excerpt in
+       ``runs/top-route-12-release.txt``); a first release run was killed
+       when the machine ran out of memory
 
 Figures
 -------
@@ -60,10 +62,11 @@ all with their limits.
   transmit window 61.8 to 63.1 ps against 80 ps at SS, north input setup
   +63.2 ps or more, north output hold +19.5 ps or more at every corner,
   fab_out setup +259.3 ps.
-- Hand-off (``make handoff`` on ``top-route-11`` and ``port-route-9``): the
+- Hand-off (``make handoff`` on ``top-route-12`` and ``port-route-9``): the
   views of both levels with a manifest of 39 files; the top's early and late
-  model within 0.28 ps of flat timing at 6,786 port checks at each corner;
-  504 and 522 spare cells listed.
+  model within 2.88 ps of flat timing at 6,786 port checks at each corner
+  (the worst at one hold check at FF; 0.28 ps on ``top-route-11``); 504 and
+  522 spare cells listed.
 
 Known misses and limits
 -----------------------

@@ -103,6 +103,14 @@ record check alone (cell area 8,884 um2 against 8,683 recorded, outside the
 - levels: the partition's runs on its GDS say OPEN and, under the release
   bars, FAIL, on its die-area goal alone; goals: the die-area goal.
 
+The first release run, started beside the run of record, was killed by the
+kernel's out-of-memory killer 17 minutes in (a python3 process of the
+sign-off command at 13.4 GB), while the run of record, two trial sta
+sessions on the flat design and the picture scripts shared the machine's
+48 GB; it was started again beside the hand-off and CI runs (2,701 s):
+SIGNOFF FAIL, 27 checks passing (record among them); failed: electrical,
+levels and goals, each on its pending row (``runs/top-route-12-release.txt``).
+
 Flat timing (``make flat-timing``, sign-off extraction of both levels)
 ----------------------------------------------------------------------
 
@@ -120,10 +128,25 @@ Flat timing (``make flat-timing``, sign-off extraction of both levels)
 - fab_clk 462.6 ps with 103.9 ps of skew at SS (466.0 and 105.0 ps);
 - transmit window 61.8 to 63.1 ps at SS; tx_fclk from the eye centre -0.9
   to +7.0 ps at SS, -6.4 to -1.9 ps at TT and -10.6 to -3.0 ps at FF, so
-  ``u_port1`` misses the +/-10 ps by 0.6 ps at FF;
+  ``u_port1`` misses the +/-10 ps by 0.6 ps at FF. A trial in sta on the
+  flat design at SS and FF that put six other buffers in place of the
+  BUFx4 that drives ``tx_fclk[1]`` and ``tx_fclk[2]`` (``replace_cell``)
+  changed no figure to the hundredth of a ps, which suggests that the
+  session did not time the generated clock again; it settles nothing;
 - receive setup +291.3 ps and hold +54.3 ps or more at SS; north input
   setup +63.2 ps or more; fab_out setup +259.3 ps, fabric input hold
   +39.8 ps; port margins (``make port-margins``) pass at SS, TT and FF.
+
+Hand-off and scan shift
+-----------------------
+
+``make -j3 handoff`` (started on 8503dc7 with documents changed, its
+manifest written at 2e08e90): 39 files; the top's early and late model
+agrees with flat timing within 0.41 ps at SS, 0.42 ps at TT and 2.88 ps at
+FF at 6,786 port checks per corner (``top-route-11``: 0.28 ps), the 2.88 ps
+at the hold check of ``s_axi_araddr[5]`` at FF, not traced further; 504 and
+522 spare cells listed. ``make scan-shift-lire_top``: 40 chains, 64,316 scan
+flops, each shifted 1,755 cycles, pass.
 
 Pictures: ``img/lire_top_routed_12.png`` (GDS), ``img/top-route-12-placement.png``,
 ``img/top-route-12-clock.png`` (leaves by latency at SS) and

@@ -28,11 +28,11 @@ insertion and skew at SS rose from 641.9 and 150.2 ps to 707.3 and 217.6 ps,
 from leaves of one register that the new leaf split made (see *What is
 open*). tx_fclk centring at `u_port1` reads -10.6 ps at FF against +/-10 ps.
 Under the release bars (`signoff run --release`) the partition reads FAIL on
-its die-area goal alone (`runs/port-route-9-release.txt`); the top's release
-run on `top-route-12` was killed when the machine ran out of memory, and
-`top-route-11`'s read FAIL on clocks, electrical, levels and goals, each on
-its pending row (`runs/top-route-11-release.txt`). `make signoff` from a clean checkout with
-an empty build folder has not been run as one command.
+its die-area goal alone (`runs/port-route-9-release.txt`) and the top FAIL
+on electrical, levels and goals, each on its pending row, with 27 checks
+passing, the record check among them (`runs/top-route-12-release.txt`).
+`make signoff` from a clean checkout with an empty build folder has not been
+run as one command.
 
 ## Targets and measured results
 
@@ -71,8 +71,8 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-12` sign-off |
 | Top power | | 258.1 mW on the workload at TT (`top-route-11`: 257.4 mW) | `top-route-12` sign-off with `--record` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass, clocks and slack among them; open: signal slew, the partition's level and the die-area goal); the first full run read FAIL on the stale clock-slew row and the moved cell area alone | `top-route-12` |
-| Top timing model | within 10 ps of flat timing | within 0.28 ps at 6,786 port checks at each of SS, TT and FF (`top-route-10`: 0.24 ps) | `make handoff`, `top-route-11` with `port-route-9` |
-| Scan shift | every chain | partition 8 chains of 13,782 flops (`port-route-9`), top 40 chains of 64,316 flops (`top-route-11`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
+| Top timing model | within 10 ps of flat timing | within 2.88 ps at 6,786 port checks at each of SS, TT and FF, the worst the hold check of `s_axi_araddr[5]` at FF; 0.44 ps or less on the setup checks at every corner and on the hold checks at SS and TT (`top-route-11`: 0.28 ps); the rise at FF was not traced | `make handoff`, `top-route-12` with `port-route-9` |
+| Scan shift | every chain | partition 8 chains of 13,782 flops (`port-route-9`), top 40 chains of 64,316 flops (`top-route-12`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
 | rx_fclk insertion and spread, flat | 350 ps, 80 ps | 268.8 to 272.5 ps, spread 7.7 ps at each instance | `make flat-timing`, `top-route-12` with `port-route-9` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +54.3 ps SS and +51.2 ps FF or more at each instance | same |
 | Transmit window (req. 3) | 80 ps | 61.8 to 63.1 ps at SS (`top-route-11`: 61.7 to 62.8 ps) | same |
@@ -224,9 +224,10 @@ causes read from its reports:
   elsewhere).
 - The top's hand-off model is an early and a late Liberty for each corner,
   written from flat timing of both levels with the hand-off parasitics
-  (`flow/handoff_model.tcl`). On `top-route-11` with `port-route-9` it agrees
-  with flat timing within 0.28 ps at 6,786 port checks at each
-  corner. Its arcs are single values at the constraints' loads and slews.
+  (`flow/handoff_model.tcl`). On `top-route-12` with `port-route-9` it agrees
+  with flat timing within 2.88 ps at 6,786 port checks at each corner, the
+  worst at the hold check of `s_axi_araddr[5]` at FF (0.28 ps on
+  `top-route-11`); why it rose there was not traced. Its arcs are single values at the constraints' loads and slews.
   The partition's own views come from `write_timing_model`, written now in
   a session of their own before the forwarded clock's measurement (design
   review C18); they keep one arc per output, the latest path.
@@ -250,12 +251,11 @@ causes read from its reports:
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed on a clean clone of 8808d50 with an empty HOME in
-  1,563 s while the top's release sign-off run shared the machine (1,174 s
-  on e92e350 beside a partition sign-off run), against an aim of 20
-  minutes. The commits after 8808d50 change documents and run records
-  only. `make flat-timing-fails` passed on 388d902 with its new centring
-  case.
+- `make ci` passed on a clean clone of 2e08e90 with an empty HOME in
+  1,494 s while the top's release sign-off run shared the machine (1,563 s
+  on 8808d50), against an aim of 20 minutes. The commits after 2e08e90
+  change documents and run records only. `make flat-timing-fails` passed on
+  388d902 with its new centring case.
 
 ## RTL freeze
 
