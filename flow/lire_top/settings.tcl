@@ -175,6 +175,7 @@ set clock_leaf_recentre_distance 20   ;# um
 # 50 um, up to 186 um; leaves of 20 registers over 40 um read up to 59 ps of
 # clock slew at TT in its sign-off.
 set clock_leaf_split_span 50   ;# um
+set clock_leaf_split_min_group 3   ;# registers a part keeps at the least
 set related_delay_root u_cfg_clock_select
 set related_delay_clock cfg_clk
 set related_delay_target core_clk
@@ -184,13 +185,10 @@ set related_delay_limit 24
 set electrical_slew_margin 20   ;# percent
 set electrical_cap_margin 10    ;# percent
 set electrical_max_fanout 48     ;# loads a net, in the same repair
-# Sign-off of run top-route-11 left 13 pins over the slew limit at SS, each
-# a single load at the end of 100 to 228 um of wire from a BUFx2 or BUFx3
-# already in SLVT. A wire limit in the same repair splits the longest nets:
-# at 80 um it buffered 6,548 nets of the tree stage (9,196 buffers), so the
-# limit is the repair's own shortest length that adds no wire delay (RSZ-0065
-# names 151 um), about 520 nets of the top-route-11 tree stage.
-set electrical_max_wire_length 150   ;# um, in the same repair
+# No wire limit in this repair: one of 150 um (top-route-12) raised the
+# signal slew misses after routing from 13 to 27 pins at SS, since they sit on
+# nets of 63 to 150 um from weak drivers whose wire on M2 and M3 alone gives
+# the slew (design review C22), and one of 80 um buffered 6,548 nets.
 # Shift mode: delay buffers on scan_clk ahead of the fab_clk select only
 # (flow/lire_top/cts/shift_clock_delay.tcl), which uses the arrival procedures
 # of the related clock step before it.

@@ -17,6 +17,5 @@ set held_inputs [get_ports {scan_mode scan_en scan_in*}]
 unset_case_analysis $held_inputs
 estimate_parasitics -placement
 set_max_fanout $electrical_max_fanout [current_design]
-repair_design -slew_margin $electrical_slew_margin -cap_margin $electrical_cap_margin \
-  -max_wire_length $electrical_max_wire_length
+repair_design -slew_margin $electrical_slew_margin -cap_margin $electrical_cap_margin
 set_case_analysis 0 $held_inputs

@@ -18,6 +18,14 @@
 # at its centre, driven from the buffer's own input net. Every register keeps
 # the depth of its tree, and the long wire moves to the net above, which
 # reaches only buffers and keeps to the clock layers.
+#
+# A part keeps at least clock_leaf_split_min_group registers, so a leaf of
+# fewer than twice that is not cut. In top-route-12 the split made three
+# core_clk leaves of two registers 71 um apart into leaves of one register
+# each, which were the top's latest registers on the tree stage's estimate
+# (693.0, 677.2 and 669.0 ps against a mean of 611.1 ps) and in flat timing
+# after routing (707.3 ps at SS). With parts of three or more on the same
+# placement (run tree-trial-13) the latest read 671.7 ps.
 
 proc split_sinks_only {net} {
   set sinks {}
@@ -59,7 +67,7 @@ proc split_span {sinks} {
 
 # Groups of at most limit database units each, by median cuts
 proc split_groups {sinks limit} {
-  if {[llength $sinks] < 2 || [split_span $sinks] <= $limit} {
+  if {[llength $sinks] < 2 * $::clock_leaf_split_min_group || [split_span $sinks] <= $limit} {
     return [list $sinks]
   }
   set xs {}
@@ -152,8 +160,13 @@ foreach inst [$block getInsts] {
     split_place $copy $x $y
     incr split_copies
   }
+  # A leaf too small to cut has only had its buffer moved to the centre of
+  # its registers above, and is not counted.
+  if {[llength $groups] < 2} {
+    continue
+  }
   incr split_nets
-  utl::info FLW 130 [format "%s: %d clock pins over %.1f um in %d groups" [$net getName] \
+  utl::info FLW 150 [format "%s: %d clock pins over %.1f um in %d groups" [$net getName] \
     [llength $sinks] [expr {$span / double([$block getDbUnitsPerMicron])}] [llength $groups]]
 }
-utl::info FLW 131 "$split_nets long leaves split with $split_copies buffer copies"
+utl::info FLW 151 "$split_nets long leaves split with $split_copies buffer copies"
