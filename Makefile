@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: xcheck xcheck-lire_port xcheck-lire_top xcheck-fails scan-shift scan-shift-lire_port scan-shift-lire_top scan-shift-fails
 .PHONY: signoff signoff-lire_port signoff-lire_top flat-timing targets flat-timing-fails targets-fails
-.PHONY: port-margins port-margins-fails chip-pins floorplan-images
+.PHONY: port-margins port-margins-fails chip-pins floorplan-images slew-drivers
 .PHONY: all ci ci-place ci-floorplan ci-signoff model replay-budget check-floorplan check-floorplan-fails FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
 
@@ -288,6 +288,17 @@ signoff-lire_top: $(BUILD)/lire_top/final.gds $(BUILD)/lire_port/lire_port.lef s
 # The flat timing reads the sign-off extraction when it is newer than the
 # flow's, so the own checks wait for both sign-off runs.
 signoff: signoff-lire_port signoff-lire_top .WAIT xcheck scan-shift flat-timing port-margins targets
+
+# Driver sizes for the top's tree stage (flow/lire_top/cts/driver_sizes.tcl),
+# from the sign-off slew reports of the routed top in the build folder and
+# that run's database and extraction. A new list restarts the top from its
+# tree.
+slew-drivers:
+	LEVEL=lire_top BUILD_DIR=$(BUILD)/lire_top SDC=constraints/lire_top.sdc \
+	  SLEW_REPORTS="$(foreach corner,SS TT FF,$(BUILD)/signoff/lire_top/timing/func/$(corner)/max_slew.rpt)" \
+	  SLEW_DB=$(BUILD)/lire_top/final.odb SLEW_SPEF=$(BUILD)/lire_top/final.spef \
+	  SLEW_OUT=flow/lire_top/cts/driver_sizes_list.tcl SLEW_RUN=$(RUN_lire_top) \
+	  $(OPENROAD) scripts/slew_drivers.tcl
 
 ci: ci-place ci-floorplan check-floorplan-fails ci-signoff xcheck-lire_port xcheck-fails
 

@@ -133,7 +133,7 @@ set cts_cluster_diameter 25
 # the tree and fed from the register tree's leaves afterwards arrived up to
 # 560 ps late (run top-route-3), so they stay on the net. The partitions'
 # clock pins leave it before the tree and get trunks of their own after it.
-set cts_steps_before {partition_pins}
+set cts_steps_before {partition_pins driver_sizes}
 set cts_steps_after {leaf_recentre leaf_split clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
 # Trunks from the core_clk select to the partitions' clock pins and from the
 # fab_clk pin to its selects (flow/lire_top/cts/clock_trunk.tcl). Stretches
