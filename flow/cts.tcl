@@ -61,7 +61,7 @@ foreach step $cts_steps_after {
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -35,7 +35,59 @@ if {[info exists route_slew_margin]} {
 repair_design {*}$margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+# Memory inputs: a level that names route_memory_hold_uncertainty repairs
+# hold at its memories' clocked pins against that uncertainty in place of
+# the clock's own, here only. Sign-off's checks and the reports below keep
+# the constraints' uncertainty.
+set memory_hold_pins {}
+if {[info exists route_memory_hold_uncertainty]} {
+  set boxes [expr {[info exists black_boxes] ? $black_boxes : {}}]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [lsearch -exact $boxes [$master getName]] < 0} {
+      dict set masters [$master getName] 1
+    }
+  }
+  foreach master [dict keys $masters] {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[llength [get_property $pin clocks]] > 0 && [get_property $pin is_clock]} {
+          lappend memory_hold_pins $pin
+        }
+      }
+    }
+  }
+  if {[llength $memory_hold_pins] == 0} {
+    utl::error FLW 172 "route_memory_hold_uncertainty is set but no memory clock pin was found"
+  }
+  # An uncertainty on a pin replaces the clock's for both checks, so setup
+  # gets the constraints' own value again, and the setup slack into each
+  # memory must stay as it was.
+  set memory_cells [dict create]
+  foreach pin $memory_hold_pins {
+    set cell [get_cells -of_objects $pin]
+    dict set memory_cells [get_full_name $cell] $cell
+  }
+  proc memory_setup {cells} {
+    lmap {name cell} $cells {get_property [lindex [find_timing_paths -path_delay max \
+      -to [get_pins -of_objects $cell -filter "direction == input"]] 0] slack}
+  }
+  set setup_before [memory_setup $memory_cells]
+  set_clock_uncertainty -hold $route_memory_hold_uncertainty $memory_hold_pins
+  set_clock_uncertainty -setup $route_memory_setup_uncertainty $memory_hold_pins
+  foreach cell [dict keys $memory_cells] before $setup_before now [memory_setup $memory_cells] {
+    if {abs($now - $before) > 0.01} {
+      utl::error FLW 174 "memory pin uncertainty moved setup into $cell from $before to $now ps: route_memory_setup_uncertainty differs from the constraints'"
+    }
+  }
+  utl::info FLW 173 "hold repaired against $route_memory_hold_uncertainty ps of uncertainty at [llength $memory_hold_pins] clock pins of [dict size $memory_cells] memories"
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {[llength $memory_hold_pins] > 0} {
+  unset_clock_uncertainty -hold $memory_hold_pins
+  unset_clock_uncertainty -setup $memory_hold_pins
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

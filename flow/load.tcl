@@ -13,6 +13,16 @@ if {![info exists stage]} {
 set_thread_count [expr {[info exists ${stage}_threads] ? [set ${stage}_threads] : 4}]
 utl::info FLW 10 "stage $stage on [ord::thread_count] threads"
 
+# optimize_mirroring gave two different databases in three runs on one input
+# on four threads, and one database in three runs on one thread (design
+# review C10), so each stage mirrors on one thread and goes on with its own.
+proc mirror_cells {} {
+  set threads [ord::thread_count]
+  set_thread_count 1
+  optimize_mirroring
+  set_thread_count $threads
+}
+
 # LIBRARIES
 source $platform_dir/liberty_suppressions.tcl
 suppress_message PPL 70

@@ -32,7 +32,7 @@ repair_timing -hold -hold_margin $hold_margin
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -282,3 +282,16 @@ set route_iterations 20
 # -71.9 ps against -54.7 ps before the repair.
 set route_slew_margin 20   ;# percent
 set route_cap_margin 10    ;# percent
+# Memory inputs: the hold repair at global routing works against 28 ps of
+# uncertainty at the memories' clock pins in place of the constraints' 8 ps
+# (flow/detail_route.tcl; setup keeps the constraints' 28.3 ps there). On the
+# routed top of clean-signoff-1, hold at g_manager[0]'s register file input
+# wdata_in[25] read +13.1 ps at FF on the placement estimate and -17.2 ps on
+# the extraction: the launching register's clock came 68 ps earlier on the
+# extraction, the memory's only 47 ps, since the memory's leaf is a long wire
+# behind a BUFx8 whose delay the estimate and the extraction both give as
+# 95 to 103 ps, where the register tree's wire delay shrinks. Sign-off read
+# 13 such misses up to -12.2 ps in that run (design review C26), which no
+# flavour swap of the ECO stage could mend.
+set route_memory_hold_uncertainty 28    ;# ps, at memory clock pins, hold repair at global routing only
+set route_memory_setup_uncertainty 28.3 ;# ps, the constraints' own setup uncertainty on core_clk
