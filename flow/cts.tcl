@@ -61,7 +61,7 @@ foreach step $cts_steps_after {
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -27,6 +27,7 @@ foreach corner $corners {
 # As in flow/shift_hold.tcl: with scan_en held at 1 the clock gates pass no
 # edge in this timer, so the enable is left free.
 unset_case_analysis [get_ports scan_en]
+shift_references
 
 proc hold_slack {pin} {
   set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]

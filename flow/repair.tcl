@@ -43,7 +43,7 @@ unset_dont_touch [get_cells $clock_root_cells]
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

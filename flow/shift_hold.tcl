@@ -23,13 +23,14 @@ estimate_parasitics -placement
 # port-route-2: -113.8 ps from scan_in[7]). The enable is left free instead,
 # so that the functional inputs of the scan flops are repaired as well.
 unset_case_analysis [get_ports scan_en]
+shift_references
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

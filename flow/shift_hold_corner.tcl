@@ -25,6 +25,7 @@ estimate_parasitics -placement
 # As in flow/shift_hold.tcl: with scan_en held at 1 the clock gates pass no
 # edge in this timer, so the enable is left free.
 unset_case_analysis [get_ports scan_en]
+shift_references
 utl::info FLW 66 [format "shift hold at the %s corner alone before repair: worst %.1f ps" \
   $::env(CORNER) [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing -hold -hold_margin $hold_margin
@@ -32,7 +33,7 @@ repair_timing -hold -hold_margin $hold_margin
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-mirror_cells
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -20,6 +20,44 @@
 # the select's functional input to its registers. The same select cell passes
 # either input.
 
+# SCAN CLOCK NETS
+# In the functional mode scan_clk is no clock, so the nets from its port
+# through the placement repair's buffers to the selects' scan inputs were
+# routed as signals, while the shift sessions estimate them as clock nets on
+# M5. On the routed top of clean-signoff-1 the fab_clk select's feed net read
+# 24.7 fF on the tree stage's estimate and 35.7 fF extracted, with a slew of
+# 94 ps into the first delay buffer, and the fab_clk registers' shift arrival
+# at FF rose from 384.5 to 437.9 ps: fab_in[91] read +37.2 ps of shift hold
+# at the tree stage and -27.5 ps in sign-off. These nets are marked as clock
+# nets here, so that they are routed on the clock layers as their estimate
+# assumes.
+set scan_nets [list [[$block findBTerm scan_clk] getNet]]
+set marked [dict create]
+while {[llength $scan_nets] > 0} {
+  set net [lindex $scan_nets 0]
+  set scan_nets [lrange $scan_nets 1 end]
+  if {[dict exists $marked [$net getName]]} {
+    continue
+  }
+  $net setSigType CLOCK
+  dict set marked [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend scan_nets [$output getNet]
+      }
+    }
+  }
+}
+utl::info FLW 178 "[dict size $marked] scan_clk nets marked as clock nets: [join [lsort [dict keys $marked]] {, }]"
+
 proc pin_clock_arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
