@@ -327,10 +327,17 @@ made yet, the last column says so.
        ``optimize_mirroring`` 206,038.7, 206,038.5 and 206,038.7 um, the
        legalised HPWL before it 207,805.1 um each time). With
        ``optimize_mirroring`` alone on one thread, three runs gave one
-       database. Open: the flow calls ``optimize_mirroring`` on four threads
-       in five stages (repair, tree, post-tree and both shift hold stages);
-       one thread there restarts both levels from their repair stage.
-     - ``port-route-5``, ``port-route-9``, ``clean-signoff-1``
+       database. That did not hold in the flow: with only that call on one
+       thread (ea376a9), two builds of one commit parted at the repair stage
+       again (``DPL-0020`` 10,721 against 10,720 mirrored), and four runs of
+       the stage on one input gave three databases, also with address-space
+       randomisation off. With the whole repair stage on one thread, four
+       runs gave one database. The repair stage and the tree stages (tree,
+       post-tree, both shift hold stages) now run on one thread at both
+       levels (505da58). Open: two full builds of one commit compared stage
+       by stage (``clean-signoff-2``).
+     - ``port-route-5``, ``port-route-9``, ``clean-signoff-1``,
+       ``clean-signoff-2``
    * - C11
      - The top's timing model and the partition's views are written with
        nominal arcs and one clock-to-output delay, so they read input checks
@@ -649,11 +656,38 @@ made yet, the last column says so.
        after their target where ``top-route-12``'s were 7.8 ps before it;
        the fabric inputs' reference register in shift mode moved to another
        register; the port-register clock step read hold -17.2 ps at FF at
-       the ends it judges and went on. Open: repeatable stages first (C10),
-       then steps that stop on a hold miss they cause, and hold margin on
-       the fabric inputs in shift mode that does not rest on one buffer
-       step.
-     - ``clean-signoff-1``
+       the ends it judges and went on. Traced since, on
+       ``clean-signoff-1``'s databases in sessions of the flow:
+
+       - The port-register clock step caused no miss: the shift ECO before
+         it read the same -17.2 ps, at ``g_manager[0]``'s register file
+         input ``wdata_in[25]``. There the placement estimate read +13.1 ps
+         at FF and the extraction -17.2 ps: the launching register's clock
+         came 68 ps earlier on the extraction, the memory's only 47 ps, since
+         the memory's leaf is a long wire behind a BUFx8 whose delay both
+         read alike. The top's hold repair at global routing now works
+         against 28 ps of uncertainty at its memories' clock pins in place
+         of 8 ps, setup there kept at the constraints' value and checked
+         (``FLW-0174``, ea376a9).
+       - The shift constraints time the fabric inputs from the register
+         nearest the mean scan_clk arrival, chosen while the constraints
+         are read. The flow's timer passes no edge through a clock gate
+         whose test enable is held, so the flow's mean counted 3,024
+         registers, sign-off's 9,268; the flow read ``fab_in[91]`` at +4.3
+         ps where sign-off read -27.5 ps at FF. Shift stages now read the
+         constraints again with scan_en free once their parasitics are in,
+         and then read -27.5 ps as sign-off does (505da58).
+       - scan_clk's nets to the clock selects were routed as signals, since
+         the functional mode has no scan clock, while the shift sessions
+         estimate them as clock nets: the fab_clk select's feed read 24.7 fF
+         at the tree stage and 35.7 fF extracted, and the fab_clk registers'
+         shift arrival at FF rose from 384.5 to 437.9 ps. The tree stage now
+         marks them as clock nets (505da58).
+
+       Open: the outcome of all three in a routed run
+       (``clean-signoff-2``); a fab_clk shift delay that does not rest on
+       one buffer step.
+     - ``clean-signoff-1``, ``clean-signoff-2``
 
 Review of the insert buffer of two frames
 -----------------------------------------

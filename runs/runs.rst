@@ -361,3 +361,13 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router violations
      - 8,884
+   * - `top-route-13 <top-route-13.rst>`_
+     - e698a08 (branch, merged at 8c862c0)
+     - lire_top
+     - tree and the route stage's repair; cut by the end of a session
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
