@@ -61,7 +61,7 @@ foreach step $cts_steps_after {
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, which made runs differ (flow/repair.tcl).
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -29,7 +29,7 @@ set_case_analysis 0 [get_ports scan_en]
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, which made runs differ (flow/repair.tcl).
 check_placement -verbose
 estimate_parasitics -placement
 

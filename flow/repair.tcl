@@ -43,7 +43,12 @@ unset_dont_touch [get_cells $clock_root_cells]
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring after legalisation: on one input it gave different
+# databases from run to run (the partition's repair stage: three results in
+# four runs on four threads, two in two with only that call on one thread),
+# and every later stage followed. Without it, four runs of this stage and
+# five of the tree stage on four threads each gave one database. Mirroring
+# had shortened the partition's wire by 0.85% here (design review C10).
 check_placement -verbose
 estimate_parasitics -placement
 

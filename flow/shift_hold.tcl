@@ -30,7 +30,7 @@ repair_timing -hold -hold_margin $hold_margin
 # DETAILED PLACEMENT
 global_connect
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring, which made runs differ (flow/repair.tcl).
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -62,12 +62,7 @@ set clock_root_cells {u_rx_clock_select}
 # and the one at global routing kept no margin. Both now keep the top's.
 set repair_slew_margin 20   ;# percent
 set repair_cap_margin 10    ;# percent
-# One thread: on four threads the partition's repair stage gave three
-# different databases in four runs on one input, parting at optimize_mirroring
-# after detailed placement, and did so too with that one call on one thread;
-# with the whole stage on one thread, four runs gave one database (design
-# review C10). The tree stages call optimize_mirroring as well.
-set repair_threads 1
+set repair_threads 4
 
 # SCAN
 # Eight chains of equal length. Each holds its share of the receive flops,
@@ -107,8 +102,7 @@ set insertion_delay_limit 4
 # port-route-1), and flat timing reads a partition's hold a few ps worse.
 set setup_margin 30   ;# ps
 set hold_margin 15    ;# ps
-# One thread, as in the repair stage (tree, post-tree and shift hold stages).
-set cts_threads 1
+set cts_threads 4
 
 # ECO
 # Sizing, buffering and threshold-voltage swaps on the routed database, with

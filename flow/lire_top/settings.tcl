@@ -107,12 +107,6 @@ set spare_share 1.0   ;# percent of the level's cells
 set spare_clock u_core_clock_select
 
 # REPAIR
-# One thread: on four threads the partition's repair stage gave three
-# different databases in four runs on one input, parting at optimize_mirroring
-# after detailed placement, and did so too with that one call on one thread;
-# with the whole stage on one thread, four runs gave one database (design
-# review C10). The tree stages call optimize_mirroring as well.
-set repair_threads 1
 set clock_root_cells {u_core_clock_select u_cfg_clock_select u_fab_clock_select}
 
 # SCAN
@@ -127,8 +121,6 @@ set scan_domain_order {u_cfg_clock_select u_fab_clock_select u_core_clock_select
 set lockup_cell DLLx1_ASAP7_75t_L
 
 # CLOCK TREE
-# One thread, as in the repair stage (tree, post-tree and shift hold stages).
-set cts_threads 1
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Leaves of 24 registers over 40 um took up to 160 ps from their buffer's
