@@ -332,10 +332,13 @@ made yet, the last column says so.
        again (``DPL-0020`` 10,721 against 10,720 mirrored), and four runs of
        the stage on one input gave three databases, also with address-space
        randomisation off. With the whole repair stage on one thread, four
-       runs gave one database. The repair stage and the tree stages (tree,
-       post-tree, both shift hold stages) now run on one thread at both
-       levels (505da58). Open: two full builds of one commit compared stage
-       by stage (``clean-signoff-2``).
+       runs gave one database, but two builds of 505da58 so made then parted
+       at the tree stage, again at ``optimize_mirroring`` (``DPL-0020``
+       11,375 against 11,376). With that call taken out of all five stages
+       and four threads kept, four runs of the repair stage and five of the
+       tree stage on one input each gave one database (c2176cd); mirroring
+       had shortened the partition's wire by 0.85%. Open: two builds of one
+       commit compared stage by stage (``clean-signoff-2``).
      - ``port-route-5``, ``port-route-9``, ``clean-signoff-1``,
        ``clean-signoff-2``
    * - C11
