@@ -30,7 +30,14 @@ foreach bterm [$block getBTerms] {
   }
   lappend launch_flops $inst
 }
-set launch_flops [lsort -unique $launch_flops]
+# Unique and sorted by name: sorted as objects they followed their handles'
+# addresses, and the leaf order of two flops at one x with them, so that two
+# builds of one commit connected a launch leaf's pins in different orders.
+set by_name [dict create]
+foreach inst $launch_flops {
+  dict set by_name [$inst getName] $inst
+}
+set launch_flops [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 
 # SOURCE NET
 # The launch tree has two levels, a root and its leaves, so it takes the place
