@@ -337,8 +337,13 @@ made yet, the last column says so.
        11,375 against 11,376). With that call taken out of all five stages
        and four threads kept, four runs of the repair stage and five of the
        tree stage on one input each gave one database (c2176cd); mirroring
-       had shortened the partition's wire by 0.85%. Open: two builds of one
-       commit compared stage by stage (``clean-signoff-2``).
+       had shortened the partition's wire by 0.85%. Two builds of c2176cd in
+       two folders then gave equal databases up to the repair stage and
+       parted at the tree stage in one thing only: the order of a launch
+       leaf's pins, which the partition's launch-clock step took from a sort
+       of object handles, whose addresses differ from run to run. It sorts
+       by name now (f44d68b). Open: two builds of one commit compared stage
+       by stage (``clean-signoff-2``).
      - ``port-route-5``, ``port-route-9``, ``clean-signoff-1``,
        ``clean-signoff-2``
    * - C11
