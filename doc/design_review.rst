@@ -342,8 +342,15 @@ made yet, the last column says so.
        parted at the tree stage in one thing only: the order of a launch
        leaf's pins, which the partition's launch-clock step took from a sort
        of object handles, whose addresses differ from run to run. It sorts
-       by name now (f44d68b). Open: two builds of one commit compared stage
-       by stage (``clean-signoff-2``).
+       by name now (f44d68b). Two builds of f44d68b from empty folders at
+       different paths (``clean-signoff-2`` and a second one stopped before
+       routing) then gave byte-equal files at every stage up to the route
+       stage's input: the partition from synthesis to its shift hold stage,
+       the top from synthesis to its per-corner shift hold stages, the
+       second build's top placed on a copy of the first's partition views.
+       Open: the route, ECO and final stages, which only one of the two
+       builds ran; the route's own repeatability rests on its pinned
+       thread count.
      - ``port-route-5``, ``port-route-9``, ``clean-signoff-1``,
        ``clean-signoff-2``
    * - C11
