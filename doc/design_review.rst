@@ -630,10 +630,15 @@ made yet, the last column says so.
        mean 611.6 ps. The latest leaves are then leaves of two registers
        whose drivers take a slow edge at the end of a level-4 net (32 ps of
        wire from the level-4 buffer to the leaf input). The tree builder's
-       ``-balance_levels`` changed nothing in a second trial. Open: not yet
-       in a routed run; routing moves each leaf by up to about 50 ps either
-       way (C15), which a trim at the tree stage does not reach.
-     - ``tree-trial-13``
+       ``-balance_levels`` changed nothing in a second trial. Routed in
+       ``clean-signoff-2`` (f44d68b, another placement): flat core_clk skew
+       at SS 183.6 ps against 217.6 ps in ``top-route-12``, insertion 705.8
+       against 707.3 ps. The rule also left uncut a leaf of two spare flops
+       72 um apart, whose far flop read 70.1 ps of clock-pin slew at TT
+       against 60 ps (``spare_43_sdfh_0``): sign-off's clocks check failed
+       there. Open: a leaf of spare flops only may be cut to one register a
+       part.
+     - ``tree-trial-13``, ``clean-signoff-2``
    * - C25
      - tx_fclk sits 10.6 ps early of the eye centre at FF at ``u_port1``
        (``top-route-12``, flat), against +/-10 ps, while it is +6.1 ps at SS:

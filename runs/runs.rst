@@ -371,3 +371,13 @@ standard-cell area of the level.
      - not read
      - not run
      - not read
+   * - `clean-signoff-2 <clean-signoff-2.rst>`_
+     - f44d68b, clean clone, empty build folder, make -k -j3 signoff
+     - both
+     - sign-off of both levels and the own checks
+     - +31.3 partition, +23.4 top
+     - 0
+     - +4.0 FF partition; top +5.7 FF (func and shift)
+     - 0
+     - clean (sign-off), 0 router violations
+     - 8,747 partition, 9,085 top

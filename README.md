@@ -15,32 +15,23 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
 ![Top after routing](runs/img/lire_top_routed_12.png)
 
-**The design is not signed off.** The last sign-off of each level is
-`port-route-9` (the partition; SIGNOFF OPEN on the die-area goal alone) and
-`top-route-12` (the top on it, routed clean; SIGNOFF OPEN on electrical,
-levels and goals, with 26 checks passing, clocks and slack among them).
-Against `top-route-11`, the top now meets clock-pin slew (138.2 ps at TT
-before), and flat timing meets the north output hold of every partition at
-SS, TT and FF (-11.0 ps at SS at `u_port3` before). Two things went the
-other way in the same run: signal slew misses rose from 13 to 27 pins at SS
-under a wire limit that did not reach their cause, and flat core_clk
-insertion and skew at SS rose from 641.9 and 150.2 ps to 707.3 and 217.6 ps,
-from leaves of one register that the new leaf split made (see *What is
-open*). tx_fclk centring at `u_port1` reads -10.6 ps at FF against +/-10 ps.
-Under the release bars (`signoff run --release`) the partition reads FAIL on
-its die-area goal alone (`runs/port-route-9-release.txt`) and the top FAIL
-on electrical, levels and goals, each on its pending row, with 27 checks
-passing, the record check among them (`runs/top-route-12-release.txt`).
-`make signoff` from a clean checkout of 181350e with an empty build folder,
-run as one command (`clean-signoff-1`, 4 h 7 min), did **not** reproduce
-the top: the partition read as `port-route-9` did, but the top read
-SIGNOFF FAIL on hold (-12.2 ps at FF in func, -27.5 ps at FF in shift at
-the fabric inputs) and on the record check, with 47 signal pins over the
-slew limit at SS. The two builds part at the partition's repair stage,
-whose `optimize_mirroring` on four threads is not repeatable (design
-review C10, C26; log excerpt in `runs/clean-signoff-1-log.txt`). Release
-1.0 is therefore not made: the figures below are those of `port-route-9`
-and `top-route-12`, one build of the flow at 181350e.
+**The design is not signed off.** The build of record is now
+`clean-signoff-2`: `make signoff` from a clean checkout of f44d68b with an
+empty build folder, run as one command. The partition reads SIGNOFF OPEN on
+its die-area goal alone, as `port-route-9` did. The top meets setup and hold
+in both modes at SS, TT and FF (the slack check passes 42 of 42 items; the
+clean build of 181350e, `clean-signoff-1`, missed hold at FF in both modes),
+and reads **SIGNOFF FAIL** on two checks: clock-pin slew at two pins of a
+leaf that holds two spare flops 72 um apart (70.1 ps against 60 ps at TT),
+and the record check, on the top's cell area (9,084.5 um2 against the 8,884
+recorded for `top-route-12`, beyond 2%). Both are on the pending list now.
+Open besides: signal slew (8 pins at SS against 27 in `top-route-12`), the
+partition's level and the die-area goals. A second build of the same commit
+in another folder gave byte-equal files at every stage of both levels up to
+the route stage (design review C10); the route, ECO and final stages were
+run once. Release 1.0 is not made. Flat figures (clock targets, tx_fclk
+centring) are those of `top-route-12` with `port-route-9` unless a row
+names `clean-signoff-2`.
 
 ## Targets and measured results
 
@@ -58,44 +49,44 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 3.3 M and 0.6 M states in two cut-down runs, with the two halves of insert slots and the early start) | `make model` on three threads, the insert buffer change on 3f20be9 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Partition setup, func | 0 ps | +14.9 ps at SS | `port-route-9` (`port-route-8`: +16.5 ps) |
-| Partition hold, func | 0 ps | +24.4 ps SS, +13.9 ps TT, +4.7 ps FF | `port-route-9` sign-off |
-| Partition hold, shift | 0 ps | +11.7 ps SS, +10.6 ps TT, +4.7 ps FF (`port-route-6`: -15.9 ps SS, -3.8 ps TT on scan_in[0]) | `port-route-9` sign-off |
-| Partition clock slew | 60 ps | 50.9 ps | `port-route-9` sign-off |
+| Partition setup, func | 0 ps | +31.3 ps at SS (`port-route-9`: +14.9 ps) | `clean-signoff-2` sign-off, f44d68b |
+| Partition hold, func | 0 ps | +13.5 ps SS, +11.0 ps TT, +4.0 ps FF (`port-route-9`: +24.4, +13.9 and +4.7 ps) | `clean-signoff-2` sign-off |
+| Partition hold, shift | 0 ps | +10.9 ps SS, +9.6 ps TT, +6.9 ps FF (`port-route-6`: -15.9 ps SS, -3.8 ps TT on scan_in[0]) | `clean-signoff-2` sign-off |
+| Partition clock slew | 60 ps | 53.6 ps (`port-route-9`: 50.9 ps) | `clean-signoff-2` sign-off |
 | Partition signal slew | 320 ps | 0 pins over, worst 283 ps at SS (`port-route-4`: 5 pins at 331 ps) | `port-route-6` |
 | Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-4` |
-| Partition static IR drop | 1.0% | 0.28% VDD | `port-route-9` |
-| Partition power | | 23.46 mW on the workload (20.06 mW before the two-frame insert buffer) | `port-route-9` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending) | `port-route-9` with `--record` (`port-route-8` the same) |
-| Top detailed route | 0 violations | 0 after 10 iterations on twelve threads (route stage 6,141 s with global route and repair, 35.4 GB) | `top-route-12` |
-| Top setup, func | 0 ps | +27.8 ps at SS, +246.1 ps TT, +321.7 ps FF (`top-route-11`: +28.5 ps at SS) | `top-route-12` sign-off |
+| Partition static IR drop | 1.0% | 0.27% VDD | `clean-signoff-2` |
+| Partition power | | 23.45 mW on the workload (20.06 mW before the two-frame insert buffer) | `clean-signoff-2` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending); the record check passes against `port-route-9`'s figures | `clean-signoff-2` (`port-route-9` the same) |
+| Top detailed route | 0 violations | 0 on twelve threads (route stage 7,374 s with global route and an hour of hold repair, peak 35.4 GB) | `clean-signoff-2` |
+| Top setup, func | 0 ps | +23.4 ps at SS, +120.6 ps TT, +117.7 ps FF (`top-route-12`: +27.8 ps at SS) | `clean-signoff-2` sign-off |
 | Top output setup, func | 0 ps | met at SS, TT and FF (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-12` sign-off |
-| Top hold, func | 0 ps | +29.4 ps SS, +21.1 ps TT, +6.7 ps FF (`top-route-11`: +0.6 ps SS at `u_port3`'s north output into `g_manager[3]`) | `top-route-12` sign-off |
-| Top hold, shift | 0 ps | +11.9 ps SS, +19.0 ps TT, +4.3 ps FF (`top-route-11`: +0.6, +6.8 and +5.6 ps; `top-route-9`: -17.2 ps SS at scan_in[39]) | `top-route-12` sign-off |
+| Top hold, func | 0 ps | +36.2 ps SS, +25.3 ps TT, +5.7 ps FF (`clean-signoff-1`: -12.2 ps at FF at `g_manager[0]`'s register file; `top-route-12`: +29.4, +21.1 and +6.7 ps) | `clean-signoff-2` sign-off |
+| Top hold, shift | 0 ps | +21.1 ps SS, +15.0 ps TT, +5.7 ps FF (`clean-signoff-1`: -27.5 ps at FF at the fabric inputs; `top-route-12`: +11.9, +19.0 and +4.3 ps) | `clean-signoff-2` sign-off |
 | Top tap distance | 30 um | met | `top-route-12` sign-off |
-| Top static IR drop | 2.0% | 1.79% VDD, 1.84% VSS (`top-route-9`: 2.0009% VDD) | `top-route-12` sign-off |
-| Top clock-pin slew | 60 ps at TT | 56.5 ps, 0 of 9,268 pins over (`top-route-11`: 138.2 ps at 52 pins); port skew met for core_clk (26.7 ps against 47.1) and fab_clk (49.7 ps against 50, a margin of 0.3 ps) | `top-route-12` sign-off |
-| Top signal slew | 320 ps | **27 pins over at SS, 8 at TT, 5 at FF, worst 0.444 ns, missed** (`top-route-11`: 13, 2 and 1) | `top-route-12` sign-off |
-| Top DRC, LVS, routing | clean | 0 deck markers outside the stock rules, LVS clean, 0 router violations | `top-route-12` sign-off |
-| Top power | | 258.1 mW on the workload at TT (`top-route-11`: 257.4 mW) | `top-route-12` sign-off with `--record` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass, clocks and slack among them; open: signal slew, the partition's level and the die-area goal); the first full run read FAIL on the stale clock-slew row and the moved cell area alone | `top-route-12` |
+| Top static IR drop | 2.0% | 1.84% (`top-route-9`: 2.0009% VDD) | `clean-signoff-2` sign-off |
+| Top clock-pin slew | 60 ps at TT | **70.1 ps at 2 of 9,268 pins, missed**: `spare_43_sdfh_0/CLK` on a leaf of two spare flops 72 um apart that the leaf split no longer cuts (`top-route-12`: 56.5 ps, 0 pins over); port skew met for core_clk and fab_clk | `clean-signoff-2` sign-off |
+| Top signal slew | 320 ps | **8 pins over at SS, 4 at TT, 4 at FF, worst 0.462 ns, missed** (`top-route-12`: 27, 8 and 5) | `clean-signoff-2` sign-off |
+| Top DRC, LVS, routing | clean | drc, lvs and routing checks pass, 0 router violations | `clean-signoff-2` sign-off |
+| Top power | | 259.1 mW on the workload at TT (`top-route-12`: 258.1 mW) | `clean-signoff-2` sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 checks pass, slack among them; failed: clock-pin slew, record on the cell area; open: signal slew, levels, goals). `top-route-12` read OPEN | `clean-signoff-2` |
 | Top timing model | within 10 ps of flat timing | within 2.88 ps at 6,786 port checks at each of SS, TT and FF, the worst the hold check of `s_axi_araddr[5]` at FF; 0.44 ps or less on the setup checks at every corner and on the hold checks at SS and TT (`top-route-11`: 0.28 ps); the rise at FF was not traced | `make handoff`, `top-route-12` with `port-route-9` |
 | Scan shift | every chain | partition 8 chains of 13,782 flops (`port-route-9`), top 40 chains of 64,316 flops (`top-route-12`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
-| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 268.8 to 272.5 ps, spread 7.7 ps at each instance | `make flat-timing`, `top-route-12` with `port-route-9` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 275.1 to 277.9 ps, spread 10.1 ps at each instance at SS (`top-route-12`: 268.8 to 272.5 ps, 7.7 ps) | `make flat-timing`, `clean-signoff-2` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +54.3 ps SS and +51.2 ps FF or more at each instance | same |
-| Transmit window (req. 3) | 80 ps | 61.8 to 63.1 ps at SS (`top-route-11`: 61.7 to 62.8 ps) | same |
-| tx_fclk from the eye centre | +/-10 ps (specification) | -0.9 to +7.0 ps at SS, -6.4 to -1.9 ps TT, **-10.6 to -3.0 ps FF: `u_port1` missed by 0.6 ps** (`top-route-11`: -10.1 ps at FF) | same |
-| core_clk insertion and skew (flat) | 595 ps, 100 ps | **707.3 ps and 217.6 ps at SS, missed** (`top-route-11`: 641.9 and 150.2 ps; the top's registers: mean 589.6 ps, latest 707.3 ps on leaves of one register made by the leaf split, design review C21; 552.8 to 582.4 ps inside each partition, skew 63.1 ps); TT 549.7 ps and 174.1 ps, FF 459.1 and 149.4 ps | same |
-| fab_clk insertion and skew | 350 ps, 80 ps | **462.6 ps and 103.9 ps at SS, missed** (`top-route-11`: 466.0 and 105.0 ps); TT 345.3 and 58.4 ps, FF 277.0 and 32.1 ps | same |
+| Transmit window (req. 3) | 80 ps | 61.3 to 62.3 ps at SS (`top-route-12`: 61.8 to 63.1 ps) | `make flat-timing`, `clean-signoff-2` |
+| tx_fclk from the eye centre | +/-10 ps (specification) | +1.5 to +6.6 ps at SS, -5.7 to -3.0 ps TT, -9.8 to -5.1 ps FF: met, `u_port1` with 0.2 ps to spare at FF, which nothing in the flow holds (`top-route-12`: -10.6 ps at FF, a miss) | `make flat-timing`, `clean-signoff-2` |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | **705.8 ps and 183.6 ps at SS, missed** (`top-route-12`: 707.3 and 217.6 ps); inside the partitions 604.2 to 625.1 ps with 67.5 ps skew, each over 595 ps; TT 537.6 and 150.5 ps, FF 442.1 and 131.4 ps | `make flat-timing`, `clean-signoff-2` |
+| fab_clk insertion and skew | 350 ps, 80 ps | **463.7 ps at SS, missed**, skew 25.7 ps met (`top-route-12`: 462.6 and 103.9 ps); TT 370.3 and 31.2 ps, FF 326.2 and 55.3 ps | `make flat-timing`, `clean-signoff-2` |
 | Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +360.4 ps TT, rx hold +51.2 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
 | Partition north crossings in place | 0 ps | setup +63.2 ps or more at SS; hold +23.7 ps SS, +23.5 ps TT, +19.5 ps FF or more (`top-route-11`: -11.0 and -2.2 ps at SS and TT at `u_port3`) | same |
 | AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +259.3 ps at SS, AXI4-Lite input hold +117.4 ps, fabric input hold +39.8 ps at SS | same |
-| Starting utilization | 58% and 52% | 58.0% and 52.0% | `make targets`, `port-route-9` and `top-route-12` |
-| SLVT share | at most 25% | 0.2% (partition), 0.7% (top), 0.3% overall of 262,280 placed cells | `make targets`, same inputs |
+| Starting utilization | 58% and 52% | 58.0% and 52.0% (final 64.7% and 53.8%) | `make targets`, `clean-signoff-2` |
+| SLVT share | at most 25% | 0.3% (partition), 0.8% (top), 0.5% overall of 262,888 cells | `make targets`, `clean-signoff-2` |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the synthesized netlists of both levels, unchanged since `top-route-11` and `port-route-9` |
 | Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`, `top-route-11` after 9 extra iterations, `top-route-12` after 10) | see records |
-| Rebuild from a clean checkout | `make signoff` reproduces the figures | **not reproduced**: partition within a few tenths of a ps of `port-route-9`; top SIGNOFF FAIL on hold (func -12.2 ps FF, shift -27.5 ps FF) and on the record check, 47 slew pins at SS (see *What is open*) | `clean-signoff-1`, 181350e |
-| Size | about 114,000 cells | **about 196,700 synthesized and 262,280 placed** (4 x 39,676 + 38,044; 4 x 48,990 + 66,320) | synthesis and `make targets`, `top-route-12` with `port-route-9` |
+| Rebuild from a clean checkout | `make signoff` reproduces the figures | a second build of f44d68b in another folder gave byte-equal files at every stage of both levels up to the route stage; route, ECO and final were run once, so the README's figures are one build's (`clean-signoff-1` on 181350e did not reproduce `top-route-12`) | `clean-signoff-2`, f44d68b |
+| Size | about 114,000 cells | **about 196,700 synthesized and 263,577 placed** (4 x 39,676 + 38,044; 4 x 48,781 + 68,453) | synthesis and sign-off, `clean-signoff-2` |
 
 ## Documents
 
@@ -180,17 +171,31 @@ OPEN with the die-area goal its one pending row) and `top-route-12` (the top
 on it, routed clean). The top's rows give `top-route-12`'s figures and the
 causes read from its reports:
 
-- Repeatability: a second build of the same commit from an empty folder
-  (`clean-signoff-1`) gave a different partition layout from its repair
-  stage on, and a top that fails hold at FF in both modes (design review
-  C26). The repair stage run three times on one global placement gave two
-  different databases; with `optimize_mirroring` on one thread, three runs
-  gave one (C10). The flow calls it on four threads in five stages at both
-  levels, so the fix restarts both levels from their repair stage, and the
-  hold steps that read a miss and go on (the port-register clock step read
-  -17.2 ps at FF) have to stop instead. Both are next.
-- Signal slew: 27 pins over at SS, 8 at TT and 5 at FF, worst 0.444 ns (13,
-  2 and 1 in `top-route-11`). `top-route-12` tried a wire limit of 150 um in
+- Repeatability: `clean-signoff-1` (181350e) parted from `port-route-9` at
+  the partition's repair stage. The cause was `optimize_mirroring`, which
+  gave different databases from run to run on one input, on one thread too;
+  it is out of the flow, and a sort of object handles in the partition's
+  launch-clock step now sorts by name (design review C10). Two builds of
+  f44d68b in two folders then gave byte-equal files at every stage of both
+  levels up to the route stage. Route, ECO and final ran in one build only,
+  so a second whole `make signoff` of one commit, compared figure by
+  figure, is still to be run. The top's hold misses of `clean-signoff-1`
+  were traced and fixed at their causes in the flow (C26): a hold margin at
+  the memories' clock pins in the route stage's repair, shift constraints
+  read again with scan_en free, and scan_clk's nets to the clock selects
+  routed as clock nets; `clean-signoff-2` meets hold in both modes at every
+  corner.
+- Clock-pin slew at the top (`clean-signoff-2`): 70.1 ps at TT at two pins
+  of one leaf that holds two spare flops 72 um apart, which the leaf split
+  that keeps three registers to a part (C24) no longer cuts. A leaf of
+  spare flops only can be cut to one register a part; that is next.
+- Signal slew: 8 pins over at SS, 4 at TT and 4 at FF in `clean-signoff-2`,
+  worst 0.462 ns at the inputs of one fab_clk branch's level-1 buffers, fed
+  over a 280 um wire since the tree stage moves the branch's root buffer to
+  the select when it merges the tree builder's clone of it back; the other
+  six are single pins, one of them a clock gate's test enable on scan_en.
+  Before: 27 pins over at SS, 8 at TT and 5 at FF, worst 0.444 ns in
+  `top-route-12` (13, 2 and 1 in `top-route-11`). `top-route-12` tried a wire limit of 150 um in
   the tree stage's repair (design review C22); the misses sit on nets of 63
   to 150 um from weak drivers (BUFx2 and BUFx3 repair buffers, flop
   outputs, small inverters) and on the limit's own repeater nets, so the
