@@ -285,10 +285,10 @@ causes read from its reports:
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, and a counter's bit 27
   needs 2^27 events. Both bars pass.
-- `make ci` passed on a clean clone of eb2ede5 with an empty HOME in 952 s
-  while the partition of `clean-signoff-2` was built beside it (978 s on
-  59b15dc). The commits after it change the partition's launch-clock sort,
-  which CI's stages do not reach, run records, documents and pending rows.
+- `make ci` passed on a clean clone of 54ebe52 with an empty HOME in
+  1,012 s (952 s on eb2ede5 while the partition of `clean-signoff-2` was
+  built beside it). The one commit after 54ebe52 adds run records and this
+  line.
   `make flat-timing-fails` passed on 388d902 with its new centring case.
 
 ## RTL freeze
