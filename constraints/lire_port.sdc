@@ -19,7 +19,7 @@ if {$forwarded_clock} {
 }
 
 # FUNCTIONAL MODE
-# Scan mode off, so the receive clock select passes rx_fclk and every synchronized reset follows its pin.
+# Scan mode off, so the receive clock select passes rx_fclk and the synchronized receive reset follows its pin.
 set_case_analysis 0 [get_ports scan_mode]
 # Shift off, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
@@ -52,12 +52,20 @@ set north_outputs [get_ports {reg_rdata* store_* insert_take partner_out_* event
 set_output_delay {*}$core_edge -max 470 $north_outputs
 set_output_delay {*}$core_edge -min 0 $north_outputs
 
-# RESETS
-# The reset pins are asynchronous and reach only the clear pins of the reset synchronizers,
-# which absorb any phase. The bound keeps the wire within one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
+# CORE RESET
+# core_reset_n is launched by the output flop of the top's core reset synchronizer. Like reg_wdata,
+# it runs from one top register to all four partitions, so it takes the same north budget. Its fall
+# follows core_rst_n at once and at any phase. That is harmless, because every register that it
+# resets stays in reset for the whole pulse, and only the release needs this timing.
+set_input_delay {*}$core_edge -max 470 [get_ports core_reset_n]
+set_input_delay {*}$core_edge -min 0 [get_ports core_reset_n]
+
+# RECEIVE RESET
+# rx_rst_n is asynchronous and reaches only the clear pins of the receive reset synchronizer,
+# which absorbs any phase. The bound keeps the wire within one core period.
+set_max_delay 941 -ignore_clock_latency -from [get_ports rx_rst_n]
 # Removal on a synchronizer's first stage has no meaning, since the second stage resolves it.
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
+set_false_path -hold -from [get_ports rx_rst_n]
 
 # RECEIVE TO CORE CROSSING
 # The write pointer in Gray code, the write side's reset flag and the FIFO words reach core_clk at

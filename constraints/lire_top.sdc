@@ -91,8 +91,10 @@ set_output_delay {*}$core_edge -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # RESETS
-# The reset pins are asynchronous and reach only the clear pins of the reset synchronizers, here
-# and in the partitions, which absorb any phase. The bound keeps the wire within one core period.
+# The reset pins are asynchronous and reach only the clear pins of the reset synchronizers, the
+# top's and the receive ones in the partitions, which absorb any phase. The bound keeps the wire
+# within one core period. These exceptions start at the pins, so the path from u_core_reset_sync
+# to the partitions' core_reset_n pins is timed as any other core_clk path.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 # Removal on a synchronizer's first stage has no meaning, since the second stage resolves it.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]

@@ -41,8 +41,10 @@ set_output_delay {*}$scan_edge -max 3000 $shift_outputs
 set_output_delay {*}$scan_edge -min 0 $shift_outputs
 
 # RESETS
-# The reset pins are asynchronous and reach only the clear pins of the reset synchronizers, here
-# and in the partitions, which absorb any phase. The bound keeps the wire within one core period.
+# The reset pins are asynchronous and reach only the clear pins of the reset synchronizers, the
+# top's and the receive ones in the partitions, which absorb any phase. The bound keeps the wire
+# within one core period. In shift, scan_mode holds every synchronizer's output inactive, the
+# partitions' core_reset_n pins too.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
 # Removal on a synchronizer's first stage has no meaning, since the second stage resolves it.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]

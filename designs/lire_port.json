@@ -37,9 +37,9 @@
     }
   ],
   "reset": {
-    "port": "core_rst_n",
+    "port": "core_reset_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "more_resets": [
     {

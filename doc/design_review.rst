@@ -758,12 +758,25 @@ start.
    * - T4
      - A due frame that waits behind 32,768 sent live frames turns not due,
        since the due test is modular in 16 bits. The wait needs a link at
-       line rate with no room for a gap for about 262,000 cycles. This
-       predates the change and was derived, not simulated.
-     - low
-     - None yet. Keeping the head's due state in a flag until it is sent
-       removes it.
-     - open
+       line rate with no room for a gap for about 262,000 cycles. Every
+       queued frame is judged by the same test, so a flag for the head alone
+       leaves the frames behind it exposed. This predates the change.
+     - high
+     - The sent count has 18 bits and stops once 256 live frames have been
+       counted since a copy was last stored whole, when every queued frame
+       is due. It runs on for eight cycles after a store is decided and at
+       the copy's end word, so a store that is still completing gets its
+       count. No live frame reaches select within eight cycles of a store
+       that is later abandoned, so abandoned stores, which can repeat
+       without bound, never move the count. From the store of a queued frame
+       the count advances by at most 256 in each of 66 runs, split by the end
+       words of the copy before it, its own and at most 63 later ones (the
+       64 credits bound them). It adds at most 8 in each of 64 store windows,
+       1 at each of 65 end words and 1 for the frame itself, 17,474 in all.
+       A frame's ``release_at`` lies at most 255 ahead of the count, so the
+       test ``(sent - release_at) mod 2^18 < 2^17`` is exact with a margin of
+       7.5 times.
+     - bench ``hold_wrap``
    * - T5
      - The specification still gave eight slots in its unit table and
        claimed two gate levels behind the new north inputs, where the age

@@ -45,11 +45,15 @@ crossing between partition and top is one full ``core_clk`` cycle of wire.
      - 1
      - south, east half
      - ``core_clk`` inverted, centred among its data pins.
-   * - ``core_clk``, ``core_rst_n``
+   * - ``core_clk``, ``core_reset_n``
      - in
      - 2
      - north
-     - Core clock (already selected for scan at the top) and reset.
+     - Core clock (already selected for scan at the top) and core reset.
+       ``core_reset_n`` is the output of the top's ``u_core_reset_sync``
+       and is timed on ``core_clk`` like the other north inputs, so every
+       partition leaves reset on the top's edge. It falls as soon as
+       ``core_rst_n`` falls and is held high in shift.
    * - ``scan_clk``, ``scan_en``, ``scan_mode``
      - in
      - 3
@@ -91,7 +95,7 @@ crossing between partition and top is one full ``core_clk`` cycle of wire.
      - 6
      - north
      - With ``store_last``: the frame's ``empty`` and ``error``.
-   * - ``store_release_at[15:0]``
+   * - ``store_release_at[17:0]``
      - out
      - 16
      - north
@@ -111,7 +115,7 @@ crossing between partition and top is one full ``core_clk`` cycle of wire.
      - One store credit comes back to the port.
    * - ``insert_desc_valid``, ``insert_desc_words[3:0]``,
        ``insert_desc_empty[4:0]``, ``insert_desc_error``,
-       ``insert_desc_release_at[15:0]``
+       ``insert_desc_release_at[17:0]``
      - in
      - 27
      - north, over the FIFO read point
@@ -177,10 +181,11 @@ Store and insert rules
   give ``insert_valid`` exactly three cycles after ``insert_coming`` for
   every word.
 * The port counts live frames that it sends (passed, corrupted or
-  duplicated) in a 16-bit count. ``store_release_at`` is that count, before
+  duplicated) in an 18-bit count. ``store_release_at`` is that count, before
   the frame itself is counted, plus ``release`` for a hold and plus 0 for a
-  duplicate. A stored frame is due once ``(sent - release_at) mod 2^16 <
-  2^15``.
+  duplicate. A stored frame is due once ``(sent - release_at) mod 2^18 <
+  2^17``. The count stops while 256 live frames have passed since a copy was
+  last stored whole, so a frame that waits long in the queue stays due.
 
 Hand-off views
 --------------
@@ -462,7 +467,9 @@ Resets
 ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n[3:0]`` are active low and
 asynchronous at their pins. Each is synchronized inside the block in every
 domain that uses it, by two flops that release on the clock, and the block
-bounds the wire from each pin to its synchronizers to one core period. The
+bounds the wire from each pin to its synchronizers to one core period.
+``core_rst_n`` is synchronized once for the whole ``core_clk`` domain, so
+the top and the four partitions leave reset on the same edge. The
 chip may drive them from any clock or none. What each reset does alone is in
 the *Halmahera-LIRE interface*, section Resets.
 

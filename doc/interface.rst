@@ -77,7 +77,8 @@ bytes hold the link-retry header, and the last four the FCS.
 The FCS is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
 value 0xFFFFFFFF, result inverted) over every byte before it, stored least
 significant byte first. Frames are at least 12 bytes long. A shorter frame is
-passed unchanged, matches no rule and counts as an FCS error.
+passed unchanged, matches no rule, is not classed by the retry window and
+counts as an FCS error.
 
 The ``length`` field is used only to decide whether a frame may be held or
 duplicated (at most 256 bytes). Every other decision uses the ``start``,
@@ -108,9 +109,10 @@ have taken, unless a stored frame is inserted there.
 Parity and the received FCS
 ---------------------------
 
-* A parity error in any word of a frame sets ``error`` on that frame's end
-  word at the transmit pins and counts ``parity_errors``. The data passes
-  unchanged.
+* A parity error in any word of a frame that the core side has read sets
+  ``error`` on that frame's end word at the transmit pins and counts
+  ``parity_errors`` once for the frame. This holds also for a frame cut short
+  (see `Receive framing faults`_). The data passes unchanged.
 * Transmit parity is always generated afresh from the transmitted data.
 * The FCS of every frame leaving the transmit pins is checked. A frame that
   leaves with an FCS that does not match its bytes counts ``fcs_errors``.
@@ -129,10 +131,16 @@ Receive framing faults
 * If the core side runs out of words inside a frame (the receive clock
   stopped, or a receive reset), it ends the frame with the same all-zero end
   word with ``error`` set, and discards the rest of that frame. Counts
-  ``rx_errors``. The receive stream must carry at least one idle word in
+  ``rx_errors``. Words captured in the last two ``rx_fclk`` cycles before the
+  clock stops reach the FIFO only when it runs again, so a frame that ended
+  there is cut in the same way. The receive stream must carry at least one idle word in
   every 4,096 for the FIFO to absorb a receive clock 200 ppm fast.
 * ``error`` received on an end word is passed to the transmit end word and
   counts ``rx_errors``.
+* The all-zero end word of a frame cut short leaves all zero under any rule
+  (see the corrupt action under `Rules`_). The frame is still checked at the
+  transmit pins, and because the zero bytes are not its FCS it counts
+  ``fcs_errors``.
 
 Rules
 -----
@@ -172,8 +180,11 @@ matched advance, applied or not. Writing a rule's ``RULE_CTRL`` or
      - corrupt
      - ``mask`` is XORed into lane ``lane`` (bytes ``4*lane`` to
        ``4*lane+3``) of word ``word`` of the frame, if the frame has that
-       word. With ``restamp`` set, the FCS is then replaced by the FCS of the
-       transmitted bytes. Counts ``corrupted`` whether or not the word exists.
+       word. All four bytes of the lane are XORed, also those beyond the
+       frame's end. With ``restamp`` set, the FCS is replaced by the FCS of
+       the transmitted bytes whether or not the word exists. The all-zero end
+       word of a frame cut short is never XORed or restamped. Counts ``corrupted``
+       whether or not the word exists.
    * - 3
      - hold
      - The frame is removed, stored, and sent again after ``release`` later
@@ -183,12 +194,13 @@ Duplicate and hold have two limits, and in each case the frame passes
 unimpaired instead:
 
 * A frame whose header ``length`` is over 256 bytes counts
-  ``impair_skipped_long``.
+  ``impair_skipped_long`` only, whatever its credit.
 * A frame that finds the port with no store credit (see `Replay buffer`_)
   counts ``impair_skipped_credit``.
 
 A frame whose ``error`` is set on arrival is stored like any other, and its
-copy leaves with ``error`` set.
+copy leaves with ``error`` set. So does the copy of a frame with a receive
+parity error.
 
 A stored frame that turns out longer than 8 words (its ``length`` was wrong)
 is abandoned: its page is freed and nothing is sent again. For a hold the
@@ -217,7 +229,8 @@ closely passes empty. It then leaves at the first place after that where
 its whole length fits, and a test must accept any later place:
 
 * in the slots of a removed live frame whose length is known to be at least
-  that of the stored frame, or
+  that of the stored frame, and which follows every word of the frame stored
+  before it, or
 * in a gap that the port makes between live frames by pausing its FIFO read,
   which it does only while the FIFO has room for the frame's length beyond
   its current fill.
@@ -273,8 +286,9 @@ Replay buffer
 
 Each port has 64 store credits, one for each of its descriptors and of the
 64 pages kept for it. A duplicate or hold spends a credit when the rule is
-applied, and the credit returns when the frame's last word has been sent
-again or its store was abandoned. A frame that finds no credit passes
+applied, and the credit returns when its store was abandoned, or between 12
+cycles before and 24 cycles after the copy's end word leaves the transmit
+pins. A frame that finds no credit passes
 unimpaired, so a stored frame is never refused and a hold never becomes a
 silent drop.
 
@@ -394,8 +408,10 @@ Registers
 ---------
 
 Accesses are 32 bits wide at word-aligned addresses. Write strobes select the
-bytes written. An address outside the map answers SLVERR, and a read of it
-returns 0. Reserved bits read 0.
+bytes written. A write with no strobe set changes no bits, but still clears a
+counter and returns a rule's count to 0. A write to a read-only register
+answers OKAY and changes nothing. An address outside the map answers SLVERR,
+and a read of it returns 0. Reserved bits read 0.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -467,7 +483,7 @@ returns 0. Reserved bits read 0.
      - frames leaving with an FCS that does not match
    * - 11
      - ``parity_errors``
-     - frames with at least one receive parity error
+     - frames with a receive parity error in at least one word read
    * - 12
      - ``rx_errors``
      - frames received with ``error``, ended by a ``start``, or cut by a
@@ -502,12 +518,13 @@ Port ``p``'s registers lie at 0x1000 + 0x400 p.
    * - 0x008
      - ``WINDOW``
      - RO
-     - [15:0] ``oldest``, [31:16] ``next``.
+     - [15:0] ``oldest``, [31:16] ``next``. Reads 0 until the window is
+       first learnt after a core reset.
    * - 0x00C
      - ``READ_STAMP``
      - RO
      - ``TIME`` at the edge that read the first word of the latest live frame
-       from the FIFO.
+       from the FIFO. Reads 0 until the first live frame after a core reset.
    * - 0x100 + 0x20 r
      - ``RULE_CTRL[r]``
      - RW
@@ -547,7 +564,8 @@ Register access order
 
 * The slave serves one access at a time. When a read and a write address are
   both valid in the same cycle, the write is served first, so the read
-  returns the written value.
+  returns the written value. The read address may be accepted in the same
+  cycle as the write; the read is served after it.
 * A rule register write applies to every frame whose first word reaches the
   rules after the write's response is sent. A frame whose first word is being
   matched during the write may see the old or the new value, never a mix.
@@ -560,8 +578,9 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and is synchronized in each domain that
-uses it. In scan shift (``scan_mode`` = 1) every synchronized reset is held
-inactive.
+uses it. ``core_rst_n`` is synchronized once for the whole ``core_clk``
+domain, so the top and every port leave reset at the same edge. In scan shift
+(``scan_mode`` = 1) every synchronized reset is held inactive.
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +591,9 @@ inactive.
      - Port ``p``'s receive side stops writing at once. A frame that the core
        side has begun to read ends with an all-zero end word with ``error``
        set (counts ``rx_errors``), and the rest is discarded. The FIFO empties as
-       one unit. After the reset ends, the port takes nothing until the first
+       one unit. A frame that the core side begins up to six ``core_clk``
+       cycles after ``rx_rst_n[p]`` falls is read out, cut if its words run
+       out; the other words in the FIFO are dropped. After the reset ends, the port takes nothing until the first
        ``start`` after both sides of the FIFO are out of reset. Rules,
        counters, the retry window, stored frames and the other ports are
        unaffected.
@@ -581,9 +602,13 @@ inactive.
        credits, rules, counters, retry windows and ``TIME`` return to reset.
        Stored frames are lost. Each FIFO empties as one unit, so receive
        sides drop the frame in progress and wait for the next ``start``
-       after both sides are out of reset. The transmit streams are idle. An
-       AXI access that was accepted and not answered completes with SLVERR.
-       No new AXI access is accepted while the core side is in reset.
+       after both sides are out of reset. The transmit streams are idle:
+       ``start``, ``end`` and ``error`` are 0 from the first ``core_clk``
+       edge of the reset, and the other transmit bits are all zero from the
+       third. An AXI access accepted before the reset completes with SLVERR,
+       except that one whose BVALID or RVALID rises by the third ``core_clk``
+       edge after ``core_rst_n`` falls may keep the answer given before the
+       reset (OKAY, and for a read the value read then). No new AXI access is accepted while the core side is in reset.
    * - ``cfg_rst_n``
      - The AXI slave and its bridge return to idle. An access in flight in
        the core side is cancelled and its answer is never returned. Ports,

@@ -245,6 +245,13 @@ is written in the same stage into the bytes that follow the data. When the end
 word holds fewer than four bytes, the FCS begins in the fold word and ends in
 the end word one cycle later, from a copy kept for it.
 
+The all-zero end word that the FIFO makes for a frame cut short has no data
+bytes and ``empty`` 0, so its FCS zone is the whole word. A real end word with
+``empty`` 0 has 28 data bytes, so the tag alone tells the two apart. The word
+is decoded from the stage 3 tag into a flop beside the stage 4 register, and
+apply never XORs the mask into it or sets its restamp flag. It still reaches
+the check at launch with its full zone.
+
 Rules and RULE_COUNT
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -283,11 +290,24 @@ places:
   them, so it never exceeds the true length. Under back-to-back traffic the
   read lead keeps 4 words visible, so the span of a removed 8-word frame
   reaches 8 and the longest stored frame fits it. The stored words replace the
-  idle slots at the input of stage 6.
+  idle slots at the input of stage 6. Words of a frame sent into a gap spend
+  three cycles in stages 1 to 3, behind the removed frame at stage 4, so no
+  slot start is made in the three cycles after a gap word enters the read
+  register. The frame would otherwise pass the one stored before it.
 * In a gap made by pausing the FIFO read between frames for as many cycles as
   the stored frame has words, only while the FIFO has room for it (see
   `Elastic FIFO`_). The stored words take the place of FIFO words in the read
   register and go down the whole pipeline.
+
+The count has 18 bits, and a frame is due once ``(sent - release_at) mod 2^18
+< 2^17``. The count stops once 256 live frames have been counted since a copy
+was last stored whole, because every queued frame is then due. It still runs
+in the eight cycles after a store is decided and in the cycle that the copy's
+end word leaves on ``store_*``, where that store may still need it. No live
+frame reaches select within eight cycles of a store that is later abandoned,
+so an abandoned store never moves the count. The count therefore stays within
+17,474 frames of the store of every queued frame, far inside the test's range
+(*Halmahera-LIRE design review*, finding T4).
 
 Inserted words carry an ``inserted`` flag to the pins. The rule match, the
 every-Nth counts and the retry window ignore flagged words, so an inserted
@@ -318,6 +338,11 @@ use 4 because the removed-frame span above needs 4 visible words at select, and
 the lead adds no fixed latency, which is counted from the FIFO read. A frame
 that still runs dry (a stopped receive clock or a receive reset) is ended with
 an all-zero end word with ``error`` set.
+
+*Parity.* Every word carries the parity error of its frame so far. The end
+words that the FIFO makes carry none, so the parser keeps the flag over the
+words it reads and counts ``parity_errors`` at the frame's end word, whichever
+word that is.
 
 *Drift.* With the receive clock 200 ppm fast the writer gains
 4,096 × 200 ppm = 0.82 word in 4,096 cycles. The interface asks for one idle
@@ -837,12 +862,25 @@ Resets
 ------
 
 Each of ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n[p]`` is asynchronous at
-its pin and is synchronized by ``lire_reset_sync`` in every domain and level
-that uses it. The synchronizer is two flops with an asynchronous clear,
-released on the clock and forced inactive by ``scan_mode``. These are the only
-flops with an asynchronous reset. All other control flops take the synchronized
-reset synchronously, and wide data registers have no reset. The pass-through
-has no reset.
+its pin and is synchronized by ``lire_reset_sync`` in every domain that uses
+it. The synchronizer is two flops with an asynchronous clear, released on the
+clock and forced inactive by ``scan_mode``. These are the only flops with an
+asynchronous reset. All other control flops take the synchronized reset
+synchronously, and wide data registers have no reset. The pass-through has no
+reset.
+
+``core_rst_n`` is synchronized on ``core_clk`` once, in the top
+(``u_core_reset_sync``). The output of its second flop resets the top's core
+side and is wired to the ``core_reset_n`` pin of every partition, so the top
+and the four ports leave reset on the same edge and every copy of ``TIME``
+equals the top's. Synchronizers of their own in the partitions would not
+guarantee this, because the pin's wire is not timed and two synchronizers can
+take its rising edge one cycle apart. The wire from that flop to the
+partitions is a timed ``core_clk`` path with the budget of the north pins
+(Partition north pins above). It falls as soon as ``core_rst_n`` falls,
+through the flop's clear, and the transmit launch flops are reset by the
+first ``core_clk`` edge of the reset. ``rx_rst_n[p]`` is synchronized inside its partition, and
+``core_rst_n`` once more on ``cfg_clk`` for the register bridge.
 
 What each reset does alone is specified in the *Halmahera-LIRE interface*,
 section Resets. It is implemented this way:
@@ -890,9 +928,8 @@ Read side (``core_clk``):
 #. It leaves reset only when its own reset is low and it has seen the write
    side's flag rise and fall during this reset.
 
-A read flag that gets no answer within 15 cycles is dropped and raised again.
-This matters only after power-up, when the two sides may start in states that
-do not match.
+The two sides reach states that match because every reset is asserted with
+its clock running at power-up (*Integration notes*, Resets).
 
 Both clocks must run for the handshake to finish, during and after a reset.
 
@@ -900,8 +937,8 @@ Register bridge
 ~~~~~~~~~~~~~~~
 
 ``cfg_clk`` and ``core_clk`` are related, so the bridge needs no synchronizer
-and each reset reaches the other side as a timed path. A core reset completes
-an accepted access with SLVERR. A cfg reset also clears the bridge's core side,
+and each reset reaches the other side as a timed path. An access in flight at
+a core reset is answered as the interface's Resets section gives. A cfg reset also clears the bridge's core side,
 so an answer in flight there is dropped and never returned to a later access.
 The slave accepts nothing while either side is in reset or busy, and every
 accepted access gets exactly one response.

@@ -9,7 +9,7 @@ const
   CREDITS: 2;             -- of port 0, 64 in the design
   BACKGROUND_CREDITS: 1;  -- of port 1
   PAGES: 3;               -- CREDITS pages for port 0, then port 1's
-  SENT_MOD: 4;            -- sent-frame count, 2^16 in the design
+  SENT_MOD: 4;            -- sent-frame count, 2^18 in the design, whose stop is not modelled
   RELEASE: 1;             -- release count of the hold rule
   STORE_BUDGET: 2;        -- frames port 0 stores in a run
   BACKGROUND_BUDGET: 1;   -- frames port 1 stores in a run

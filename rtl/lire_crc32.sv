@@ -273,6 +273,8 @@ module lire_crc32
     end
   end
 
+  // The all-zero end word of a frame cut short has the whole word as its zone.
+  // Apply never sets its restamp flag, so only the check at launch uses that zone.
   assign word_pattern = s8_fold ? fold_pattern : fcs_pattern;
   assign zone_8 = fcs_zone(s8_tag.last, s8_tag.empty, s8_tag.data_bytes);
 

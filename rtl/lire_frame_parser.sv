@@ -97,6 +97,19 @@ module lire_frame_parser
     end
   end
 
+  // PARITY OVER THE WORDS READ
+  // The all-zero end word of a frame cut short carries no parity error, so the
+  // flag is kept over the words read ahead of it.
+  logic read_parity_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_parity_error <= 1'b0;
+    end else if (rd_enable) begin
+      read_parity_error <= ~rd_word.last & (read_parity_error | rd_word.parity_error);
+    end
+  end
+
   // Receive-side tags arrive on the last word of a frame
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,7 +119,7 @@ module lire_frame_parser
       overflow_event <= 1'b0;
     end else begin
       read_first <= rd_enable & rd_word.first;
-      parity_error_event <= rd_enable & rd_word.last & rd_word.parity_error;
+      parity_error_event <= rd_enable & rd_word.last & (read_parity_error | rd_word.parity_error);
       rx_error_event <= rd_enable & rd_word.last & rd_word.rx_error;
       overflow_event <= rd_enable & rd_word.last & rd_word.overflow;
     end

@@ -17,7 +17,7 @@ module lire_impair
   input  logic                                 s4_hold,
   input  logic                                 s4_corrupt,
   input  logic [RULE_COUNT-1:0]                s4_winner,
-  input  logic [15:0]                          s4_sent,
+  input  logic [SENT_BITS-1:0]                 s4_sent,
 
   // Rule registers used at apply
   input  logic [RULE_COUNT-1:0]                rule_restamp,
@@ -44,7 +44,7 @@ module lire_impair
   output logic [DATA_BITS-1:0]                 store_data,
   output logic [4:0]                           store_empty,
   output logic                                 store_error,
-  output logic [15:0]                          store_release_at,
+  output logic [SENT_BITS-1:0]                 store_release_at,
   output logic                                 store_abort,
 
   // Word after the merge, for the CRC stages
@@ -95,6 +95,15 @@ module lire_impair
   end
 
   assign s4_removed_first = s4_live_first & s4_remove;
+
+  // The FIFO's all-zero end word of a frame cut short is the only last word
+  // with no data bytes and empty 0 (a full end word has 28). It is marked a
+  // stage ahead so that apply never corrupts or restamps it.
+  logic s4_zero_end;
+
+  always_ff @(posedge clk) begin
+    s4_zero_end <= s3_tag.last & (s3_tag.data_bytes == 6'd0) & (s3_tag.empty == 5'd0);
+  end
 
   // STAGE 5: APPLY
   // The rule's apply fields are read once, with the frame's first word, and
@@ -161,7 +170,7 @@ module lire_impair
   end
 
   assign hit = s4_live_first ? (s4_corrupt & first_hit)
-                             : (live & frame_corrupt & (frame_index == {1'b0, frame_word}));
+                             : (live & frame_corrupt & ~s4_zero_end & (frame_index == {1'b0, frame_word}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,7 +215,7 @@ module lire_impair
 
   always_comb begin
     tag_5 = s4_tag;
-    tag_5.restamp = live & corrupt_now & restamp_now;
+    tag_5.restamp = live & corrupt_now & restamp_now & ~s4_zero_end;
   end
 
   always_ff @(posedge clk) begin
@@ -244,7 +253,7 @@ module lire_impair
     store_empty <= s4_tag.empty;
     store_error <= s4_tag.error;
     if (s4_live_first) begin
-      store_release_at <= s4_sent + (s4_hold ? {8'd0, release_count} : 16'd0);
+      store_release_at <= s4_sent + SENT_BITS'(s4_hold ? release_count : 8'd0);
     end
   end
 

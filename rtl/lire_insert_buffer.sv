@@ -11,7 +11,7 @@ module lire_insert_buffer
   input  logic [3:0]           insert_desc_words,
   input  logic [4:0]           insert_desc_empty,
   input  logic                 insert_desc_error,
-  input  logic [15:0]          insert_desc_release_at,
+  input  logic [SENT_BITS-1:0] insert_desc_release_at,
   input  logic                 insert_valid,
   input  logic [3:0]           insert_index,
   input  logic [DATA_BITS-1:0] insert_data,
@@ -20,7 +20,7 @@ module lire_insert_buffer
   output logic                 insert_take,
 
   // Live frames sent so far
-  input  logic [15:0]          sent_count,
+  input  logic [SENT_BITS-1:0] sent_count,
 
   // FIFO read point
   input  logic                 read_open_next,
@@ -119,7 +119,7 @@ module lire_insert_buffer
   logic [3:0]  desc_words;
   logic [4:0]  desc_empty;
   logic        desc_error;
-  logic [15:0] desc_release_at;
+  logic [SENT_BITS-1:0] desc_release_at;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,12 +140,12 @@ module lire_insert_buffer
   logic [3:0]  head_words;
   logic [4:0]  head_empty;
   logic        head_error;
-  logic [15:0] head_release_at;
+  logic [SENT_BITS-1:0] head_release_at;
   logic        second_valid;
   logic [3:0]  second_words;
   logic [4:0]  second_empty;
   logic        second_error;
-  logic [15:0] second_release_at;
+  logic [SENT_BITS-1:0] second_release_at;
   logic        pop;
   logic        head_from_second;
   logic        head_from_input;
@@ -188,15 +188,15 @@ module lire_insert_buffer
   end
 
   // DUE AND READY
-  logic             late;
-  logic             due;
-  logic [SLOTS-1:0] needed;
-  logic [SLOTS-1:0] in_time;
-  logic             ready;
+  logic [SENT_BITS-1:0] release_distance;
+  logic                 due;
+  logic [SLOTS-1:0]     needed;
+  logic [SLOTS-1:0]     in_time;
+  logic                 ready;
 
-  // Due once (sent - release_at) mod 2^16 < 2^15
-  assign late = 1'((sent_count - head_release_at) >> 15);
-  assign due = head_valid & ~late;
+  // Due once (sent - release_at) mod 2^18 < 2^17
+  assign release_distance = sent_count - head_release_at;
+  assign due = head_valid & ~release_distance[SENT_BITS-1];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -229,13 +229,15 @@ module lire_insert_buffer
   logic [2:0] active_index;
   logic       slot_candidate;
   logic       room;
+  logic       gap_behind;
+  logic [1:0] gap_age;  // gap words in stages 1 and 2
   logic       gap_start;
   logic       slot_start;
   logic       send_last;
 
   assign slot_candidate = removed_first & (head_words <= known_words);
   assign room = rd_in_reset | (rd_room >= {1'b0, head_words});
-  assign slot_start = ready & due & ~active & slot_candidate;
+  assign slot_start = ready & due & ~active & ~gap_behind & slot_candidate;
   assign gap_start = ready & due & ~active & ~slot_candidate & ~read_open_next & room;
 
   assign send_last = active & ({1'b0, active_index} == head_words - 4'd1);
@@ -244,6 +246,19 @@ module lire_insert_buffer
   assign gap_valid = active & gap_mode;
   assign slot_valid = active & ~gap_mode;
   assign rd_hold = gap_valid;
+
+  // A word sent into a gap spends three cycles in stages 1 to 3, behind the
+  // removed frame at stage 4. A slot start waits until such words have reached
+  // stage 4, or the frame would leave ahead of them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_age <= '0;
+      gap_behind <= 1'b0;
+    end else begin
+      gap_age <= {gap_age[0], gap_valid};
+      gap_behind <= gap_valid | (|gap_age);
+    end
+  end
 
   // The even and odd registers load slots 0 and 1 whenever no frame is being
   // sent, so a frame found ready has its first two words there when it starts.

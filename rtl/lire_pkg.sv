@@ -82,13 +82,14 @@ package lire_pkg;
     logic [4:0] empty;
     logic [5:0] data_bytes;  // bytes of this word before the FCS
     logic error;
-    logic parity_error;
+    logic parity_error;  // on every word, for the frame so far
     logic overflow;
     logic rx_error;
   } fifo_word_t;
 
   // CORE PIPELINE
   localparam int STORE_CREDITS = 64;
+  localparam int SENT_BITS = 18;  // sent count and release_at
   localparam int WORD_INDEX_BITS = 12;
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
 

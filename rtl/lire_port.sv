@@ -23,7 +23,7 @@ module lire_port
 
   // Core clock and reset
   input  logic                  core_clk,
-  input  logic                  core_rst_n,
+  input  logic                  core_reset_n,       // synchronized by the top
 
   // Test
   input  logic                  scan_clk,
@@ -50,7 +50,7 @@ module lire_port
   output logic [DATA_BITS-1:0]  store_data,
   output logic [4:0]            store_empty,
   output logic                  store_error,
-  output logic [15:0]           store_release_at,
+  output logic [SENT_BITS-1:0]  store_release_at,
   output logic                  store_abort,
   input  logic                  credit_return,
 
@@ -59,7 +59,7 @@ module lire_port
   input  logic [3:0]            insert_desc_words,
   input  logic [4:0]            insert_desc_empty,
   input  logic                  insert_desc_error,
-  input  logic [15:0]           insert_desc_release_at,
+  input  logic [SENT_BITS-1:0]  insert_desc_release_at,
   input  logic                  insert_valid,
   input  logic [3:0]            insert_index,
   input  logic [DATA_BITS-1:0]  insert_data,
@@ -82,7 +82,6 @@ module lire_port
   // CLOCKS AND RESETS
   logic rx_clk;
   logic rx_rst_n_sync;
-  logic core_rst_n_sync;
   logic rx_rst;
   logic rst;
 
@@ -100,15 +99,10 @@ module lire_port
     .rst_n_sync  (rx_rst_n_sync)
   );
 
-  lire_reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .rst_n_async (core_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_sync  (core_rst_n_sync)
-  );
-
   assign rx_rst = ~rx_rst_n_sync;
-  assign rst = ~core_rst_n_sync;
+
+  // Not synchronized again here, so that every copy of TIME leaves reset on the top's edge.
+  assign rst = ~core_reset_n;
 
   // RECEIVE AND FIFO
   logic       wr_valid;
@@ -167,7 +161,7 @@ module lire_port
   logic [RULE_COUNT-1:0][2:0]          rule_lane;
   logic [RULE_COUNT-1:0][31:0]         rule_mask;
   logic [6:0]                          credits;
-  logic [15:0]                         sent_count;
+  logic [SENT_BITS-1:0]                sent_count;
   logic                                window_known;
   logic [SEQ_BITS-1:0]                 window_oldest;
   logic [SEQ_BITS-1:0]                 window_next;
@@ -257,7 +251,7 @@ module lire_port
   logic                  s4_hold;
   logic                  s4_corrupt;
   logic [RULE_COUNT-1:0] s4_winner;
-  logic [15:0]           s4_sent;
+  logic [SENT_BITS-1:0]  s4_sent;
 
   lire_rule_engine u_rule_engine (
     .clk                  (core_clk),
@@ -279,6 +273,7 @@ module lire_port
     .rule_count_clear     (rule_count_clear),
     .credit_return        (credit_return),
     .credits              (credits),
+    .store_last           (store_last),
     .sent_count           (sent_count),
     .s4_live_first        (s4_live_first),
     .s4_remove            (s4_remove),

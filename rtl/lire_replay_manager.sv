@@ -12,7 +12,7 @@ module lire_replay_manager #(
   input  logic             store_last,
   input  logic [4:0]       store_empty,
   input  logic             store_error,
-  input  logic [15:0]      store_release_at,
+  input  logic [lire_pkg::SENT_BITS-1:0] store_release_at,
   input  logic             store_abort,
   input  logic             insert_take,
   output logic             credit_return,
@@ -20,7 +20,7 @@ module lire_replay_manager #(
   output logic [3:0]       insert_desc_words,
   output logic [4:0]       insert_desc_empty,
   output logic             insert_desc_error,
-  output logic [15:0]      insert_desc_release_at,
+  output logic [lire_pkg::SENT_BITS-1:0] insert_desc_release_at,
 
   // STORE WORD TO THE CROSSBAR
   output logic             store_write,
@@ -51,7 +51,7 @@ module lire_replay_manager #(
   logic        in_take;
   logic [4:0]  in_empty;
   logic        in_error;
-  logic [15:0] in_release_at;
+  logic [lire_pkg::SENT_BITS-1:0] in_release_at;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,11 +81,11 @@ module lire_replay_manager #(
   logic [7:0]  frame_page;
   logic [1:0]  frame_start;
   logic [3:0]  frame_word;
-  logic [15:0] frame_release_at;
+  logic [lire_pkg::SENT_BITS-1:0] frame_release_at;
   logic [7:0]  word_page;
   logic [1:0]  word_start;
   logic [3:0]  word_number;
-  logic [15:0] word_release_at;
+  logic [lire_pkg::SENT_BITS-1:0] word_release_at;
 
   always_comb begin
     if (in_first) begin
@@ -131,14 +131,14 @@ module lire_replay_manager #(
   logic [63:0] descriptor_in;
   logic        descriptor_read;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] descriptor_out;  // bits 63:36 are written as 0 and never read
+  logic [63:0] descriptor_out;  // bits 63:38 are written as 0 and never read
   /* verilator lint_on UNUSEDSIGNAL */
   logic        head_valid;
   logic        load;
   logic        reading;
 
   assign descriptor_write = in_valid & in_last;
-  assign descriptor_in = {28'd0, word_release_at, in_error, in_empty, word_number + 4'd1, word_start, word_page};
+  assign descriptor_in = {26'd0, word_release_at, in_error, in_empty, word_number + 4'd1, word_start, word_page};
   assign descriptor_read = (write_pointer != read_pointer) & (~head_valid | load);
 
   always_ff @(posedge clk) begin
@@ -175,14 +175,14 @@ module lire_replay_manager #(
   logic [3:0]  head_words;
   logic [4:0]  head_empty;
   logic        head_error;
-  logic [15:0] head_release_at;
+  logic [lire_pkg::SENT_BITS-1:0] head_release_at;
 
   assign head_page = descriptor_out[7:0];
   assign head_start = descriptor_out[9:8];
   assign head_words = descriptor_out[13:10];
   assign head_empty = descriptor_out[18:14];
   assign head_error = descriptor_out[19];
-  assign head_release_at = descriptor_out[35:20];
+  assign head_release_at = descriptor_out[37:20];
 
   // FRAMES IN THE PORT
   // The port holds at most two frames. The oldest one is being sent or waits

@@ -28,8 +28,11 @@ module lire_rule_engine
   input  logic                                credit_return,
   output logic [6:0]                          credits,
 
+  // Copy's end word stored
+  input  logic                                store_last,
+
   // Live frames sent, counted at select
-  output logic [15:0]                         sent_count,
+  output logic [SENT_BITS-1:0]                sent_count,
 
   // Stage 4 decision, valid with the first word of a live frame
   output logic                                s4_live_first,
@@ -38,7 +41,7 @@ module lire_rule_engine
   output logic                                s4_hold,
   output logic                                s4_corrupt,
   output logic [RULE_COUNT-1:0]               s4_winner,
-  output logic [15:0]                         s4_sent,
+  output logic [SENT_BITS-1:0]                s4_sent,
 
   // Counter events
   output logic                                dropped_event,
@@ -138,17 +141,51 @@ module lire_rule_engine
     end
   end
 
-  // CREDITS AND SENT FRAMES
+  // CREDITS
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_return_in <= 1'b0;
       credits <= 7'(STORE_CREDITS);
-      sent_count <= '0;
     end else begin
       credit_return_in <= credit_return;
       credits <= credits - {6'd0, store} + {6'd0, credit_return_in};
-      if (s3_live_first && !remove) begin
-        sent_count <= sent_count + 16'd1;
+    end
+  end
+
+  // SENT FRAMES
+  // The count stops after 256 live frames with no copy stored whole, when every
+  // queued frame is due, so the modular due test stays in range however long
+  // the head waits. It still counts for eight cycles after a store and at the
+  // copy's end word, where that store may still need it. A store abandoned
+  // later has no frame at select in its eight cycles, so it never moves the count.
+  logic [8:0] sent_since_store;  // saturates at 256
+  logic [2:0] store_window;
+  logic       sent_stopped;
+  logic       counted;
+
+  assign sent_stopped = sent_since_store[8] & ~s4_store & ~(|store_window) & ~store_last;
+  assign counted = s3_live_first & ~remove;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_count <= '0;
+      sent_since_store <= '0;
+      store_window <= '0;
+    end else begin
+      if (counted && !sent_stopped) begin
+        sent_count <= sent_count + 1'b1;
+      end
+
+      if (store_last) begin
+        sent_since_store <= '0;
+      end else if (counted && !sent_since_store[8]) begin
+        sent_since_store <= sent_since_store + 9'd1;
+      end
+
+      if (s4_store) begin
+        store_window <= 3'd7;
+      end else if (store_window != 3'd0) begin
+        store_window <= store_window - 3'd1;
       end
     end
   end

@@ -112,7 +112,7 @@ module lire_rx_capture
       wr_word.data_bytes = WORD_BYTES;
     end
     wr_word.error = last & (held_parity_error | cut | (held_end & held_error));
-    wr_word.parity_error = last & held_parity_error;
+    wr_word.parity_error = held_parity_error;
     wr_word.overflow = 1'b0;
     wr_word.rx_error = cut | (held_end & held_error);
   end

@@ -134,6 +134,8 @@ module lire_top (
   );
 
   // RESETS
+  // The partitions take their core reset from u_core_reset_sync too, so the whole core_clk
+  // domain leaves reset on one edge.
   logic core_rst_n_sync;
   logic cfg_rst_n_sync;
   logic rst;
@@ -175,14 +177,14 @@ module lire_top (
   logic [3:0][255:0]      store_data;
   logic [3:0][4:0]        store_empty;
   logic [3:0]             store_error;
-  logic [3:0][15:0]       store_release_at;
+  logic [3:0][lire_pkg::SENT_BITS-1:0] store_release_at;
   logic [3:0]             store_abort;
   logic [3:0]             credit_return;
   logic [3:0]             insert_desc_valid;
   logic [3:0][3:0]        insert_desc_words;
   logic [3:0][4:0]        insert_desc_empty;
   logic [3:0]             insert_desc_error;
-  logic [3:0][15:0]       insert_desc_release_at;
+  logic [3:0][lire_pkg::SENT_BITS-1:0] insert_desc_release_at;
   logic [3:0]             insert_valid;
   logic [3:0][3:0]        insert_index;
   logic [3:0][255:0]      insert_data;
@@ -219,7 +221,7 @@ module lire_top (
     .tx_error               (tx0_error),
     .tx_fclk                (tx_fclk[0]),
     .core_clk               (clk),
-    .core_rst_n             (core_rst_n),
+    .core_reset_n           (core_rst_n_sync),
     .scan_clk               (scan_clk),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -276,7 +278,7 @@ module lire_top (
     .tx_error               (tx1_error),
     .tx_fclk                (tx_fclk[1]),
     .core_clk               (clk),
-    .core_rst_n             (core_rst_n),
+    .core_reset_n           (core_rst_n_sync),
     .scan_clk               (scan_clk),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -333,7 +335,7 @@ module lire_top (
     .tx_error               (tx2_error),
     .tx_fclk                (tx_fclk[2]),
     .core_clk               (clk),
-    .core_rst_n             (core_rst_n),
+    .core_reset_n           (core_rst_n_sync),
     .scan_clk               (scan_clk),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),
@@ -390,7 +392,7 @@ module lire_top (
     .tx_error               (tx3_error),
     .tx_fclk                (tx_fclk[3]),
     .core_clk               (clk),
-    .core_rst_n             (core_rst_n),
+    .core_reset_n           (core_rst_n_sync),
     .scan_clk               (scan_clk),
     .scan_en                (scan_en),
     .scan_mode              (scan_mode),

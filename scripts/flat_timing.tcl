@@ -191,13 +191,13 @@ foreach instance $instances {
   puts "$instance one-bit windows [format %.1f [lindex $ranked 1]] ps at [lindex $ranked 0] to [format %.1f [lindex $ranked end]] ps at [lindex $ranked end-1]"
 
   # PARTITION NORTH PINS
-  # Every pin of the partition except the south interfaces, the clocks, the resets and the
-  # scan controls, which is the set that the partition's north budget covers.
+  # Every pin of the partition except the south interfaces with the receive reset, the clocks
+  # and the scan controls, which is the set that the partition's north budget covers.
   set north_inputs {}
   set north_outputs {}
   foreach pin [get_pins $instance/*] {
     set name [string range [get_full_name $pin] [string length $instance/] end]
-    if {[regexp {^(rx_|tx_|core_clk|core_rst_n|scan_clk|scan_en|scan_mode|scan_in)} $name]} continue
+    if {[regexp {^(rx_|tx_|core_clk|scan_clk|scan_en|scan_mode|scan_in)} $name]} continue
     if {[get_property $pin direction] eq "input"} {
       lappend north_inputs $pin
     } else {

@@ -39,8 +39,9 @@ output_ns = [-0.300, 0.300]
 against = "pin"
 
 # The top registers every north pin once, so each side of the boundary gets half a core period.
+# core_reset_n comes from the output flop of the top's core reset synchronizer.
 [[timing.port]]
-name = ["reg_*", "credit_return", "insert_*", "partner_*", "store_*", "event_*", "scan_out"]
+name = ["reg_*", "credit_return", "insert_*", "partner_*", "store_*", "event_*", "scan_out", "core_reset_n"]
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
@@ -75,9 +76,9 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n"]
+from = ["rx_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into its own reset synchronizer"
+reason = "asynchronous receive reset pin into its own reset synchronizer; the core reset arrives synchronized on core_clk from the top"
 
 # SCAN
 [[inserted]]

@@ -16,7 +16,7 @@ place_pin_row $transmit $pin_layers south {*}$south_east_span
 # not named here joins the middle group.
 set insert [port_names {insert_*}]
 set store [port_names {store_*}]
-set control [port_names {credit_return partner_* reg_* core_rst_n core_clk}]
+set control [port_names {credit_return partner_* reg_* core_reset_n core_clk}]
 set south [concat $receive $transmit rx_rst_n]
 foreach name [port_names *] {
   if {$name ni [concat $insert $store $control $south]} {

@@ -158,7 +158,8 @@ set balance_limit 24
 # builder's clone is put back (flow/lire_top/cts/trunk_balance.tcl), as clock
 # and select pairs
 set branch_balance_selects {fab_clk u_fab_clock_select}
-set branch_root_distance 20   ;# um, a root further from its select moves beside it
+set branch_root_distance 20   ;# um, a root further from its select is fed by repeaters
+set branch_feed_spacing 100   ;# um between the feed's repeaters
 # Global routing gives the clock layers only to clock nets that reach no
 # register clock pin, so a long net with one gets a buffer at each such pin
 # (flow/lire_top/cts/clock_leaf_buffers.tcl).

@@ -26,6 +26,11 @@
 # (693.0, 677.2 and 669.0 ps against a mean of 611.1 ps) and in flat timing
 # after routing (707.3 ps at SS). With parts of three or more on the same
 # placement (run tree-trial-13) the latest read 671.7 ps.
+#
+# A leaf whose registers are all spare flops is cut down to one register a
+# part, since no data path starts or ends at them. In clean-signoff-2 a leaf of
+# two spare flops 72 um apart read 70.1 ps of clock slew at TT, the top's only
+# clock-pin miss, and the three-register rule left it whole.
 
 proc split_sinks_only {net} {
   set sinks {}
@@ -65,9 +70,18 @@ proc split_span {sinks} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+proc split_spares_only {sinks} {
+  foreach iterm $sinks {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Groups of at most limit database units each, by median cuts
-proc split_groups {sinks limit} {
-  if {[llength $sinks] < 2 * $::clock_leaf_split_min_group || [split_span $sinks] <= $limit} {
+proc split_groups {sinks limit min_group} {
+  if {[llength $sinks] < 2 * $min_group || [split_span $sinks] <= $limit} {
     return [list $sinks]
   }
   set xs {}
@@ -83,8 +97,8 @@ proc split_groups {sinks limit} {
     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $min_group] \
+    [split_groups [lrange $sorted $half end] $limit $min_group]]
 }
 
 proc split_group_centre {sinks} {
@@ -132,7 +146,8 @@ foreach inst [$block getInsts] {
   if {$span <= $split_limit} {
     continue
   }
-  set groups [split_groups $sinks $split_limit]
+  set min_group [expr {[split_spares_only $sinks] ? 1 : $clock_leaf_split_min_group}]
+  set groups [split_groups $sinks $split_limit $min_group]
   set parent [$input getNet]
   # The first group keeps the buffer, which moves with its dummy loads.
   lassign [split_group_centre [lindex $groups 0]] x y

@@ -238,23 +238,48 @@ proc branch_means {clock select} {
   return [dict map {root sum} $sums {expr {1e12 * $sum / [dict get $counts $root]}}]
 }
 
-# A root far from its select is moved beside it first, so that the select
-# (an AO22) drives two short stubs, and the long wire to the clone's
-# registers hangs on a tree buffer instead (in top-route-9 the select drove
-# 39 fF at 264 ps of slew).
+# A root far from its select keeps its place at its level-1 buffers and is fed
+# from a buffer beside the select, with a repeater every branch_feed_spacing
+# of the way, so that the select (an AO22) drives short stubs and no long wire
+# hangs on one buffer (in top-route-9 the select drove 39 fF at 264 ps of
+# slew). Moving the root beside the select instead left 280.8 um of wire ahead
+# of its two level-1 buffers, at 0.462 ns of slew in sign-off of
+# clean-signoff-2.
+set feed_master [[ord::get_db] findMaster $cts_root_buffer]
+set feed_count 0
 foreach {clock select} $branch_balance_selects {
   set select_box [[$block findInst $select] getBBox]
-  foreach iterm [[[[$block findInst $select] findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
+  set select_net [[[$block findInst $select] findITerm Y] getNet]
+  set roots [lmap iterm [$select_net getITerms] {
+    if {[$iterm isOutputSignal]} continue else {set iterm}
+  }]
+  foreach iterm $roots {
+    set box [[$iterm getInst] getBBox]
+    set dx [expr {[$box xMin] - [$select_box xMax]}]
+    set dy [expr {[$box yMin] - [$select_box yMin]}]
+    set distance [expr {(abs($dx) + abs($dy)) / 1000.0}]
+    if {$distance <= $branch_root_distance} {
       continue
     }
-    set root [$iterm getInst]
-    set box [$root getBBox]
-    set distance [expr {(abs([$box xMin] - [$select_box xMin]) + abs([$box yMin] - [$select_box yMin])) / 1000.0}]
-    if {$distance > $branch_root_distance} {
-      $root setLocation [$select_box xMax] [$select_box yMin]
-      utl::info FLW 58 [format "%s moved %.1f um to %s" [$root getName] $distance $select]
+    set steps [expr {int(ceil($distance / $branch_feed_spacing))}]
+    set net $select_net
+    for {set step 0} {$step < $steps} {incr step} {
+      set name branch_feed_$feed_count
+      set buffer [odb::dbInst_create $block $feed_master $name]
+      set x [expr {[$select_box xMax] + $dx * $step / $steps}]
+      set y [expr {[$select_box yMin] + $dy * $step / $steps}]
+      $buffer setLocation [expr {$x - $x % 4}] [expr {$y - $y % 4}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      incr feed_count
     }
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 58 [format "%s fed from %s over %.1f um through %d buffers" \
+      [[$iterm getInst] getName] $select $distance $steps]
   }
 }
 

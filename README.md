@@ -4,7 +4,7 @@ Halmahera-LIRE is a four-port link-retry impairment engine in ASAP7 with a
 1.0625 GHz core clock. It sits between two pairs of Ultra Ethernet or scale-up
 link endpoints on a fabric exerciser test chip and proves their link-level
 retry. Every frame passes at a fixed latency of 10 core cycles unless one of
-eight programmed rules per port drops, corrupts, duplicates or holds it.
+four programmed rules per port drops, corrupts, duplicates or holds it.
 Duplicated and held frames are kept in a shared replay buffer of sixteen
 256x128 SRAMs and sent again later.
 
