@@ -261,10 +261,11 @@ module lire_replay_manager #(
   end
 
   // READ SEQUENCER
-  // Words are staged in order, one per bank, as soon as the bank's stage is
-  // empty. The two frames in the port have eight insert slots each, used in
-  // turn, so a staged word may be read at once. A frame is loaded only after
-  // the one before it in its slots has been taken whole.
+  // Words are staged in order, two per bank, as soon as the bank has room. The
+  // first of the two is offered, and the second moves up when it is taken. The
+  // two frames in the port have eight insert slots each, used in turn, so a
+  // staged word may be read at once. A frame is loaded only after the one
+  // before it in its slots has been taken whole.
   logic [7:0]      read_page;
   logic [1:0]      read_start;
   logic [3:0]      read_words;
@@ -272,12 +273,13 @@ module lire_replay_manager #(
   logic [1:0]      next_bank;
   logic            stage;
   logic [3:0]      staged;
+  logic [3:0]      queued;
   logic            read_half;
   logic            load_half;
   logic [3:0]      accept_pointer;
 
   assign next_bank = read_start + read_next[1:0];
-  assign stage = reading & ~staged[next_bank];
+  assign stage = reading & ~queued[next_bank];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -324,21 +326,41 @@ module lire_replay_manager #(
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_stage
-    logic fill;
+    logic       fill;
+    logic       advance;       // the offered stage is empty or taken
+    logic [8:0] fill_row;
+    logic [3:0] fill_index;
+    logic [8:0] queued_row;
+    logic [3:0] queued_index;
 
     assign fill = stage & (next_bank == 2'(b));
+    assign advance = ~staged[b] | read_accept[b];
+    assign fill_row = {read_page, read_next[2]};
+    assign fill_index = {read_half, read_next[2:0]};
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst) begin
         staged[b] <= 1'b0;
-      else
-        staged[b] <= fill | (staged[b] & ~read_accept[b]);
+        queued[b] <= 1'b0;
+      end else if (advance) begin
+        staged[b] <= queued[b] | fill;
+        queued[b] <= 1'b0;
+      end else begin
+        queued[b] <= queued[b] | fill;
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (fill) begin
-        read_row[b] <= {read_page, read_next[2]};
-        read_index[b] <= {read_half, read_next[2:0]};
+      if (advance & queued[b]) begin
+        read_row[b] <= queued_row;
+        read_index[b] <= queued_index;
+      end else if (advance & fill) begin
+        read_row[b] <= fill_row;
+        read_index[b] <= fill_index;
+      end
+      if (fill & ~advance) begin
+        queued_row <= fill_row;
+        queued_index <= fill_index;
       end
     end
 
