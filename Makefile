@@ -20,7 +20,7 @@ PYTHON_EXE ?= python3
 .PHONY: xcheck xcheck-lire_port xcheck-lire_top xcheck-fails scan-shift scan-shift-lire_port scan-shift-lire_top scan-shift-fails
 .PHONY: signoff signoff-lire_port signoff-lire_top flat-timing targets flat-timing-fails targets-fails
 .PHONY: port-margins port-margins-fails chip-pins floorplan-images slew-drivers
-.PHONY: all ci ci-place ci-floorplan ci-signoff model replay-budget check-floorplan check-floorplan-fails FORCE \
+.PHONY: all ci ci-place ci-floorplan ci-signoff model replay-budget replay-sweep reset-skew bench-long check-floorplan check-floorplan-fails FORCE \
 	$(foreach level,$(LEVELS),synth-$(level) place-$(level) check-floorplan-$(level))
 
 all: place-lire_top
@@ -287,7 +287,7 @@ signoff-lire_top: $(BUILD)/lire_top/final.gds $(BUILD)/lire_port/lire_port.lef s
 
 # The flat timing reads the sign-off extraction when it is newer than the
 # flow's, so the own checks wait for both sign-off runs.
-signoff: signoff-lire_port signoff-lire_top .WAIT xcheck scan-shift flat-timing port-margins targets
+signoff: signoff-lire_port signoff-lire_top .WAIT xcheck scan-shift flat-timing port-margins targets reset-skew bench-long
 
 # Driver sizes for the top's tree stage (flow/lire_top/cts/driver_sizes.tcl),
 # from the sign-off slew reports of the routed top in the build folder and
@@ -300,7 +300,7 @@ slew-drivers:
 	  SLEW_OUT=flow/lire_top/cts/driver_sizes_list.tcl SLEW_RUN=$(RUN_lire_top) \
 	  $(OPENROAD) scripts/slew_drivers.tcl
 
-ci: ci-place ci-floorplan check-floorplan-fails ci-signoff xcheck-lire_port xcheck-fails
+ci: ci-place ci-floorplan check-floorplan-fails ci-signoff xcheck-lire_port xcheck-fails reset-skew
 
 model:
 	$(MAKE) -C model
@@ -308,15 +308,45 @@ model:
 # Loss budget of the replay buffer: the top's bench with counters bound into
 # it, on the workload run. A run that prints no budget has not measured.
 REPLAY_BUDGET := $(BUILD)/replay_budget
-replay-budget:
+REPLAY_BENCH := $(REPLAY_BUDGET)/obj/bench
+REPLAY_SOURCES = models/fakeram_256x128.v models/fakeregfile_64x64.v $(call rtl_files,lire_top) \
+  tb/lire_ref_pkg.sv tb/lire_tb.sv tb/lire_replay_budget.sv
+$(REPLAY_BENCH): $(REPLAY_SOURCES) designs/lire_top.json
 	@mkdir -p $(REPLAY_BUDGET)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --top-module lire_tb --Mdir $(REPLAY_BUDGET)/obj -j 3 -o bench \
-	  models/fakeram_256x128.v models/fakeregfile_64x64.v $(call rtl_files,lire_top) \
-	  tb/lire_ref_pkg.sv tb/lire_tb.sv tb/lire_replay_budget.sv > $(REPLAY_BUDGET)/build.log 2>&1
-	$(REPLAY_BUDGET)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.941 > $(REPLAY_BUDGET)/workload.log
+	  $(REPLAY_SOURCES) > $(REPLAY_BUDGET)/build.log 2>&1
+replay-budget: $(REPLAY_BENCH)
+	$(REPLAY_BENCH) +verilator+seed+1 +test=workload +period_ns=0.941 $(REPLAY_ARGS) > $(REPLAY_BUDGET)/workload.log
 	@grep -E "^(FIGURE|BUDGET)" $(REPLAY_BUDGET)/workload.log
 	@grep -q "^BUDGET window_cycles" $(REPLAY_BUDGET)/workload.log && grep -q "^BENCH PASS" $(REPLAY_BUDGET)/workload.log
+
+# Replay throughput on the workload run over seeds 1 to 24 and receive clock
+# offsets across +/-200 ppm at four phases, four runs at a time. It prints the
+# worst figure and fails if a run is under 3.5 or did not measure.
+replay-sweep: $(REPLAY_BENCH)
+	scripts/replay_sweep.py $(REPLAY_BENCH) $(BUILD)/replay_sweep
+
+# Runs of the top's bench too long for the sign-off's twelve, on port 0 with
+# its receive clock at 0 ppm: a held frame behind 32,968 later live frames,
+# then three held frames with copies queued behind them, each about 141,000
+# core cycles. Each run must end with BENCH PASS.
+BENCH_LONG := $(BUILD)/bench_long
+BENCH_LONG_BENCH := $(BENCH_LONG)/obj/bench
+BENCH_LONG_SOURCES = models/fakeram_256x128.v models/fakeregfile_64x64.v $(call rtl_files,lire_top) \
+  tb/lire_ref_pkg.sv tb/lire_tb.sv
+$(BENCH_LONG_BENCH): $(BENCH_LONG_SOURCES) designs/lire_top.json
+	@mkdir -p $(BENCH_LONG)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module lire_tb --Mdir $(BENCH_LONG)/obj -j 3 -o bench \
+	  $(BENCH_LONG_SOURCES) > $(BENCH_LONG)/build.log 2>&1 || { tail -20 $(BENCH_LONG)/build.log; exit 1; }
+bench-long: $(BENCH_LONG_BENCH)
+	@for test in hold_wrap hold_wrap_queue; do \
+	  $(BENCH_LONG_BENCH) +verilator+seed+1 +verilator+quiet +test=$$test +rx_ppm=0 +period_ns=0.941 \
+	    > $(BENCH_LONG)/$$test.log 2>&1; \
+	  grep -E "^(ERROR|test )" $(BENCH_LONG)/$$test.log; \
+	  grep -v "^- " $(BENCH_LONG)/$$test.log | tail -1 | grep -qx "BENCH PASS" || exit 1; \
+	done
 
 # OWN CHECKS
 # Four-state reset check of each level's netlist, and scan shift through
@@ -333,6 +363,22 @@ scan-shift-lire_top: $(BUILD)/lire_top/final.odb $(BUILD)/lire_port/final.odb
 	scripts/scan_shift.py lire_top --netlist $(BUILD)/lire_top/final.v \
 	  --partition-netlist $(BUILD)/lire_port/final.v
 scan-shift: scan-shift-lire_port scan-shift-lire_top
+
+# Core reset release in the RTL, with the rising edge of core_rst_n delayed by
+# one core cycle at each place where the pin enters the core_clk domain in
+# turn. The places are read from the elaborated design, and every port's
+# READ_STAMP must still match the top's TIME.
+RESET_SKEW := $(BUILD)/reset_skew
+reset-skew:
+	@mkdir -p $(RESET_SKEW)
+	scripts/reset_skew_places.py --build $(RESET_SKEW)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  --top-module lire_reset_skew_tb --Mdir $(RESET_SKEW)/obj -j 3 -o bench +incdir+$(RESET_SKEW) \
+	  models/fakeram_256x128.v models/fakeregfile_64x64.v $(call rtl_files,lire_top) tb/lire_reset_skew_tb.sv \
+	  > $(RESET_SKEW)/build.log 2>&1 || { tail -20 $(RESET_SKEW)/build.log; exit 1; }
+	$(RESET_SKEW)/obj/bench > $(RESET_SKEW)/bench.log
+	@grep -E "^(place|MISS|RESET SKEW)" $(RESET_SKEW)/bench.log
+	@grep -q "^RESET SKEW PASS" $(RESET_SKEW)/bench.log
 
 # The reset check must fail on a partition whose insert buffer head flag has
 # no reset, and name that flag behind insert_take.

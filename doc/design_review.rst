@@ -732,13 +732,18 @@ start.
      - Fix, or reason for none
      - Covered by
    * - T1
-     - The workload with only its seed changed reads 3.491 accesses per cycle
-       (seed 9), under the goal. Seed 1, which sign-off runs, reads 3.504.
+     - The workload with only its seed or receive clock offset changed reads
+       under the goal, 3.459 accesses per cycle at worst (seed 24, +200 ppm)
+       and under 3.5 in 212 of 576 runs. Seed 1, which sign-off runs, reads
+       3.504.
      - high
-     - None yet. The largest loss left on seed 9 is the manager loading the
-       next frame only once every read of the frame before is staged;
-       staging it earlier is the next attempt. Listed as open in the README.
-     - bench ``workload``, seeds 1 to 12 (review run)
+     - Each port staged one read per bank in word order, so a frame's last
+       four words waited for the grants of its first four. Loading the next
+       frame in the cycle of the last stage read 3.468 at worst, because that
+       wait is only 1.4% of port cycles. A second staged read per bank
+       (4a7763a) reads 3.557 at worst and 3.596 on average, none of the 576
+       runs under 3.5.
+     - ``make replay-sweep``
    * - T2
      - Both levels' outlines now miss their die-area goals, which were set
        for the RTL frozen before the change.

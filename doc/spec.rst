@@ -440,8 +440,9 @@ stalls. A word stored by port ``p`` in top cycle ``t`` goes to bank
 of a frame rotate over the banks. The frame's start bank goes into its
 descriptor.
 
-*Read staging.* Each port stages at most one read per bank, up to four words
-ahead of its prefetch. A bank offers its free cycles (those no store takes)
+*Read staging.* Each port stages at most two reads per bank, up to eight words
+ahead of its prefetch. The first of the two is offered, and the second moves
+up when it is taken. A bank offers its free cycles (those no store takes)
 round robin to the ports with a staged read for it. A port offered several
 banks in one cycle accepts one, since one read word a cycle reaches it, and
 only an accepted offer moves the bank's pointer. Offer, accept and pointer
@@ -483,16 +484,60 @@ therefore never refused, and a frame that finds no credit passes unimpaired.
 
 *Throughput.* Every stored word is read once, so in steady state a port's
 reads equal its stores. The four banks give 4 accesses a cycle, which allows
-stores of half a word per port and cycle. A workload that holds every other
-frame with a release of 1 on all four ports at line rate offers
-4 × (0.5 + 0.5) = 4.0 accesses a cycle. The requirement is 3.5, or 87.5% of the
-banks' cycles, and the staged reads are what let the arbiters fill the cycles
-that stores leave free.
+stores of half a word per port and cycle. The requirement is 3.5, or 87.5% of
+the banks' cycles, and the staged reads are what let the arbiters fill the
+cycles that stores leave free.
+
+The throughput workload is the testbench's ``workload`` run, set up as below
+on all four ports. The figure must reach 3.5 on every seed, with the receive
+clocks anywhere within ±200 ppm of ``core_clk`` and at any phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - Frames
+     - 256 bytes (8 words, ``empty`` 0), back to back unless the sender
+       pauses. Each frame is a type 3 control frame with probability 1/16 and
+       otherwise a DATA frame with the next sequence number.
+   * - Rules
+     - Rule 0 holds every second DATA frame of any class with a release of 1.
+       Rule 1 duplicates every type 3 frame.
+   * - Pacing
+     - Before each frame, the sender waits while 12 or more of the port's
+       stored frames are outstanding (stored and not yet sent again). At most
+       12 words are queued ahead of the receive pins when a frame is queued.
+   * - Latency probes
+     - Every 700 cycles the sender sends one type 5 frame of 12 to 200 bytes,
+       which no rule matches, and then nothing until the probe has left and
+       its ``READ_STAMP`` read has returned.
+   * - Receive clocks
+     - Any offset within ±200 ppm and any phase. The sign-off run has
+       +200 ppm on ports 0 and 2 and -200 ppm on ports 1 and 3.
+   * - Warm-up and window
+     - The window opens 400 cycles after traffic starts and lasts 9,000 core
+       cycles.
+   * - Figure
+     - The words of the stored frames that arrive in the window plus the words
+       of the stored frames sent again in it, divided by its cycles.
+
+With 1/16 of the frames duplicated, a port can take at most 16/17 of a word
+a cycle, of which 17/32 is stored. The transmit side therefore bounds the
+workload at 4 × (0.5 + 0.5) = 4.0 accesses a cycle, which leaves the banks no
+slack, so every removed frame that passes without a stored frame would leave
+one more frame waiting for good. The pacing keeps each port's backlog within
+its credits, so every outcome stays predictable, and a missed removed frame
+costs the time that its sender pauses. ``make replay-sweep`` runs the
+workload on seeds 1 to 24 at -200, -100, 0, +100 and +200 ppm on all four
+ports and at the sign-off run's offsets, each with the first receive clock
+edges moved by 0, 0.235, 0.47 and 0.705 ns (576 runs). It fails if any run
+reads under 3.5 or does not pass.
 
 *Loss budget.* We measured where the bank cycles go under the ``workload``
 run, with the bench's own counters in ``tb/lire_replay_budget.sv`` bound into
-the testbench (``make replay-budget``, seed 1, 9,000 cycles of the measuring
-window, 36,000 bank cycles). The first column is the design before the two
+the testbench (``make replay-budget``, seed 1, 36,000 bank cycles of the
+window). The first column is the design before the two
 changes above (commit 3f20be9), which reached 2.76 accesses a cycle. The
 second is the same run with both changes made on that commit.
 
@@ -541,9 +586,9 @@ the frame's span or because the port had no stored frame. Every miss found the
 due head incomplete. At 3f20be9 the slot sharing was the largest loss: the
 second frame's reads could not be granted until the first frame was being sent,
 and it was then seldom complete when the next removed frame came 16 cycles
-later. The workload paces each port on its backlog of stored frames, so a missed
-removed frame stops the port's input until the FIFO drains and a gap opens,
-which costs the stores and reads of that time.
+later. Because the workload paces each port on its outstanding stored frames,
+a missed removed frame stops the port's input until the FIFO drains and a gap
+opens, which costs the stores and reads of that time.
 
 We tried each change alone before keeping both. Cells are the synthesized
 counts of ``synth_stat.txt`` (the top's count includes its 20 memories and
@@ -588,16 +633,27 @@ four partitions).
      - 39,676
      - 37,796
 
-The kept design meets the 3.5 goal with 0.004 to spare on the bench's seed
-(seed 1). Over seeds 1 to 12 of the same workload the figure runs from
-3.491 (seed 9) to 3.517 (seed 3), with a mean of 3.506, so the goal is met on
-the sign-off seed and on the mean but not on every seed. On seed 9 the
-largest losses are bank cycles with nothing staged (0.256 a cycle), because
-the manager loads the next frame only once every read of the frame before
-is staged, and offers declined by a port that took another bank (0.251). The offers declined by a
-port that took another bank (0.266 a cycle) are the largest loss left. The
-two halves of slots cost 4,700 partition cells, of which 2,048 are the new slot
-flops. The top loses about 300 cells because its slot refill rule is gone. The
+With one staged read per bank the kept design read 3.504 on the sign-off run
+but missed the goal over the sweep. The worst of the 576 runs read 3.459
+(seed 24, +200 ppm on every port, first edges moved by 0.47 ns), the mean was
+3.504, and 212 runs read under 3.5. On that run, banks with no staged read
+cost 0.270 accesses a cycle and offers declined by a port that took another
+bank 0.268, and 245 of 1,724 removed frames (14.2%) passed empty, each with
+its due head incomplete. The port held its two frames in 93% of the port
+cycles, and in 62% the newer frame's reads were still being staged, since
+words 4 to 7 of a frame waited until words 0 to 3 were granted. A frame held
+back only because the reads of the frame before were not all staged was the
+case in 1.4% of the port cycles.
+
+We therefore give each bank a second staged read, so that all eight reads of
+a frame can wait at once. The sweep then reads 3.557 at worst and 3.596 on
+average, with no run under 3.5, and the sign-off run reads 3.601. On the run
+that was worst before (now 3.598), 90.8% of the removed frames carry a stored
+frame (85.8% before) and banks with no staged read cost 0.155 accesses a
+cycle. The second entry costs about 120 synthesized cells a manager.
+
+The two halves of slots cost 4,700 partition cells, of which 2,048 are the
+new slot flops. The top loses about 300 cells because its slot refill rule is gone. The
 kept design counts each word's age since its notice in three flops a slot
 instead of decoding the write pins in the start decision, which keeps the
 north inputs within two gate levels of a flop for 290 more cells.

@@ -76,6 +76,7 @@ package lire_ref_pkg;
   class ref_frame;
     byte unsigned bytes[$];
     bit error = 0;
+    int parity_word = -1;     // first word received with a lane parity error, where the test gives it
 
     function int length();
       return bytes.size();
@@ -251,6 +252,9 @@ package lire_ref_pkg;
     bit may_cut = 0;
     int cut_prefix = 0;       // fewest words before the all-zero end word
     int cut_event = 0;
+    bit received_error = 0;
+    bit parity_error = 0;
+    int parity_word = -1;
   endclass
 
   // PORT
@@ -315,7 +319,7 @@ package lire_ref_pkg;
 
       if (uncertain) begin
         if (f.length() >= 4 && f.frame_type() == TYPE_DATA) problem("uncertain DATA frame in the test plan");
-        if (parity_error || f.error) problem("uncertain frame with an error in the test plan");
+        if (f.error) problem("uncertain frame with a received error in the test plan");
       end else begin
         count(EVENT_RX_FRAMES);
         if (f.error) count(EVENT_RX_ERRORS);
@@ -344,7 +348,10 @@ package lire_ref_pkg;
           end
         end
       end
-      if (fired >= 0 && uncertain) problem("rule fired on an uncertain frame in the test plan");
+      // A frame cut by a stopped receive clock has had its first word read, so a corrupt rule is
+      // applied to it exactly as to a frame that arrives whole.
+      if (fired >= 0 && uncertain && !(may_cut && cut_prefix > 0 && rules[fired].action() == ACTION_CORRUPT))
+        problem("rule fired on an uncertain frame in the test plan");
 
       // Action
       if (fired >= 0) begin
@@ -410,6 +417,9 @@ package lire_ref_pkg;
         e.may_cut = may_cut;
         e.cut_prefix = cut_prefix;
         e.cut_event = cut_event;
+        e.received_error = f.error;
+        e.parity_error = parity_error;
+        e.parity_word = f.parity_word;
         live.push_back(e);
         foreach (stored[i]) begin
           if (stored[i].position < position) stored[i].later_processed++;
@@ -423,8 +433,9 @@ package lire_ref_pkg;
         if (!live[i].uncertain) begin
           if (live[i].frame.length() >= 4 && live[i].frame.frame_type() == TYPE_DATA)
             problem("DATA frame in flight at a receive reset in the test plan");
-          if (live[i].frame.error) problem("frame with an error in flight at a receive reset in the test plan");
+          if (live[i].received_error) problem("frame with a received error in flight at a receive reset in the test plan");
           counters[EVENT_RX_FRAMES] = counters[EVENT_RX_FRAMES] - 32'd1;
+          if (live[i].parity_error) counters[EVENT_PARITY_ERRORS] = counters[EVENT_PARITY_ERRORS] - 32'd1;
         end
         live[i].uncertain = 1;
         live[i].may_miss = 1;
@@ -447,7 +458,9 @@ package lire_ref_pkg;
       return 1;
     endfunction
 
-    function void live_left(ref_expect e, bit cut);
+    // A cut frame counts its parity error when the word that carried it was read, and the words
+    // read are those before the all-zero end word.
+    function void live_left(ref_expect e, bit cut, int words_read = 0);
       live_seen++;
       foreach (stored[i]) begin
         if (stored[i].position < e.position) stored[i].later_sent++;
@@ -456,6 +469,9 @@ package lire_ref_pkg;
       if (e.uncertain) begin
         count(EVENT_RX_FRAMES);
         if (cut) count(e.cut_event);
+        if (e.parity_error && cut && e.parity_word < 0)
+          problem("cut frame with a parity error in a word the test plan does not give");
+        else if (e.parity_error && (!cut || e.parity_word < words_read)) count(EVENT_PARITY_ERRORS);
       end
       if (cut) cut_seen++;
     endfunction
@@ -485,6 +501,19 @@ package lire_ref_pkg;
         return 1;
       end
 
+      // Stored frame behind the head, which breaks the store order
+      for (int i = 1; i < stored.size(); i++) begin
+        if (stored[i].frame.compare(f) < 0 && stored[i].frame.error == error) begin
+          problem($sformatf("stored frame (%s) left ahead of the frame stored before it (%s)", stored[i].frame.describe(),
+                            stored[i - 1].frame.describe()));
+          stored.delete(i);
+          count(EVENT_INSERTED);
+          outstanding--;
+          inserted_words += f.words();
+          return 1;
+        end
+      end
+
       // Live frames that may be lost or cut
       while (live.size() > 0) begin
         ref_expect e = live[0];
@@ -493,7 +522,7 @@ package lire_ref_pkg;
           return 0;
         end
         if (e.may_cut && is_cut(e, f, error)) begin
-          live_left(live.pop_front(), 1);
+          live_left(live.pop_front(), 1, f.words() - 1);
           return 0;
         end
         if (!e.may_miss) break;

@@ -299,13 +299,16 @@ module lire_tb;
     rx_cycle[p]++;
   endtask
 
-  // Each receive clock runs at 200 ppm from core_clk, fast on even ports and slow on odd ones, and
-  // its data changes 300 ps after the rising edge, inside the 110 to 470 ps window. A word that
-  // asks for a stop is captured by the next edge, and the edge after that comes late.
+  // Each receive clock runs at 200 ppm from core_clk, fast on even ports and slow on odd ones, unless
+  // +rx_ppm sets one offset for all four and +rx_phase_ns delays their first edges. Its data
+  // changes 300 ps after the rising edge, inside the 110 to 470 ps window. A word that asks for a
+  // stop is captured by the next edge, and the edge after that comes late.
   for (genvar p = 0; p < 4; p++) begin : receive_port
     initial begin
       realtime next_edge;
       real period;
+      real offset_ppm;
+      real phase;
       int stop_now;
       rx_fclk[p] = 0;
       rx_data[p] = '0;
@@ -315,8 +318,12 @@ module lire_tb;
       rx_empty[p] = '0;
       rx_error[p] = 0;
       #0.01;
-      period = core_period * ((p % 2 == 0) ? 1.0 - 200.0e-6 : 1.0 + 200.0e-6);
-      next_edge = 0.2 + 0.23 * p;
+      offset_ppm = (p % 2 == 0) ? 200.0 : -200.0;
+      void'($value$plusargs("rx_ppm=%f", offset_ppm));
+      phase = 0.0;
+      void'($value$plusargs("rx_phase_ns=%f", phase));
+      period = core_period * (1.0 - offset_ppm / 1.0e6);
+      next_edge = 0.2 + 0.23 * p + phase;
       stop_now = 0;
       forever begin
         #(next_edge - $realtime);
@@ -434,11 +441,23 @@ module lire_tb;
   int unsigned insert_edge_before[4] = '{default: '0};  // and of the one before it
   int tx_frame_limit = 4096;                       // bytes before a frame counts as endless
 
+  // Stored frames whose launch edges a test checks
+  class watch_item;
+    ref_frame frame;
+    bit duplicate = 0;
+    int unsigned edges[$];
+  endclass
+
+  watch_item watched[4][$];
+
   task automatic transmit_frame(int p, logic error);
     ref_frame f = new;
     bit inserted = 0;
     f.bytes = tx_bytes[p];
     f.error = error;
+    foreach (watched[p][i]) begin
+      if (watched[p][i].frame.compare(f) < 0) watched[p][i].edges.push_back(tx_start_edge[p]);
+    end
     inserted = model.observe(p, f, error);
     if (inserted && measuring) window_inserted_words += f.words();
     if (inserted) begin
@@ -1314,6 +1333,169 @@ module lire_tb;
         fail($sformatf("port %0d: second held frame launched %0d cycles after the first, expected %0d", p,
                        int'(insert_edge[p]) - int'(insert_edge_before[p]), STORE_MAX_WORDS));
     end
+
+    // Read gaps and removed frames' slots taken by consecutive stored frames, first a held frame of
+    // 60 bytes and one of 25 bytes ahead of dropped 1-word frames
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      set_rule(p, 0, ACTION_HOLD, 8'h80, 3'b000, 16'h0000, 16'hFFFF, 1, 1);
+      set_rule(p, 1, ACTION_DROP, 8'h40, 3'b000, 16'h0000, 16'hFFFF, 1);
+      set_rule(p, 2, ACTION_DUPLICATE, 8'h20, 3'b000, 16'h0000, 16'hFFFF, 1);
+    end
+    for (int p = 0; p < PORT_COUNT; p++) store_pair(p, 0, 60, 25, 1);
+    drain();
+    for (int p = 0; p < PORT_COUNT; p++) check_store_order(p, "held frames of 60 and 25 bytes");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      running++;
+      fork
+        automatic int q = p;
+        begin
+          store_order_sweep(q);
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
+    drain();
+    check_all_ports();
+    for (int p = 0; p < PORT_COUNT; p++) check_store_order(p, "gap and slot");
+  endtask
+
+  // STORE ORDER
+  task automatic watch(int p, ref_frame f, bit duplicate = 0);
+    watch_item item = new;
+    item.frame = f;
+    item.duplicate = duplicate;
+    watched[p].push_back(item);
+  endtask
+
+  // A duplicate's original leaves first, so its copy is the second sighting.
+  task automatic check_store_order(int p, string label);
+    int unsigned previous = 0;
+    int previous_index = -1;
+    foreach (watched[p][i]) begin
+      watch_item item = watched[p][i];
+      int expected = item.duplicate ? 2 : 1;
+      int unsigned launch = 0;
+      if (item.edges.size() != expected) begin
+        fail($sformatf("%s: port %0d stored frame %0d (%s) left the pins %0d times, expected %0d", label, p, i,
+                       item.frame.describe(), item.edges.size(), expected));
+        continue;
+      end
+      launch = item.edges[expected - 1];
+      if (previous_index >= 0 && launch <= previous)
+        fail($sformatf("%s: port %0d stored frame %0d (%s) launched at core edge %0d, ahead of stored frame %0d launched at %0d",
+                       label, p, i, item.frame.describe(), launch, previous_index, previous));
+      previous = launch;
+      previous_index = i;
+    end
+    watched[p].delete();
+  endtask
+
+  function automatic int bytes_in_words(int words);
+    return random_range((words > 1) ? BYTE_COUNT * (words - 1) + 1 : MIN_FRAME_BYTES, BYTE_COUNT * words);
+  endfunction
+
+  // Two stored frames due together ahead of dropped frames at line rate, the second short enough
+  // for their slots. A live DATA frame releases the holds.
+  task automatic store_pair(int p, bit duplicate, int first_bytes, int second_bytes, int drop_words,
+                            int idle_before = 0);
+    logic [2:0] code = duplicate ? 3'd5 : 3'd7;
+    ref_frame first = make_frame(first_bytes, code, 16'($urandom));
+    ref_frame second = make_frame(second_bytes, code, 16'($urandom));
+    watch(p, first, duplicate);
+    watch(p, second, duplicate);
+    send_frame(p, first);
+    send_frame(p, second);
+    send_frame(p, random_frame(p, 97, 128, 8'h01), idle_before);
+    repeat (12) send_frame(p, make_frame(bytes_in_words(drop_words), 3'd6, 16'($urandom)));
+    send_idle(p, 24);
+  endtask
+
+  // Duplicates stored back to back, long and short in turn, so that later pairs in the queue meet
+  // the same way as the head.
+  task automatic store_chain(int p, int long_words, int short_words, int drop_words);
+    for (int k = 0; k < 6; k++) begin
+      ref_frame f = make_frame(bytes_in_words((k % 2 == 0) ? long_words : short_words), 3'd5, 16'($urandom));
+      watch(p, f, 1);
+      send_frame(p, f);
+    end
+    repeat (20) send_frame(p, make_frame(bytes_in_words(drop_words), 3'd6, 16'($urandom)));
+    send_idle(p, 40);
+  endtask
+
+  // The first stored frame takes a read gap or a dropped frame's slots, and the second fits the
+  // dropped frames. A first frame of up to 3 words can still have its words in stages 1 to 3 when
+  // a dropped frame read before its gap reaches select, so those meet the dropped frames after 0 to
+  // 7 idle words, to move the gap through every offset, and longer ones after 0, 3 or 6. Each set
+  // of lengths is also sent as duplicates. The cases are dealt out over the four ports.
+  task automatic store_order_sweep(int p);
+    int index = 0;
+    for (int first = 1; first <= STORE_MAX_WORDS; first++) begin
+      for (int drop = 1; drop <= 3; drop++) begin
+        for (int second = 1; second <= drop; second++) begin
+          for (int variant = 0; variant < 9; variant++) begin
+            bit duplicate = variant == 8;
+            if (first > 3 && !duplicate && variant % 3 != 0) continue;
+            if (index % PORT_COUNT == p)
+              store_pair(p, duplicate, bytes_in_words(first), bytes_in_words(second), drop, duplicate ? 0 : variant);
+            index++;
+          end
+        end
+      end
+    end
+    store_chain(p, 2 + p, 1, 1);
+    store_chain(p, 3 + p, 1 + p % 2, 2);
+  endtask
+
+  // HOLD BEHIND A LONG LOAD
+  // Held frames on port 0 wait behind 32,968 later live frames of 4 words, more than 2^15. The FIFO
+  // never has room for a gap of their length under this load and nothing is removed, so they can
+  // leave only once the input is idle. With copies set, every 600th live frame is duplicated and
+  // its copy queues behind the holds.
+  task automatic test_hold_wrap(int held_count, bit copies);
+    int later_frames = 32968;
+    int stored_count = held_count;
+    int unsigned idle_edge = 0;
+    logic [31:0] inserted = '0;
+    logic [1:0] resp = '0;
+    bit done = 0;
+
+    set_rule(0, 0, ACTION_HOLD, 8'h80, 3'b000, 16'h0000, 16'hFFFF, 1, 1);
+    if (copies) set_rule(0, 1, ACTION_DUPLICATE, 8'h08, 3'b000, 16'h0000, 16'hFFFF, 1);
+    reg_write(port_addr(0, OFFSET_PORT_CTRL), 32'h1);
+    for (int k = 0; k < held_count; k++) begin
+      ref_frame f = make_frame(STORE_MAX_BYTES - 40 * k, 3'd7, 16'($urandom));
+      watch(0, f);
+      send_frame(0, f);
+    end
+
+    // One idle word in every 4,000
+    for (int i = 0; i < later_frames; i++) begin
+      bit copied = copies && i % 600 == 599;
+      ref_frame f = make_frame(128, copied ? 3'd3 : 3'd4, 16'($urandom));
+      if (copied) begin
+        watch(0, f, 1);
+        stored_count++;
+      end
+      send_frame(0, f, (i % 1000 == 999) ? 1 : 0);
+    end
+    while (rx_queue[0].size() > 0) @(posedge core_clk);
+    idle_edge = core_edge;
+    note($sformatf("%0d live frames sent behind %0d stored frames, input idle from here", later_frames, stored_count));
+
+    send_idle(0, 2000);
+    while (rx_queue[0].size() > 0) @(posedge core_clk);
+    axi_read(count_addr(0, EVENT_INSERTED), inserted, resp, done);
+    if (!done || resp !== RESP_OKAY || inserted !== 32'(stored_count))
+      fail($sformatf("port 0 inserted reads %0d (%b) after 2,000 idle cycles, expected %0d", inserted, resp, stored_count));
+    for (int k = 0; k < held_count; k++) begin
+      if (watched[0][k].edges.size() > 0)
+        note($sformatf("held frame %0d launched %0d core cycles after the input went idle", k,
+                       int'(watched[0][k].edges[0]) - int'(idle_edge)));
+    end
+    check_store_order(0, "hold behind a long load");
+    drain();
+    check_all_ports();
   endtask
 
   // Inserted frames are never matched again, even by rules that take retransmissions.
@@ -1559,6 +1741,80 @@ module lire_tb;
     end
   endtask
 
+  // CUT FRAMES
+  // The model is told which word carries the parity error, so that it can judge a cut frame.
+  task automatic send_bad_parity(int p, ref_frame f, int bad_word, int idle_after = 0, bit may_cut = 0,
+                                 int stop_word = -1, int stop_periods = 0);
+    f.parity_word = bad_word;
+    send_frame(p, f, idle_after, bad_word, may_cut, stop_word, stop_periods);
+  endtask
+
+  task automatic expect_count(int p, int c, int expected);
+    logic [31:0] value = '0;
+    logic [1:0] resp = '0;
+    bit done = 0;
+    axi_read(count_addr(p, c), value, resp, done);
+    if (!done || resp !== RESP_OKAY || value !== 32'(expected))
+      fail($sformatf("port %0d %s reads %0d, expected %0d", p, counter_names[c], value, expected));
+  endtask
+
+  // First core edge after the drive of the word at the head of a queue that held nothing else
+  task automatic first_word_driven(int p, output int unsigned driven);
+    int queued = rx_queue[p].size();
+    while (rx_queue[p].size() == queued) @(posedge core_clk);
+    driven = core_edge;
+  endtask
+
+  // Core edges from the drive of a frame's first word to its FIFO read, from the launch of a
+  // frame of the given length sent alone on an idle port
+  task automatic read_latency(int p, int length, output int latency);
+    ref_frame f = make_frame(length, 3'd4, 16'($urandom));
+    int unsigned driven = 0;
+    int cycles = 0;
+    latency = -1;
+    probe_edge[p] = -1;
+    probe_frame[p] = f;
+    send_frame(p, f);
+    first_word_driven(p, driven);
+    while (probe_edge[p] < 0 && cycles < 200) begin
+      wait_core(1);
+      cycles++;
+    end
+    probe_frame[p] = null;
+    if (probe_edge[p] < 0) fail($sformatf("port %0d: the frame that times the receive reset never left", p));
+    else latency = probe_edge[p] - (PIPE_STAGES - 1) - int'(driven);
+  endtask
+
+  // A 10-word frame whose receive reset falls once the core side has begun to read it and rises
+  // 20 cycles later. It must end with an all-zero end word with error. The core side starts a
+  // frame only once several of its words are in the FIFO, so after four reads the receive side
+  // has written all ten and a reset would cut nothing. The reset falls after the first read
+  // instead, when the words up to the bad one are in the FIFO and the last two are not.
+  task automatic rx_reset_cut(int p, int bad_word);
+    ref_frame f = make_frame(316, 3'd4, 16'($urandom));
+    longint cuts = model.ports[p].cut_seen;
+    int unsigned driven = 0;
+    int latency = 0;
+
+    wait_core(20);
+    read_latency(p, f.length(), latency);
+    if (latency < 0) return;
+    wait_core(20);
+    send_bad_parity(p, f, bad_word);
+    first_word_driven(p, driven);
+    while (core_edge < driven + latency) @(posedge core_clk);
+    start_rx_reset(p);
+    wait_core(20);
+    end_rx_reset(p);
+
+    // Next frame after both sides are out of reset
+    send_idle(p, 40);
+    send_frame(p, make_frame(100, 3'd3, 16'($urandom)), 1);
+    drain();
+    if (model.ports[p].cut_seen != cuts + 1)
+      fail($sformatf("port %0d: the frame read at the receive reset did not end with an all-zero end word with error", p));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value = '0;
     logic [1:0] resp = '0;
@@ -1704,6 +1960,26 @@ module lire_tb;
       for (int p = 0; p < PORT_COUNT; p++) send_frame(p, make_frame(60, 3'd3, 16'($urandom)), 1);
     end
     drain();
+    check_all_ports();
+
+    // Frames cut by a receive reset, first with a parity error in a word that was read and no
+    // rules, then under a corrupt rule with restamp that must leave the all-zero end word alone
+    note("frames cut by a receive reset");
+    clear_counters();
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      clear_rule(p, 0);
+      clear_rule(p, 1);
+      rx_reset_cut(p, 3);
+      expect_count(p, EVENT_PARITY_ERRORS, 1);
+      expect_count(p, EVENT_RX_ERRORS, 1);
+      expect_count(p, EVENT_FCS_ERRORS, 1);
+
+      set_rule(p, 0, ACTION_CORRUPT, 8'hFF, 3'b111, 16'h0000, 16'hFFFF, 1, 1, 1, 1633, 7, 32'hD886_0DE1);
+      rx_reset_cut(p, -1);
+      expect_count(p, EVENT_RX_ERRORS, 2);
+      expect_count(p, EVENT_FCS_ERRORS, 2);
+      clear_rule(p, 0);
+    end
     check_all_ports();
   endtask
 
@@ -1941,7 +2217,7 @@ module lire_tb;
     longint cuts = model.ports[p].cut_seen;
     for (int i = 0; i < 12; i++) send_frame(p, make_frame(random_range(12, 32), 3'd4, 16'(i)));
     while (model.ports[p].cut_seen == cuts && sent < 1300) begin
-      send_frame(p, make_frame(608, 3'd3, 16'($urandom)), 0, -1, 1);
+      send_bad_parity(p, make_frame(608, 3'd3, 16'($urandom)), 0, 0, 1);
       sent++;
     end
     if (model.ports[p].cut_seen == cuts) fail($sformatf("port %0d: no FIFO overflow without idle words", p));
@@ -2024,8 +2300,43 @@ module lire_tb;
     end
     clear_counters();
 
+    // Frames cut by a stopped receive clock, each with a parity error in a word that is read. The
+    // clock stops after word 8 of 13, and right after the end word of a 10-word frame, which then
+    // runs dry. Ports 2 and 3 corrupt every frame with a restamp that must leave the all-zero end
+    // words alone.
+    for (int p = 2; p < PORT_COUNT; p++)
+      set_rule(p, 0, ACTION_CORRUPT, 8'hFF, 3'b111, 16'h0000, 16'hFFFF, 1, 1, 1, 1633, 7, 32'hD886_0DE1);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      running++;
+      fork
+        automatic int q = p;
+        begin
+          send_idle(q, 20);
+          send_bad_parity(q, make_frame(400, 3'd3, 16'($urandom)), 2, 0, 0, 8, 40);
+          send_frame(q, make_frame(70, 3'd4, 16'($urandom)), 1);
+          send_bad_parity(q, make_frame(316, 3'd4, 16'($urandom)), 3, 0, 0, 9, 40);
+          send_frame(q, make_frame(70, 3'd3, 16'($urandom)), 1);
+          running--;
+        end
+      join_none
+    end
+    wait (running == 0);
+    drain();
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      if (model.ports[p].cut_seen != 3)
+        fail($sformatf("port %0d: %0d of the 2 frames in flight when the receive clock stopped were cut", p,
+                       model.ports[p].cut_seen - 1));
+      expect_count(p, EVENT_PARITY_ERRORS, 2);
+      expect_count(p, EVENT_RX_ERRORS, 2);
+      expect_count(p, EVENT_FCS_ERRORS, 2);
+    end
+    check_all_ports();
+    for (int p = 2; p < PORT_COUNT; p++) set_rule(p, 0, ACTION_DROP, 8'h20, 3'b000, 16'h0000, 16'hFFFF, 1);
+    clear_counters();
+
     // FIFO overflow: duplicates of short frames raise the FIFO fill, then a sender on a fast
-    // receive clock breaks the idle-word rule until a frame is cut.
+    // receive clock breaks the idle-word rule until a frame is cut. Each long frame has a parity
+    // error in its first word, which the cut frame counts too.
     for (int p = 0; p < PORT_COUNT; p += 2) begin
       clear_rule(p, 0);
       set_rule(p, 1, ACTION_DUPLICATE, 8'h10, 3'b000, 16'h0000, 16'h000F, 1);
@@ -2114,8 +2425,10 @@ module lire_tb;
     case (test_name)
       "framing", "axi": limit_cycles = 40000;
       "rules": limit_cycles = 36000;
-      "workload", "hold_dup": limit_cycles = 30000;
+      "workload": limit_cycles = 30000;
+      "hold_dup": limit_cycles = 45000;
       "resets": limit_cycles = 24000;
+      "hold_wrap", "hold_wrap_queue": limit_cycles = 300000;
       default: limit_cycles = 16000;
     endcase
     power_on_reset();
@@ -2132,6 +2445,8 @@ module lire_tb;
       "axi": test_axi();
       "workload": test_workload();
       "framing": test_framing();
+      "hold_wrap": test_hold_wrap(1, 0);
+      "hold_wrap_queue": test_hold_wrap(3, 1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_model();

@@ -42,7 +42,7 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
-| Replay buffer throughput | at least 3.5 accesses per cycle | 3.504 (2.76 before the insert buffer change) | bench `workload`, the insert buffer change on 3f20be9 |
+| Replay buffer throughput | at least 3.5 accesses per cycle on every seed, within +/-200 ppm | 3.557 worst of 576 workload runs, mean 3.596, none under 3.5 (seed 1 at +200 ppm on every port); the sign-off run 3.601. One staged read per bank read 3.459 at worst, with 212 runs under 3.5 | `make replay-sweep`, 4a7763a |
 | Bench runs | all pass | 12 of 12 pass; gate-level runs 25 of 25 on both partition netlists | sign-off bench and gatesim, `port-route-2` |
 | Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | sign-off coverage, b5fb78b |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 28 of 30, 18 of 20 (partition draw) | sign-off mutants, b5fb78b and `port-route-1` |
@@ -123,12 +123,14 @@ package `rumur`.
 | `make layout-lire_port`, `make layout-lire_top` | One level from synthesis to GDS |
 | `make place-lire_port`, `make place-lire_top` | Synthesis through the early global route of one level |
 | `make -k signoff` | Both levels to GDS, the sign-off command on each, and the checks below |
-| `make xcheck`, `make scan-shift`, `make flat-timing`, `make targets` | The project's own checks (see below) |
+| `make xcheck`, `make scan-shift`, `make flat-timing`, `make targets`, `make reset-skew` | The project's own checks (see below) |
+| `make bench-long` | The top's bench on runs too long for the sign-off's twelve: a held frame, and held frames with copies queued behind them, waiting behind about 33,000 later live frames |
 | `make chip-pins`, `make floorplan-images` | The top's pin document, and pictures of each level's placement, clock tree and global route in `runs/img/` |
 | `make model` | Both Murphi models |
 | `make handoff` | The integration views of both levels in `build/handoff/` with their manifest (see *Integration notes*), and the sign-off timing table |
 | `make timing-table` | The sign-off timing table alone |
-| `make replay-budget` | The workload run with counters of where the replay buffer's bank cycles go |
+| `make replay-budget` | The workload run with counters of where the replay buffer's bank cycles go (`REPLAY_ARGS` adds plusargs, such as `+seed=24 +rx_ppm=200`) |
+| `make replay-sweep` | The workload run on seeds 1 to 24 at receive clock offsets across +/-200 ppm and four phases, failing on any run under 3.5 accesses per cycle |
 
 Each stage saves a database under `build/LEVEL/` and runs again only when
 the content of its inputs changes, the tools' versions included. Each stage
@@ -141,7 +143,9 @@ partition routes.
 the top and the coverage check on the partition, the partition's flow
 through global placement with its constraint, macro and supply checks, the
 floorplan check and its failing case, `signoff run --early` on both levels,
-and the four-state reset check with its failing case.
+the four-state reset check with its failing case, and the reset skew check.
+`make bench-long` (about ten minutes, most of it the Verilator build) runs in
+`make signoff` only.
 
 ### Own checks
 
@@ -159,6 +163,7 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 | `scripts/flat_timing.tcl` | flat timing of the four partitions in the top: the per-instance port budget table |
 | `scripts/port_margins.tcl` | the margins of each placed port's source-synchronous interfaces and the outside budgets, each confirmed by timing the moved design |
 | `scripts/targets.tcl` | starting utilization and SLVT share |
+| `scripts/reset_skew_places.py`, `tb/lire_reset_skew_tb.sv` | every place where `core_rst_n` enters a `core_clk` reset synchronizer, found in the RTL; with the pin's rise delayed by one core cycle at each place in turn, every port's `READ_STAMP` must agree with the top's `TIME`. It failed at all five places of 9621484 |
 | `scripts/model_check.tcl` | the top's timing model against flat timing of the same database, port by port at each corner |
 | `scripts/spare_cells.tcl` | the spare-cell list of each level, which must not be empty |
 | `scripts/timing_table.py` | every mode and corner present in the sign-off reports, read into the timing table |
@@ -230,11 +235,9 @@ causes read from its reports:
   a flow margin that sign-off does not read, for the view's one arc per
   output, which takes the latest path.
 
-- Replay throughput: 3.504 accesses per cycle on the workload's sign-off
-  seed, with a thin margin. The same workload reads 3.491 on seed 9 and
-  3.517 on seed 3 (mean 3.506 over seeds 1 to 12). The next loss to remove
-  is the manager waiting for every read of a frame to be staged before it
-  loads the next (design review T1).
+- Replay throughput meets 3.5 over the sweep with a margin of 0.057 at
+  worst. The protocol model of the replay pipeline (`model/replay.m`) still
+  stages one read per bank and was not run on the two staged reads.
 - Outlines: the insert buffer of two frames took the partition to 39,676
   synthesized cells. Its 58% outline is 130 x 107.73 um (14,005 um2) and
   the top's 52% outline 560 x 298.35 um (167,076 um2), against die-area
