@@ -1219,6 +1219,7 @@ module lire_tb;
 
   task automatic test_hold_dup();
     int backlog_phase_b = 0;
+    int long_releases[3] = '{255, 200, 130};
 
     // Full load with holds, duplicates and over-long frames
     for (int p = 0; p < PORT_COUNT; p++) begin
@@ -1358,6 +1359,31 @@ module lire_tb;
     drain();
     check_all_ports();
     for (int p = 0; p < PORT_COUNT; p++) check_store_order(p, "gap and slot");
+
+    // Long releases with no store behind them
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      clear_rule(p, 1);
+      clear_rule(p, 2);
+    end
+    foreach (long_releases[k]) begin
+      for (int p = 0; p < PORT_COUNT; p++)
+        set_rule(p, 0, ACTION_HOLD, 8'h80, 3'b000, 16'h0000, 16'hFFFF, 1, long_releases[k]);
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        running++;
+        fork
+          automatic int q = p;
+          automatic int release_count = long_releases[k];
+          begin
+            long_release(q, release_count);
+            running--;
+          end
+        join_none
+      end
+      wait (running == 0);
+      drain();
+      for (int p = 0; p < PORT_COUNT; p++) check_long_release(p, long_releases[k]);
+    end
+    check_all_ports();
   endtask
 
   // STORE ORDER
@@ -1445,6 +1471,54 @@ module lire_tb;
     end
     store_chain(p, 2 + p, 1, 1);
     store_chain(p, 3 + p, 1 + p % 2, 2);
+  endtask
+
+  // LONG RELEASE
+  // The held frame is stored whole before the first later live frame is counted, and no store
+  // follows, so the sent count has to keep counting up to release_count after the store. Each
+  // later frame is one word with three idle words behind it, so a read gap is free as soon as the
+  // held frame is due.
+  localparam int RELEASE_SLACK = 4;   // later live frames that may still go ahead of a due frame
+
+  task automatic long_release(int p, int release_count);
+    ref_frame held = make_frame(random_range(16, STORE_MAX_BYTES), 3'd7, 16'($urandom));
+
+    watch(p, held);
+    send_frame(p, held, 16);
+    for (int i = 1; i <= release_count + RELEASE_SLACK; i++) begin
+      ref_frame f = make_frame(random_range(16, BYTE_COUNT), 3'd4, 16'($urandom));
+      if (i == release_count || i == release_count + RELEASE_SLACK) watch(p, f);
+      send_frame(p, f, 3);
+    end
+  endtask
+
+  task automatic check_long_release(int p, int release_count);
+    string label = $sformatf("port %0d hold with release %0d", p, release_count);
+    int unsigned launch = 0;
+    int unsigned due = 0;
+    int unsigned late = 0;
+
+    foreach (watched[p][i]) begin
+      if (watched[p][i].edges.size() != 1)
+        fail($sformatf("%s: watched frame %0d (%s) left the pins %0d times, expected once", label, i,
+                       watched[p][i].frame.describe(), watched[p][i].edges.size()));
+    end
+    if (watched[p].size() == 3 && watched[p][0].edges.size() == 1 && watched[p][1].edges.size() == 1 &&
+        watched[p][2].edges.size() == 1) begin
+      launch = watched[p][0].edges[0];
+      due = watched[p][1].edges[0];
+      late = watched[p][2].edges[0];
+      if (launch <= due)
+        fail($sformatf("%s: held frame launched at core edge %0d, not after later live frame %0d at %0d", label,
+                       launch, release_count, due));
+      else if (launch >= late)
+        fail($sformatf("%s: held frame launched at core edge %0d, after later live frame %0d at %0d", label,
+                       launch, release_count + RELEASE_SLACK, late));
+      else
+        note($sformatf("%s: held frame launched %0d core cycles after later live frame %0d", label,
+                       launch - due, release_count));
+    end
+    watched[p].delete();
   endtask
 
   // HOLD BEHIND A LONG LOAD
@@ -2426,7 +2500,7 @@ module lire_tb;
       "framing", "axi": limit_cycles = 40000;
       "rules": limit_cycles = 36000;
       "workload": limit_cycles = 30000;
-      "hold_dup": limit_cycles = 45000;
+      "hold_dup": limit_cycles = 56000;
       "resets": limit_cycles = 24000;
       "hold_wrap", "hold_wrap_queue": limit_cycles = 300000;
       default: limit_cycles = 16000;
