@@ -636,9 +636,10 @@ made yet, the last column says so.
        against 707.3 ps. The rule also left uncut a leaf of two spare flops
        72 um apart, whose far flop read 70.1 ps of clock-pin slew at TT
        against 60 ps (``spare_43_sdfh_0``): sign-off's clocks check failed
-       there. Open: a leaf of spare flops only may be cut to one register a
-       part.
-     - ``tree-trial-13``, ``clean-signoff-2``
+       there. A leaf of spare flops only is now cut to one register a part,
+       since no data path starts or ends at them: three such leaves were cut
+       in ``top-route-14``'s tree stage. Open: its routed clock slew.
+     - ``tree-trial-13``, ``clean-signoff-2``, ``top-route-14``
    * - C25
      - tx_fclk sits 10.6 ps early of the eye centre at FF at ``u_port1``
        (``top-route-12``, flat), against +/-10 ps, while it is +6.1 ps at SS:

@@ -381,3 +381,23 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router violations
      - 8,747 partition, 9,085 top
+   * - `port-route-10 <port-route-10.rst>`_
+     - 844cc87, clean clone, empty build folder
+     - lire_port
+     - sign-off with ``--record``
+     - +30.2
+     - 0
+     - +5.6 FF (func), +7.7 FF (shift)
+     - 0
+     - clean (sign-off), 0 router violations
+     - 8,757
+   * - `top-route-14 <top-route-14.rst>`_
+     - 45049a9 (RTL of 4a7763a), on ``port-route-10``
+     - lire_top
+     - route stage, stopped in its hold repair
+     - +25.1 at global route after repair (flow estimate)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read

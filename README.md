@@ -15,23 +15,23 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
 ![Top after routing](runs/img/lire_top_routed_12.png)
 
-**The design is not signed off.** The build of record is now
-`clean-signoff-2`: `make signoff` from a clean checkout of f44d68b with an
-empty build folder, run as one command. The partition reads SIGNOFF OPEN on
-its die-area goal alone, as `port-route-9` did. The top meets setup and hold
-in both modes at SS, TT and FF (the slack check passes 42 of 42 items; the
-clean build of 181350e, `clean-signoff-1`, missed hold at FF in both modes),
-and reads **SIGNOFF FAIL** on two checks: clock-pin slew at two pins of a
-leaf that holds two spare flops 72 um apart (70.1 ps against 60 ps at TT),
-and the record check, on the top's cell area (9,084.5 um2 against the 8,884
-recorded for `top-route-12`, beyond 2%). Both are on the pending list now.
-Open besides: signal slew (8 pins at SS against 27 in `top-route-12`), the
-partition's level and the die-area goals. A second build of the same commit
-in another folder gave byte-equal files at every stage of both levels up to
-the route stage (design review C10); the route, ECO and final stages were
-run once. Release 1.0 is not made. Flat figures (clock targets, tx_fclk
-centring) are those of `top-route-12` with `port-route-9` unless a row
-names `clean-signoff-2`.
+**The design is not signed off.** The RTL changed at 844cc87 (five faults
+mended) and 4a7763a (two staged reads per replay bank), so the design was
+laid out again. The partition of the present RTL is `port-route-10`, built
+from an empty folder in a clean clone of 844cc87: it reads SIGNOFF OPEN on
+its die-area goal alone, as before, with setup +30.2 ps at SS and hold met
+in both modes at every corner, and its figures are recorded. The top of the
+present RTL (`top-route-14`, on `port-route-10`) reached the route stage:
+its tree stage cut the spare-flop leaves and fed the far fab_clk branch
+through repeaters, and its global route had no overflow with setup at
++25.1 ps after repair on the flow's estimate, but the run was stopped in
+the route stage's hold repair and has no sign-off. Until it is routed and
+signed off, the top's layout figures below are those of `clean-signoff-2`
+(f44d68b, the RTL before both changes), which read **SIGNOFF FAIL** on
+clock-pin slew at a leaf of two spare flops (70.1 ps at TT) and on the
+record check (cell area), with slack passing at every corner in both modes.
+Release 1.0 is not made. Rows that name `clean-signoff-2` or an earlier run
+describe that earlier RTL.
 
 ## Targets and measured results
 
@@ -43,21 +43,21 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
 | Replay buffer throughput | at least 3.5 accesses per cycle on every seed, within +/-200 ppm | 3.557 worst of 576 workload runs, mean 3.596, none under 3.5 (seed 1 at +200 ppm on every port); the sign-off run 3.601. One staged read per bank read 3.459 at worst, with 212 runs under 3.5 | `make replay-sweep`, 4a7763a |
-| Bench runs | all pass | 12 of 12 pass; gate-level runs 25 of 25 on both partition netlists | sign-off bench and gatesim, `port-route-2` |
-| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | sign-off coverage, b5fb78b |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (top draw); 28 of 30, 18 of 20 (partition draw) | sign-off mutants, b5fb78b and `port-route-1` |
+| Bench runs | all pass | 12 of 12 pass (13.6 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on bd51464; partition sign-off of `port-route-10` |
+| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | `port-route-10` sign-off; `make ci` on bd51464 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on bd51464; `port-route-10` sign-off |
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 3.3 M and 0.6 M states in two cut-down runs, with the two halves of insert slots and the early start) | `make model` on three threads, the insert buffer change on 3f20be9 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
-| Partition setup, func | 0 ps | +31.3 ps at SS (`port-route-9`: +14.9 ps) | `clean-signoff-2` sign-off, f44d68b |
-| Partition hold, func | 0 ps | +13.5 ps SS, +11.0 ps TT, +4.0 ps FF (`port-route-9`: +24.4, +13.9 and +4.7 ps) | `clean-signoff-2` sign-off |
-| Partition hold, shift | 0 ps | +10.9 ps SS, +9.6 ps TT, +6.9 ps FF (`port-route-6`: -15.9 ps SS, -3.8 ps TT on scan_in[0]) | `clean-signoff-2` sign-off |
-| Partition clock slew | 60 ps | 53.6 ps (`port-route-9`: 50.9 ps) | `clean-signoff-2` sign-off |
-| Partition signal slew | 320 ps | 0 pins over, worst 283 ps at SS (`port-route-4`: 5 pins at 331 ps) | `port-route-6` |
-| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-4` |
-| Partition static IR drop | 1.0% | 0.27% VDD | `clean-signoff-2` |
-| Partition power | | 23.45 mW on the workload (20.06 mW before the two-frame insert buffer) | `clean-signoff-2` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (26 checks pass; the die-area goal pending); the record check passes against `port-route-9`'s figures | `clean-signoff-2` (`port-route-9` the same) |
+| Partition setup, func | 0 ps | +30.2 ps at SS, +102.0 ps TT, +107.4 ps FF (`clean-signoff-2`: +31.3 ps at SS) | `port-route-10` sign-off, 844cc87 |
+| Partition hold, func | 0 ps | +26.5 ps SS, +16.1 ps TT, +5.6 ps FF (`clean-signoff-2`: +13.5, +11.0 and +4.0 ps) | `port-route-10` sign-off |
+| Partition hold, shift | 0 ps | +15.5 ps SS, +16.1 ps TT, +7.7 ps FF (`clean-signoff-2`: +10.9, +9.6 and +6.9 ps) | `port-route-10` sign-off |
+| Partition clock slew | 60 ps | 57.6 ps at TT (`clean-signoff-2`: 53.6 ps) | `port-route-10` sign-off |
+| Partition signal slew | 320 ps | 0 pins over, worst 281 ps at SS (`port-route-4`: 5 pins at 331 ps) | `port-route-10` sign-off |
+| Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-10` sign-off |
+| Partition static IR drop | 1.0% | 0.27% VDD | `port-route-10` sign-off |
+| Partition power | | 23.78 mW on the workload (23.45 mW in `clean-signoff-2`) | `port-route-10` sign-off |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass; the die-area goal pending); run with `--record`, so the record check wrote the figures and compared none | `port-route-10` (`clean-signoff-2` the same, its record check passing) |
 | Top detailed route | 0 violations | 0 on twelve threads (route stage 7,374 s with global route and an hour of hold repair, peak 35.4 GB) | `clean-signoff-2` |
 | Top setup, func | 0 ps | +23.4 ps at SS, +120.6 ps TT, +117.7 ps FF (`top-route-12`: +27.8 ps at SS) | `clean-signoff-2` sign-off |
 | Top output setup, func | 0 ps | met at SS, TT and FF (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-12` sign-off |
@@ -86,7 +86,7 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the synthesized netlists of both levels, unchanged since `top-route-11` and `port-route-9` |
 | Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`, `top-route-11` after 9 extra iterations, `top-route-12` after 10) | see records |
 | Rebuild from a clean checkout | `make signoff` reproduces the figures | a second build of f44d68b in another folder gave byte-equal files at every stage of both levels up to the route stage; route, ECO and final were run once, so the README's figures are one build's (`clean-signoff-1` on 181350e did not reproduce `top-route-12`) | `clean-signoff-2`, f44d68b |
-| Size | about 114,000 cells | **about 196,700 synthesized and 263,577 placed** (4 x 39,676 + 38,044; 4 x 48,781 + 68,453) | synthesis and sign-off, `clean-signoff-2` |
+| Size | about 114,000 cells | **about 198,300 synthesized** (4 x 39,755 + 39,256 at 844cc87 and 4a7763a); placed, `clean-signoff-2`'s 263,577 on the earlier RTL | synthesis of `port-route-10` and `top-route-14` |
 
 ## Documents
 
@@ -171,10 +171,16 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 ## What is open
 
 `signoff/pending` lists every check that does not pass, with its figure.
-The last sign-off of each level is `port-route-9` (the partition, SIGNOFF
-OPEN with the die-area goal its one pending row) and `top-route-12` (the top
-on it, routed clean). The top's rows give `top-route-12`'s figures and the
-causes read from its reports:
+The last sign-off of the partition is `port-route-10` on the present RTL
+(SIGNOFF OPEN, the die-area goal its one pending row). The top of the
+present RTL has no sign-off yet (`top-route-14` was stopped in its route
+stage), so the top's rows give `clean-signoff-2`'s figures, on the RTL
+before 844cc87, and the causes read from its reports:
+
+- The top of the present RTL is to be routed and signed off, with the own
+  checks that read it (flat timing, port margins, targets, the top's
+  four-state and scan shift checks). The route stage restarts from the
+  saved tree-stage databases of `top-route-14`.
 
 - Repeatability: `clean-signoff-1` (181350e) parted from `port-route-9` at
   the partition's repair stage. The cause was `optimize_mirroring`, which
@@ -192,13 +198,18 @@ causes read from its reports:
   corner.
 - Clock-pin slew at the top (`clean-signoff-2`): 70.1 ps at TT at two pins
   of one leaf that holds two spare flops 72 um apart, which the leaf split
-  that keeps three registers to a part (C24) no longer cuts. A leaf of
-  spare flops only can be cut to one register a part; that is next.
+  that keeps three registers to a part (C24) did not cut. The tree stage now
+  cuts a leaf of spare flops only to one register a part; in `top-route-14`
+  it cut three such leaves of two flops about 71 um apart (`FLW-0150`). Not
+  yet routed or signed off.
 - Signal slew: 8 pins over at SS, 4 at TT and 4 at FF in `clean-signoff-2`,
   worst 0.462 ns at the inputs of one fab_clk branch's level-1 buffers, fed
-  over a 280 um wire since the tree stage moves the branch's root buffer to
-  the select when it merges the tree builder's clone of it back; the other
+  over a 280 um wire since the tree stage moved the branch's root buffer to
+  the select when it merged the tree builder's clone of it back; the other
   six are single pins, one of them a clock gate's test enable on scan_en.
+  The tree stage now leaves the root at its level-1 buffers and feeds it
+  from the select through a repeater every 100 um (`top-route-14`: 281.0 um
+  through three buffers, `FLW-0058`), not yet routed or signed off.
   Before: 27 pins over at SS, 8 at TT and 5 at FF, worst 0.444 ns in
   `top-route-12` (13, 2 and 1 in `top-route-11`). `top-route-12` tried a wire limit of 150 um in
   the tree stage's repair (design review C22); the misses sit on nets of 63
@@ -214,11 +225,11 @@ causes read from its reports:
   track assignment down to the touched nets, but its first pass still
   walked the whole die. Before routing the estimate does not single the
   nets out (9,632 nets of 60 um or more at the tree stage).
-- tx_fclk centring at `u_port1` reads -10.6 ps at FF against +/-10 ps (+6.1
-  ps at SS, -6.4 ps at TT). Its offset moves 16.7 ps from SS to FF, which
-  leaves a fixed trim 3.3 ps of room. Flavour trims of `u_port1`'s 273 port
-  buffers, timed flat (`tx-trim-1`), move the offset at SS about three
-  times as far as at FF, so none centres it at all three corners (C25).
+- tx_fclk centring met +/-10 ps at every instance and corner in
+  `clean-signoff-2`, with `u_port1` at -9.8 ps at FF, a margin that nothing
+  in the flow holds (`top-route-12`: -10.6 ps, a miss). Flavour trims of
+  `u_port1`'s 273 port buffers, timed flat (`tx-trim-1`), move the offset at
+  SS about three times as far as at FF (C25).
 - Clock targets, flat at SS: core_clk insertion 707.3 ps against 595 with
   217.6 ps of skew (641.9 and 150.2 ps in `top-route-11`), fab_clk 462.6 ps
   with 103.9 ps of skew. The leaf split that met clock-pin slew (C21) also
@@ -279,26 +290,37 @@ causes read from its reports:
   layout: setup, shift hold at scan inputs, and at the top the port
   registers' clock balance (`flow/eco_clock.tcl`, core_clk) and functional
   slew and hold (`flow/eco_func.tcl`).
-- A due frame can turn not due after waiting behind 32,768 sent live frames
-  (design review T4), derived and not simulated.
-- The design is about 73% larger than planned (about 196,700 synthesized
-  cells, 262,280 placed), with `RULE_COUNT` at 4, the least the requirements accept.
-- Three mutants survive in the top's draw: `ack_ahead[8]` in the retry
+- The design is about 74% larger than planned (about 198,300 synthesized
+  cells on the present RTL; 263,577 placed in `clean-signoff-2`), with
+  `RULE_COUNT` at 4, the least the requirements accept.
+- Four mutants survive in the top's draw (`make ci` on 45049a9): `ack_ahead[8]` in the retry
   window is redundant when the acknowledgement equals the next sequence
   number, the descriptor register file's write enable stuck at 1 writes only
-  free slots while at most 62 descriptors are held, and a counter's bit 27
-  needs 2^27 events. Both bars pass.
-- `make ci` passed on a clean clone of 54ebe52 with an empty HOME in
-  1,012 s (952 s on eb2ede5 while the partition of `clean-signoff-2` was
-  built beside it). The one commit after 54ebe52 adds run records and this
-  line.
-  `make flat-timing-fails` passed on 388d902 with its new centring case.
+  free slots while at most 62 descriptors are held, a counter's bit 27
+  needs 2^27 events, and bit 2 of the rule engine's count of live frames
+  since the last store, inverted at its adder's input, changes nothing that
+  is read: the count then visits each group of eight values once in
+  another order, and bit 8, the only bit read, rises after exactly 256
+  frames. An exhaustive search of both counters from zero over all their
+  inputs (257 state pairs) found no difference in bit 8; sign-off's own
+  proof did not finish in its time. Both bars pass.
+- `make ci` passed on a clean clone of bd51464 with an empty HOME in
+  1,942 s, beside the layout runs of `port-route-10` and `top-route-14`,
+  against the 20 minutes it aims at; most of it is the top's mutants
+  (864 s) and coverage (570 s). The commits after bd51464 add run records,
+  pictures and documents. `make flat-timing-fails` last passed on 388d902.
 
 ## RTL freeze
 
-The RTL was frozen at 92ffb30 and has changed twice since, each for a
+The RTL was frozen at 92ffb30 and has changed four times since, each for a
 report: the crossbar counts each bank's store owner in its own register
-(top setup of `top-route-7`, aa6b239), and the insert buffer holds two
-frames for the replay throughput goal (merged at dfc565d, the last commit
+(top setup of `top-route-7`, aa6b239), the insert buffer holds two
+frames for the replay throughput goal (merged at dfc565d), five faults found
+against the interface were mended (844cc87: the order of stored frames when
+a gap and a slot insertion meet, the release of a held frame behind more
+than 32,768 later live frames, parity errors and the all-zero end word of
+frames cut short, and one core reset release for the whole `core_clk`
+domain), and the replay manager stages two reads per bank for the
+throughput goal over every seed and clock offset (4a7763a, the last commit
 that changed `rtl/`). A further RTL change needs a reason from a report, a
 review or a failing test, written in its commit.
