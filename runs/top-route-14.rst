@@ -48,3 +48,10 @@ Flow figures, estimates of the flow's own sessions and not sign-off's:
        and hold -34.0 ps before repair; 863 slew misses repaired with 1,519
        buffers; setup +25.1 ps after repair; 2,021 endpoints under the hold
        margin with the memories' 28 ps
+
+The run was stopped in the route stage's hold repair at global routing,
+before detailed routing, when the session's time ran out; nothing after it
+was made. Not run on this top: detailed routing, ECO, final, sign-off, flat
+timing, port margins, targets, and the top's four-state and scan shift
+checks. The route stage restarts from this run's saved tree-stage
+databases, whose stamps match the committed flow.
