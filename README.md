@@ -304,11 +304,10 @@ before 844cc87, and the causes read from its reports:
   frames. An exhaustive search of both counters from zero over all their
   inputs (257 state pairs) found no difference in bit 8; sign-off's own
   proof did not finish in its time. Both bars pass.
-- `make ci` passed on a clean clone of bd51464 with an empty HOME in
-  1,942 s, beside the layout runs of `port-route-10` and `top-route-14`,
-  against the 20 minutes it aims at; most of it is the top's mutants
-  (864 s) and coverage (570 s). The commits after bd51464 add run records,
-  pictures and documents. `make flat-timing-fails` last passed on 388d902.
+- `make ci` passed on a clean clone of 183c2f6 with an empty HOME in
+  1,712 s (1,942 s on bd51464), beside the layout run of `top-route-14`,
+  against the 20 minutes it aims at; most of it is the top's mutants and
+  coverage. The one commit after 183c2f6 changes this line. `make flat-timing-fails` last passed on 388d902.
 
 ## RTL freeze
 
