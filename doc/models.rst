@@ -15,10 +15,10 @@ Running the models
 ``make -C model`` generates each verifier into ``build/model/`` (the ``BUILD``
 variable moves it), compiles it with ``cc -O2 -mcx16`` and runs it on four
 threads with a limit of five minutes. It fails when a verifier reports an
-error or runs out of time. The whole replay model runs past that limit, so
-it is checked in two runs: ``replay-two-ports`` with both ports and every
-check except liveness, and ``replay-liveness`` with port 1 idle and every
-check. ``make -C model findings`` builds four variants, each of which must
+error or runs out of time. The whole replay model is too large for that
+limit, so it is checked in two runs: ``replay-two-ports`` with both ports and
+every check except liveness, and ``replay-liveness`` with port 1 idle and
+every check. ``make -C model findings`` builds four variants, each of which must
 stop with a counterexample: two retry variants that turn on checks the
 interface rules do not meet, one that lifts the bound on how long a due frame
 waits (see Findings), and ``replay-early-start``, in which a frame may start
@@ -39,45 +39,44 @@ on a word that is on its way two cycles too soon. The trace of each is left in
      - 105 s
      - no error, both liveness properties proved
    * - ``replay-two-ports``
-     - 3,285,493
-     - 5,298,550
-     - 120 s
+     - 4,072,569
+     - 7,856,122
+     - 207 s
      - no error
    * - ``replay-liveness``
-     - 617,517
-     - 989,023
-     - 120 s
+     - 664,285
+     - 1,208,387
+     - 157 s
      - no error, liveness proved
    * - ``retry-strict-class``
-     - 229
-     - 308
+     - 845
+     - 1,358
      - below 1 s
      - counterexample, finding 1
    * - ``retry-strict-relearn``
-     - 254,136
-     - 770,116
-     - 2 s
+     - 87,147
+     - 236,101
+     - 1 s
      - counterexample, finding 2
    * - ``retry-late-release``
-     - 147,660
-     - 413,967
-     - 1 s
+     - 269,089
+     - 775,364
+     - 2 s
      - counterexample, finding 3
    * - ``replay-early-start``
-     - 643
-     - 782
-     - below 1 s
+     - 20,668
+     - 26,150
+     - 1 s
      - counterexample, as expected
 
 These figures come from ``make -C model THREADS=3`` and ``make -C model
-THREADS=3 findings`` on the replay model with two halves of insert slots and
-the early start.
+THREADS=3 findings``. The three checked runs take 8 min 21 s together, and
+``replay-two-ports`` uses 207 s of its five minutes.
 
 Most of the retry and ``replay-liveness`` run times go into the liveness
 proof, which runs on one thread. Run times move by about 10% with the load on
-the machine. The state counts of the variants change from run to
-run, because four threads search in parallel and stop at the first
-counterexample.
+the machine. The state counts of the variants change from run to run, because
+the threads search in parallel and stop at the first counterexample.
 
 Retry model
 -----------
@@ -154,32 +153,38 @@ Every step of the model is one ``core_clk`` cycle of two ports and the top,
 and every register between the store tap, the replay buffer and the insert
 buffer is a variable of the model with the stage at which the RTL has it.
 Port 0 is offered at select, between frames, an idle cycle or a one-word
-frame that passes, an 8-word frame that is dropped, a duplicate of one or 8
+frame that passes, a dropped frame of one or 8 words, a duplicate of one or 8
 words, a 9-word duplicate that must be abandoned, or an 8-word hold with
-``release`` 1. Port 1 stores one one-word duplicate before port 0 stores
-anything, so it competes for banks and read grants. The replay buffer has
-the design's four banks and 8-word pages, so a page is two rows in each bank.
-Port 0 has 2 credits and 2 pages, port 1 has 1 of each, and port 0 stores at
-most 2 frames in a run.
+``release`` 1. The one-word drop is offered only while the port holds the
+descriptor of a one-word stored frame, because only such a frame can take its
+slot and otherwise it acts as an idle cycle. Port 1 stores one one-word
+duplicate before port 0 stores anything, so it competes for banks and read
+grants. The replay buffer has the design's four banks and 8-word pages, so a
+page is two rows in each bank. Port 0 has 2 credits and 2 pages, port 1 has 1
+of each, and port 0 stores at most 2 frames in a run.
 
 The model contains the tables and registers of both sides:
 
-* port: the select decision with the credits and the sent-frame count, stages
-  4 and 5 of the live stream, the store tap with ``store_release_at`` and
-  ``store_abort``, the FIFO read held for a gap, and the insert buffer with
-  its sixteen slots in two halves, their full and arriving bits, both
-  descriptors, the half of the head frame, the send control, the even and
-  odd output registers and ``insert_take``;
+* port: the select decision with the credits, the sent-frame count and its
+  stop (``sent_since_store``, ``store_window``), stages 4 and 5 of the live
+  stream, the store tap with ``store_release_at`` and ``store_abort``, the
+  FIFO read held for a gap, and the insert buffer with its sixteen slots in
+  two halves, their full and arriving bits, both descriptors, the half of the
+  head frame, the send control with ``gap_age`` and ``gap_behind``, the even
+  and odd output registers and ``insert_take``;
 * top: the input registers, the open store, each port's page list with its
   ready page, the descriptor queue with the register file's registered read,
   the count of frames in the port and of takes seen, the read sequencer with
-  the half it gives each frame and one stage per bank, the offer and accept
+  the half it gives each frame and two stages per bank, the offer and accept
   of the bank arbiters and of the port, the bank's two register stages and
   output register, the crossbar register with the grant notice, and the count
   of credits owed.
 
 A store word of port ``p`` in top cycle ``t`` is written to bank ``(t + p) mod
-4``, and a bank with a store write in a cycle offers no read.
+4``, and a bank with a store write in a cycle offers no read. Of a bank's two
+read stages the first is offered. A word staged while the first still waits
+goes into the second, which moves up when the first is taken or empty, and the
+sequencer stages a word only while the second stage of its bank is free.
 
 Insert slots and early start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,11 +209,49 @@ The model follows the RTL's rules exactly:
 Every word is then in its slot when the output registers read it. The
 ``replay-early-start`` variant lowers the bound to ``w + a >= 3``, two cycles
 too soon, and reads a slot before its word is written. One cycle too soon
-(``w + a >= 4``) explores the same 3,285,493 states without an error, because
-the bound is reached only by the last word of a frame of 4 words or fewer, and
-the model's frames have 1 or 8 words. In an 8-word frame, word ``w + 4`` shares
-word ``w``'s bank stage and is granted after it, so the frame is not ready
-while word ``w`` is young.
+(``w + a >= 4``) explores the same 4,072,569 states without an error in 203 s,
+because the bound is reached only by the last word of a frame of 4 words or
+fewer, and the model's frames have 1 or 8 words. In an 8-word frame, word
+``w + 4`` is read from word ``w``'s bank and is granted after it, so the frame
+is not ready while word ``w`` is young.
+
+Replay order
+~~~~~~~~~~~~
+
+Words of a frame sent into a gap spend three cycles in stages 1 to 3, behind
+the removed frame at stage 4. The RTL holds a slot start while gap words are
+in those stages, and the model has its ``gap_age`` and ``gap_behind``
+registers and makes a slot start wait on ``gap_behind``. Without the wait a
+later frame can start in a removed frame's slots and leave ahead of the frame
+in the gap. The store order check where the insert buffer sends cannot see
+this, because the frames change places only further down the stream, so a
+second order check is made where the words leave (see Checks).
+
+With the wait taken out of the model, that check fails ("inserted word leaves
+ahead of a gap frame sent before it") after 339,231 states in 16 s with both
+ports, and after 174,144 states in 9 s with port 1 idle. In the shorter trace
+port 0 stores two one-word duplicates. The first copy is sent into a gap
+behind an 8-word dropped frame, a one-word dropped frame reaches select
+between the 8-word frame and that gap word, and the second copy starts in the
+one-word frame's slot and leaves first. With the wait in place both runs pass.
+
+Sent-frame count
+~~~~~~~~~~~~~~~~
+
+The count is modulo 32 (``SENT_MOD``, 2^18 in the design), and a frame is due
+while ``(sent - release_at) mod 32`` is below 16. As in the RTL, the count
+stops once ``STOP_AFTER`` live frames have been counted since the last stored
+end word. That is 2 in the model and 256 in the design, ``RELEASE`` + 1 in
+both. It still runs in the cycle a store is decided and the 7 cycles after it
+(``store_window``), and in the cycle of a store's end word. Every state is
+stored with the count at 0 and each ``release_at`` moved by the same amount.
+This is exact, because every rule depends only on differences from the count.
+
+A stored frame falls at most 13 counts behind the sent-frame count. The
+range check (see Checks) fails when its bound behind the count is lowered to
+12 and holds at 13. It also fails with the count modulo 8 or 16. Without the
+stop it fails at 32 as well, when an 8-word duplicate is followed by 15
+one-word frames before its copy is ready.
 
 Checks
 ~~~~~~
@@ -223,8 +266,14 @@ Checks
   register reads a slot before its word is written, and every word sent is
   the next word of the head frame (data).
 * Frames are sent again in the order of their last stored words, a word
-  inserted into removed slots always meets a removed word at stage 5, and no
-  live word reaches select while a gap word is there (order).
+  inserted into removed slots always meets a removed word at stage 5, no live
+  word reaches select while a gap word is there, and no word leaves in a
+  removed frame's slot while a gap word of an earlier frame is at stage 4 or
+  on its way to select (order). The model-only bit ``gap4`` marks a gap word
+  at stage 4.
+* Every ``release_at`` in the port and the top is at most ``RELEASE`` ahead of
+  the sent-frame count or less than half the count's range behind it, so the
+  due test of a stored frame never turns back (range).
 * The port never receives a third descriptor, and the assertions of the
   replay manager (a take with a frame in the port, room in the descriptor
   queue, room in the count of credits owed, a store word inside its page)
@@ -244,33 +293,44 @@ Decisions
   waits only for a live frame to end or for one being removed.
 * The span of a removed frame is its exact length. In the design it can be
   shorter, which only keeps a stored frame out of that frame's slots.
-* The sent-frame count is modulo 4, due at a distance below 2, and is cleared
-  while the port has no stored frame. A due frame that waits for two further
-  live frames is therefore no longer due until the count wraps, as in the
-  design after 2^15 frames. This only delays the frame.
 * Pages are kept per port, lowest first, with one page taken out as the ready
   page, as the page list does.
 
-Left out
-~~~~~~~~
+Limits
+~~~~~~
 
-Frame bytes (a word is known by its page and index), stages 6 to 10 (the
-merge at stage 6 stands for them), FIFO fill and room, ports 2 and 3, holds
-with another ``release``, frames of 2 to 7 words on port 0, core and receive
-resets, and more than 2 stored frames on port 0 and 1 on port 1. With these
-budgets no page or credit is used twice in a run. Port 1 stores only before
-port 0's first store. Liveness is proved with port 1 idle, because the whole
-model, both ports with the liveness proof, explored its 2,883,781 states in
-95 s (with the eight shared slots of the earlier RTL) and then had 2,725,385 of its 2,813,973 liveness constraints still open
-when the five minutes ran out.
+The model leaves out frame bytes (a word is known by its page and index),
+stages 6 to 10 (the merge at stage 6 stands for them), FIFO fill and room,
+ports 2 and 3, holds with another ``release``, frames of 2 to 7 words on port
+0, one-word drops while the port holds no one-word stored frame, core and
+receive resets, and more than 2 stored frames on port 0 and 1 on port 1. With
+these budgets no page or credit is used twice in a run. Port 1 stores only
+before port 0's first store. Beyond these omissions:
+
+* The second read stage of a bank is modelled, but the checked runs never
+  fill it. A probe that stops at the first fill explored all 4,072,569 states
+  of ``replay-two-ports`` without one. With port 1 storing a single one-word
+  frame, no bank holds a read for the four cycles the sequencer needs to come
+  back to it. With port 1 storing an 8-word frame instead, the probe ran out
+  of the five minutes at about 5.69 million states, again without a fill. The
+  second stage is exercised by the throughput sweep of the testbench (``make
+  replay-sweep``).
+* Because the FIFO always has room for a gap and its read is abstracted as
+  the first decision describes, a due frame never waits long. The case of
+  the *Halmahera-LIRE design review*, finding T4, is therefore checked only at
+  the model's size, by the range check.
+* Liveness is proved with port 1 idle. We have not run the present model with
+  both ports and the liveness proof together. An earlier version with the
+  eight shared slots of an earlier RTL explored its 2,883,781 states in 95 s
+  that way and then had 2,725,385 of its 2,813,973 liveness constraints still
+  open when the five minutes ran out.
 
 Findings
 --------
 
 The retry model finds three places where the interface rules do not give
-what a user of the retry window would expect. The replay model found no
-fault in the replay rules, the two halves of insert slots or the early
-start.
+what a user of the retry window would expect. The replay model finds no
+fault in the present replay rules within the limits given above.
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +419,9 @@ which it is sent. Testbench case:
    the specification gives a limit.
 
 The ``replay-early-start`` counterexample gives a case for the insert buffer.
-Port 1 duplicates a one-word frame in the cycle that port 0 starts a dropped
-frame, and the copy starts in a gap in the cycle its only word is written. In
-the testbench the shortest frame that a rule takes has 2 words, and
-``hold_dup`` duplicates frames of 40 to 120 bytes followed by idle words, whose
-copies start in a gap as soon as their words allow. Expected: each frame
-leaves once as itself and once as its copy, with its own bytes.
+Port 1 duplicates a one-word frame while port 0 is idle, and the copy starts
+in a gap in the cycle its only word is written. In the testbench the shortest
+frame that a rule takes has 2 words, and ``hold_dup`` duplicates frames of 40
+to 120 bytes followed by idle words, whose copies start in a gap as soon as
+their words allow. Expected: each frame leaves once as itself and once as its
+copy, with its own bytes.

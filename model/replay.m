@@ -9,8 +9,10 @@ const
   CREDITS: 2;             -- of port 0, 64 in the design
   BACKGROUND_CREDITS: 1;  -- of port 1
   PAGES: 3;               -- CREDITS pages for port 0, then port 1's
-  SENT_MOD: 4;            -- sent-frame count, 2^18 in the design, whose stop is not modelled
-  RELEASE: 1;             -- release count of the hold rule
+  SENT_MOD: 32;           -- sent-frame count, 2^18 in the design
+  RELEASE: 1;             -- release count of the hold rule, at most 255 in the design
+  STOP_AFTER: 2;          -- RELEASE + 1, 256 in the design
+  STORE_WINDOW: 7;        -- cycles the count runs on after a store decision
   STORE_BUDGET: 2;        -- frames port 0 stores in a run
   BACKGROUND_BUDGET: 1;   -- frames port 1 stores in a run
   ARRIVING_FROM: 5;       -- word plus cycles since its grant notice, for a start on its way
@@ -40,7 +42,7 @@ type
   input_t: enum {
     IDLE,
     PASS_ONE,
-    DROP_FULL,
+    DROP_ONE, DROP_FULL,
     DUPLICATE_ONE, DUPLICATE_FULL, DUPLICATE_LONG,
     HOLD_FULL
   };
@@ -106,10 +108,13 @@ var
   -- port: live stream
   stage4: array [port_t] of live_t;
   removed5: array [port_t] of boolean;               -- stage 5 holds a removed word
+  gap4: array [port_t] of boolean;                   -- model only, stage 4 holds a gap word
   blocked: array [port_t] of array [0..BLOCK_SPAN-1] of boolean;  -- gap word at select k cycles on
   credits: array [port_t] of credit_t;
   credit_in: array [port_t] of boolean;              -- credit_return registered at the port
   sent: array [port_t] of sent_t;
+  sent_since_store: array [port_t] of 0..STOP_AFTER;
+  store_window: array [port_t] of 0..STORE_WINDOW;
   stores_left: array [port_t] of 0..STORE_BUDGET;
 
   -- port: insert buffer
@@ -121,6 +126,8 @@ var
   second: array [port_t] of entry_t;
   active: array [port_t] of boolean;
   gap_mode: array [port_t] of boolean;
+  gap_age: array [port_t] of array [0..1] of boolean;  -- gap words in stages 1 and 2
+  gap_behind: array [port_t] of boolean;
   active_index: array [port_t] of word_t;
   even_word: array [port_t] of slot_t;
   odd_word: array [port_t] of slot_t;
@@ -166,7 +173,8 @@ var
   read_words: array [port_t] of length_t;
   read_half: array [port_t] of half_t;
   load_half: array [port_t] of half_t;
-  stages: array [port_t] of array [bank_t] of stage_t;
+  stages: array [port_t] of array [bank_t] of stage_t;  -- offered reads
+  queued: array [port_t] of array [bank_t] of stage_t;  -- second reads, moved up at a take
   accept_turn: array [port_t] of bank_t;
   credits_owed: array [port_t] of 0..3;
   credit_pin: array [port_t] of boolean;             -- credit_return
@@ -203,7 +211,7 @@ function Words(i: input_t): 0..LONG_WORDS;
 begin
   switch i
   case IDLE: return 0;
-  case PASS_ONE, DUPLICATE_ONE: return 1;
+  case PASS_ONE, DROP_ONE, DUPLICATE_ONE: return 1;
   case DROP_FULL, DUPLICATE_FULL, HOLD_FULL: return PAGE_WORDS;
   case DUPLICATE_LONG: return LONG_WORDS;
   endswitch;
@@ -224,9 +232,18 @@ begin
   return i = HOLD_FULL;
 end;
 
+function OneWord(e: entry_t): boolean;
+begin
+  if e.valid then
+    return e.desc.words = 1;
+  endif;
+  return false;
+end;
+
 -- Port 0 takes every kind of frame. Port 1 stores one one-word duplicate
 -- before port 0 stores anything, which is enough to contend for banks and
--- read grants.
+-- read grants. A one-word drop acts as an idle cycle unless a one-word stored
+-- frame can take its slot, so it comes only while the insert buffer holds one.
 function Offered(p: port_t; i: input_t): boolean;
 begin
   if stores_left[p] = 0 & Stores(i) then
@@ -234,6 +251,9 @@ begin
   endif;
   if p = 1 then
     return i = IDLE | i = DUPLICATE_ONE & stores_left[0] = STORE_BUDGET;
+  endif;
+  if i = DROP_ONE then
+    return OneWord(head[p]) | OneWord(second[p]) | OneWord(desc_in[p]);
   endif;
   return true;
 end;
@@ -265,6 +285,16 @@ begin
     endif;
   end;
   return true;
+end;
+
+function GapComing(p: port_t): boolean;
+begin
+  for k: 0..BLOCK_SPAN-1 do
+    if blocked[p][k] then
+      return true;
+    endif;
+  end;
+  return false;
 end;
 
 function Due(p: port_t): boolean;
@@ -334,6 +364,14 @@ begin
   undefine s.page;
 end;
 
+procedure FillStage(var s: stage_t; index: word_t; half: half_t; page: page_t);
+begin
+  s.staged := true;
+  s.index := index;
+  s.half := half;
+  s.page := page;
+end;
+
 procedure ClearRead(var r: read_t);
 begin
   r.valid := false;
@@ -345,6 +383,32 @@ procedure ClearSlot(var s: slot_t);
 begin
   s.full := false;
   undefine s.content;
+end;
+
+procedure Shift(var r: sent_t; offset: sent_t);
+begin
+  if !isundefined(r) then
+    r := (r + SENT_MOD - offset) % SENT_MOD;
+  endif;
+end;
+
+procedure Rebase(p: port_t);
+var offset: sent_t;
+begin
+  offset := sent[p];
+  Shift(stage4[p].release_at, offset);
+  Shift(store_pin[p].release_at, offset);
+  Shift(store_in[p].release_at, offset);
+  Shift(frame_release[p], offset);
+  for j: 0..CREDITS-1 do
+    Shift(queue[p][j].release_at, offset);
+  end;
+  Shift(queue_out[p].desc.release_at, offset);
+  Shift(desc_out[p].desc.release_at, offset);
+  Shift(desc_in[p].desc.release_at, offset);
+  Shift(head[p].desc.release_at, offset);
+  Shift(second[p].desc.release_at, offset);
+  sent[p] := 0;
 end;
 
 -- START
@@ -360,12 +424,15 @@ begin
     undefine stage4[p].store;
     undefine stage4[p].release_at;
     removed5[p] := false;
+    gap4[p] := false;
     for k: 0..BLOCK_SPAN-1 do
       blocked[p][k] := false;
     end;
     credits[p] := Limit(p);
     credit_in[p] := false;
     sent[p] := 0;
+    sent_since_store[p] := 0;
+    store_window[p] := 0;
     stores_left[p] := STORE_BUDGET;
     if p = 1 then
       stores_left[p] := BACKGROUND_BUDGET;
@@ -380,6 +447,9 @@ begin
     ClearEntry(second[p]);
     active[p] := false;
     gap_mode[p] := false;
+    gap_age[p][0] := false;
+    gap_age[p][1] := false;
+    gap_behind[p] := false;
     active_index[p] := 0;
     ClearSlot(even_word[p]);
     ClearSlot(odd_word[p]);
@@ -414,6 +484,7 @@ begin
     load_half[p] := 0;
     for b: bank_t do
       ClearStage(stages[p][b]);
+      ClearStage(queued[p][b]);
     end;
     accept_turn[p] := 0;
     credits_owed[p] := 0;
@@ -448,6 +519,9 @@ var
   store_now: array [port_t] of boolean;
   remove_now: array [port_t] of boolean;
   release_now: array [port_t] of sent_t;
+  decided: array [port_t] of boolean;
+  end_word: array [port_t] of boolean;
+  sent_stopped: array [port_t] of boolean;
   removed_first: array [port_t] of boolean;
   open_next: array [port_t] of boolean;
   due: array [port_t] of boolean;
@@ -497,11 +571,24 @@ begin
   for p: port_t do
     length[p] := Words(offered[p]);
     store_now[p] := Stores(offered[p]) & credits[p] > 0;
-    remove_now[p] := offered[p] = DROP_FULL | Holds(offered[p]) & store_now[p];
+    remove_now[p] := offered[p] = DROP_ONE | offered[p] = DROP_FULL | Holds(offered[p]) & store_now[p];
     release_now[p] := sent[p];
     if Holds(offered[p]) then
       release_now[p] := (sent[p] + RELEASE) % SENT_MOD;
     endif;
+
+    -- The count stops STOP_AFTER live frames after the last stored end word,
+    -- when every queued frame is due. It runs on while a store is decided and
+    -- ends, because that store may still need it.
+    decided[p] := false;
+    if stage4[p].valid then
+      decided[p] := stage4[p].index = 0 & stage4[p].store;
+    endif;
+    end_word[p] := false;
+    if store_pin[p].valid then
+      end_word[p] := store_pin[p].last;
+    endif;
+    sent_stopped[p] := sent_since_store[p] = STOP_AFTER & !decided[p] & store_window[p] = 0 & !end_word[p];
   end;
 
   -- PORT: INSERT BUFFER CONTROL
@@ -532,7 +619,7 @@ begin
     if ready[p] & due[p] & !active[p] then
       gap_words[p] := head[p].desc.words;
       if removed_first[p] & head[p].desc.words <= stage4[p].words then
-        slot_start[p] := true;
+        slot_start[p] := !gap_behind[p];
       elsif !open_next[p] then
         gap_start[p] := true;
       endif;
@@ -619,7 +706,7 @@ begin
     stage_now[p] := false;
     if reading[p] then
       next_bank[p] := (read_start[p] + read_next[p]) % BANKS;
-      stage_now[p] := !stages[p][next_bank[p]].staged;
+      stage_now[p] := !queued[p][next_bank[p]].staged;
     else
       undefine next_bank[p];
     endif;
@@ -709,6 +796,7 @@ begin
         "inserted word belongs to another frame";
       if !gap_mode[p] then
         assert removed5[p] "inserted word overlaps a live word";
+        assert !gap4[p] & !GapComing(p) "inserted word leaves ahead of a gap frame sent before it";
       endif;
     endif;
 
@@ -779,6 +867,11 @@ begin
     endif;
     desc_in[p] := desc_out[p];
 
+    -- gap words still in stages 1 to 3
+    gap_behind[p] := active[p] & gap_mode[p] | gap_age[p][0] | gap_age[p][1];
+    gap_age[p][1] := gap_age[p][0];
+    gap_age[p][0] := active[p] & gap_mode[p];
+
     -- send control
     take_pin[p] := gap_start[p] | slot_start[p] | active[p] & !send_last[p];
     if gap_start[p] | slot_start[p] then
@@ -802,6 +895,7 @@ begin
     if blocked[p][0] then
       assert !SelectBusy(p) "a gap word meets a live word at select";
     endif;
+    gap4[p] := blocked[p][0];
     for j: 0..BLOCK_SPAN-2 do
       blocked[p][j] := blocked[p][j + 1];
     end;
@@ -866,8 +960,18 @@ begin
       credits[p] := credits[p] + 1;
     endif;
     credit_in[p] := credit_pin[p];
-    if length[p] > 0 & !remove_now[p] then
+    if length[p] > 0 & !remove_now[p] & !sent_stopped[p] then
       sent[p] := (sent[p] + 1) % SENT_MOD;
+    endif;
+    if end_word[p] then
+      sent_since_store[p] := 0;
+    elsif length[p] > 0 & !remove_now[p] & sent_since_store[p] < STOP_AFTER then
+      sent_since_store[p] := sent_since_store[p] + 1;
+    endif;
+    if decided[p] then
+      store_window[p] := STORE_WINDOW;
+    elsif store_window[p] > 0 then
+      store_window[p] := store_window[p] - 1;
     endif;
   end;
 
@@ -967,17 +1071,20 @@ begin
       undefine newest_page[p];
     endif;
 
-    -- read stages, one per bank
+    -- read stages, two per bank
     for b: bank_t do
       fill := stage_now[p] & next_bank[p] = b;
-      if fill then
-        stages[p][b].index := read_next[p];
-        stages[p][b].half := read_half[p];
-        stages[p][b].page := read_page[p];
-      endif;
-      stages[p][b].staged := fill | stages[p][b].staged & !accept[p][b];
-      if !stages[p][b].staged then
-        ClearStage(stages[p][b]);
+      if !stages[p][b].staged | accept[p][b] then
+        if queued[p][b].staged then
+          stages[p][b] := queued[p][b];
+        elsif fill then
+          FillStage(stages[p][b], read_next[p], read_half[p], read_page[p]);
+        else
+          ClearStage(stages[p][b]);
+        endif;
+        ClearStage(queued[p][b]);
+      elsif fill then
+        FillStage(queued[p][b], read_next[p], read_half[p], read_page[p]);
       endif;
     end;
 
@@ -1035,16 +1142,10 @@ begin
     take_in[p] := old_take[p];
   end;
 
-  -- The sent count matters only against a stored frame, so it is cleared
-  -- while the port has none.
+  -- Only differences against the sent count matter, so every state is
+  -- stored with the count at 0.
   for p: port_t do
-    if order_count[p] = 0 & !open[p] & !store_in[p].valid & !store_pin[p].valid & !SelectBusy(p) then
-      if !stage4[p].valid then
-        sent[p] := 0;
-      elsif !stage4[p].store then
-        sent[p] := 0;
-      endif;
-    endif;
+    Rebase(p);
   end;
 
   phase := (phase + 1) % BANKS;
@@ -1088,7 +1189,34 @@ begin
   return n;
 end;
 
+-- A frame is at most RELEASE ahead of the count, or behind it by less than
+-- half its range, so the due test never turns back.
+function InRange(p: port_t; r: sent_t): boolean;
+begin
+  if isundefined(r) then
+    return true;
+  endif;
+  return (sent[p] + SENT_MOD + RELEASE - r) % SENT_MOD < SENT_MOD / 2 + RELEASE;
+end;
+
+function AllInRange(p: port_t): boolean;
+begin
+  for j: 0..CREDITS-1 do
+    if !InRange(p, queue[p][j].release_at) then
+      return false;
+    endif;
+  end;
+  return InRange(p, stage4[p].release_at) & InRange(p, store_pin[p].release_at)
+    & InRange(p, store_in[p].release_at) & InRange(p, frame_release[p])
+    & InRange(p, queue_out[p].desc.release_at) & InRange(p, desc_out[p].desc.release_at)
+    & InRange(p, desc_in[p].desc.release_at) & InRange(p, head[p].desc.release_at)
+    & InRange(p, second[p].desc.release_at);
+end;
+
 ruleset p: port_t do
+  invariant "the due test of every stored frame stays in range"
+    AllInRange(p);
+
   invariant "credits, pages and returns add up"
     credits[p] + Pending(p) + OwnedPages(p) + credits_owed[p] + Returning(p) = Limit(p);
 
