@@ -202,7 +202,7 @@ STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_CORNERS := slow typical fast
 # The runs that made the databases in the build folder, named in the documents.
 RUN_lire_port ?= port-route-10
-RUN_lire_top ?= top-route-12
+RUN_lire_top ?= top-route-14
 export FLAT_RUNS = $(RUN_lire_top) with $(RUN_lire_port)
 FLAT_CASES := flat_spef_wrong_instance flat_spef_missing flat_partition_missing flat_rx_budget_late flat_north_budget_short
 MARGIN_CASES := margins_rx_window_early

@@ -43,10 +43,10 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
 | Replay buffer throughput | at least 3.5 accesses per cycle on every seed, within +/-200 ppm | 3.557 worst of 576 workload runs, mean 3.596, none under 3.5 (seed 1 at +200 ppm on every port); the sign-off run 3.601. One staged read per bank read 3.459 at worst, with 212 runs under 3.5 | `make replay-sweep`, 4a7763a |
-| Bench runs | all pass | 12 of 12 pass (13.6 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on bd51464; partition sign-off of `port-route-10` |
-| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | `port-route-10` sign-off; `make ci` on bd51464 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on bd51464; `port-route-10` sign-off |
-| Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 3.3 M and 0.6 M states in two cut-down runs, with the two halves of insert slots and the early start) | `make model` on three threads, the insert buffer change on 3f20be9 |
+| Bench runs | all pass | 12 of 12 pass (13.6 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on ade45a5; partition sign-off of `port-route-10` |
+| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | `port-route-10` sign-off; `make ci` on ade45a5 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on ade45a5; `port-route-10` sign-off |
+| Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 4.1 M and 0.66 M states in two cut-down runs, with two staged reads per bank, the slot start's wait behind gap words and the sent count's stop; the second staged read is never filled in these runs, so the throughput sweep is what exercises it) | `make model` on three threads, ade45a5 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
 | Partition setup, func | 0 ps | +30.2 ps at SS, +102.0 ps TT, +107.4 ps FF (`clean-signoff-2`: +31.3 ps at SS) | `port-route-10` sign-off, 844cc87 |
@@ -247,8 +247,12 @@ before 844cc87, and the causes read from its reports:
   output, which takes the latest path.
 
 - Replay throughput meets 3.5 over the sweep with a margin of 0.057 at
-  worst. The protocol model of the replay pipeline (`model/replay.m`) still
-  stages one read per bank and was not run on the two staged reads.
+  worst. The protocol model of the replay pipeline (`model/replay.m`) has
+  the two staged reads per bank since ade45a5, but with its two ports and
+  short frames it never fills the second one, so only the bench sweep
+  exercises it. The model's sent count stops as the RTL's does, at a scale
+  of 32 counts, and it cannot reach the design-scale wait of design review
+  T4, because it assumes the FIFO always has room for a gap.
 - Outlines: the insert buffer of two frames took the partition to 39,676
   synthesized cells. Its 58% outline is 130 x 107.73 um (14,005 um2) and
   the top's 52% outline 560 x 298.35 um (167,076 um2), against die-area
@@ -293,7 +297,7 @@ before 844cc87, and the causes read from its reports:
 - The design is about 74% larger than planned (about 198,300 synthesized
   cells on the present RTL; 263,577 placed in `clean-signoff-2`), with
   `RULE_COUNT` at 4, the least the requirements accept.
-- Four mutants survive in the top's draw (`make ci` on 45049a9): `ack_ahead[8]` in the retry
+- Four mutants survive in the top's draw (`make ci` on ade45a5): `ack_ahead[8]` in the retry
   window is redundant when the acknowledgement equals the next sequence
   number, the descriptor register file's write enable stuck at 1 writes only
   free slots while at most 62 descriptors are held, a counter's bit 27
@@ -304,10 +308,10 @@ before 844cc87, and the causes read from its reports:
   frames. An exhaustive search of both counters from zero over all their
   inputs (257 state pairs) found no difference in bit 8; sign-off's own
   proof did not finish in its time. Both bars pass.
-- `make ci` passed on a clean clone of 183c2f6 with an empty HOME in
-  1,712 s (1,942 s on bd51464), beside the layout run of `top-route-14`,
-  against the 20 minutes it aims at; most of it is the top's mutants and
-  coverage. The one commit after 183c2f6 changes this line. `make flat-timing-fails` last passed on 388d902.
+- `make ci` passed on a clean clone of ade45a5 with an empty HOME in
+  2,117 s, beside the top's detailed route on twelve threads (1,712 s on
+  183c2f6 beside the top's tree stage), against the 20 minutes it aims at;
+  most of it is the top's mutants and coverage. `make flat-timing-fails` last passed on 388d902.
 
 ## RTL freeze
 
