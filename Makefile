@@ -14,6 +14,7 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 level_constraints = $(filter constraints/$(1).% constraints/lire_electrical.sdc,$(sort $(wildcard constraints/*)))
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
+OPENROAD_PYTHON := openroad -python -no_init -no_splash -exit
 # Python with the klayout module
 PYTHON_EXE ?= python3
 
@@ -103,6 +104,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl $(if $(ECO_CLOCK_$(1)),flow/eco_clock.tcl) \
 	  $(if $(ECO_FUNC_$(1)),flow/eco_func.tcl) \
+	  $(if $(ECO_PATCH_$(1)),flow/eco_patch.py flow/$(1)/wire_patches.json) \
 	  ECO@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
 	$$(call run,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
@@ -111,6 +113,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
 	$$(call run,$(1),eco_hold,$(OPENROAD) flow/eco_hold.tcl)
 	$(if $(ECO_CLOCK_$(1)),$$(call run,$(1),eco_clock,$(OPENROAD) flow/eco_clock.tcl))
 	$(if $(ECO_FUNC_$(1)),$$(call run,$(1),eco_func,$(OPENROAD) flow/eco_func.tcl))
+	$(if $(ECO_PATCH_$(1)),$$(call run,$(1),eco_patch,$(OPENROAD_PYTHON) flow/eco_patch.py))
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/final.tcl
@@ -150,6 +153,11 @@ ECO_CLOCK_lire_top ?= 1
 ECO_CLOCK_lire_port ?=
 ECO_FUNC_lire_top ?= 1
 ECO_FUNC_lire_port ?=
+# Levels whose ECO ends with wire patches from flow/LEVEL/wire_patches.json,
+# for router markers that the route stage left (flow/eco_patch.py). The list
+# is tied to one route: a patch that no longer applies stops the stage.
+ECO_PATCH_lire_top ?= 1
+ECO_PATCH_lire_port ?=
 $(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/$(PORT_VIEW_STAGE).sha FORCE
 	@flow/stamp.sh $@ $< flow/abstract.tcl
 $(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/$(PORT_VIEW_STAGE).odb
