@@ -234,6 +234,94 @@ foreach name $misses {
     utl::warn FLW 135 [format "%s still under the margin after its swaps (%.1f ps)" $name $after]
   }
 }
+
+# SETUP BY THE LAUNCH CLOCK
+# A setup miss that no data-path swap reaches, such as the core reset from
+# the top's synchronizer to the partitions' core_reset_n pins (top-route-14:
+# -5.4 ps at SS through buffers already in SLVT), gets the clock leaf driver
+# of its launch register in SLVT. The swap stays only if the miss gains and
+# setup into, and hold out of, that leaf's registers stay as they were or
+# above their margins at every corner.
+set setup_misses {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 0] {
+    if {[judged_end $path]} {
+      lappend setup_misses [get_full_name [get_property $path endpoint]]
+    }
+  }
+}
+set setup_misses [lsort -unique $setup_misses]
+utl::info FLW 194 "setup: [llength $setup_misses] endpoints under 0 ps at some corner"
+set skew_swaps 0
+foreach name $setup_misses {
+  set pin [get_pins $name]
+  set before [worst_over_corners max -to $pin]
+  if {$before >= 0} {
+    continue
+  }
+  set worst_corner [lindex $corners 0]
+  set worst 1e9
+  foreach corner $corners {
+    set slack [worst_slack max $corner -to $pin]
+    if {$slack < $worst} {
+      set worst $slack
+      set worst_corner $corner
+    }
+  }
+  set path [lindex [find_timing_paths -path_delay max -corner $worst_corner -to $pin -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    utl::warn FLW 199 "$name: its worst path starts at a port, which this step leaves alone"
+    continue
+  }
+  set clock_pin {}
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $start] -filter "direction==input"] {
+    if {[get_property $candidate is_register_clock]} {
+      set clock_pin $candidate
+    }
+  }
+  set clock_net [get_nets -quiet -of_objects $clock_pin]
+  set driver [get_pins -quiet -of_objects $clock_net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 199 "$name: no single clock leaf driver at its launch register [get_full_name $start]"
+    continue
+  }
+  set leaf [get_cells -of_objects $driver]
+  set cell [get_property $leaf ref_name]
+  set twin [twin_of $cell _ASAP7_75t_SL]
+  if {$twin eq ""} {
+    utl::info FLW 199 "$name: launch clock leaf [get_full_name $leaf] is $cell, left as it is"
+    continue
+  }
+  set sinks [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction==input"]]
+  set setup_in [worst_over_corners max -to $sinks]
+  set hold_out [worst_over_corners min -from $sinks]
+  replace_cell $leaf $twin
+  set gained [worst_over_corners max -to $pin]
+  set setup_now [worst_over_corners max -to $sinks]
+  set hold_now [worst_over_corners min -from $sinks]
+  if {$gained <= $before || ($setup_now < $setup_in && $setup_now < $eco_func_setup_margin)
+      || ($hold_now < $hold_out && $hold_now < $eco_func_hold_margin)} {
+    replace_cell $leaf $cell
+    utl::warn FLW 195 [format "%s: %s to %s not kept (setup %.1f -> %.1f ps, into the leaf %.1f -> %.1f ps, hold out of it %.1f -> %.1f ps)" \
+      $name [get_full_name $leaf] $twin $before $gained $setup_in $setup_now $hold_out $hold_now]
+    continue
+  }
+  puts $file [format "skew %s %s %s, %s setup %.1f -> %.1f ps, into the leaf %.1f -> %.1f ps, hold out of it %.1f -> %.1f ps" \
+    [get_full_name $leaf] $cell $twin $name $before $gained $setup_in $setup_now $hold_out $hold_now]
+  utl::info FLW 196 [format "%s: setup %.1f -> %.1f ps by %s in %s" $name $before $gained [get_full_name $leaf] $twin]
+  incr skew_swaps
+}
+foreach name $setup_misses {
+  set after [worst_over_corners max -to [get_pins $name]]
+  if {$after < 0} {
+    utl::warn FLW 197 [format "%s still misses setup after the launch clock swaps (%.1f ps)" $name $after]
+  }
+}
+utl::info FLW 198 "setup: $skew_swaps launch clock leaves swapped"
+
 close $file
 set after_hold [hold_by_corner]
 utl::info FLW 136 "functional hold after $hold_swaps swaps, worst at the ends this step judges: [join [lmap c $corners s $after_hold {format {%s %.1f ps} $c $s}] {, }]"
