@@ -638,7 +638,8 @@ made yet, the last column says so.
        against 60 ps (``spare_43_sdfh_0``): sign-off's clocks check failed
        there. A leaf of spare flops only is now cut to one register a part,
        since no data path starts or ends at them: three such leaves were cut
-       in ``top-route-14``'s tree stage. Open: its routed clock slew.
+       in ``top-route-14``'s tree stage, and its sign-off passes clock-pin
+       slew.
      - ``tree-trial-13``, ``clean-signoff-2``, ``top-route-14``
    * - C25
      - tx_fclk sits 10.6 ps early of the eye centre at FF at ``u_port1``
@@ -709,6 +710,40 @@ made yet, the last column says so.
        (``clean-signoff-2``); a fab_clk shift delay that does not rest on
        one buffer step.
      - ``clean-signoff-1``, ``clean-signoff-2``
+   * - C27
+     - One core reset synchronizer for the whole ``core_clk`` domain (the
+       mend of fault 5 at 844cc87) makes the release a timed path from the
+       top's synchronizer to the four partitions' ``core_reset_n`` pins,
+       which must arrive 470 ps before the partition's clock edge. In
+       ``top-route-14`` it missed setup at SS by 5.36 ps at ``u_port3`` and
+       2.86 ps at ``u_port0`` (first sign-off of the layout), through a NAND2
+       and three repair buffers already in SLVT.
+     - medium
+     - The launch register's clock leaf (a BUFx8 of 105 ps at SS) is the one
+       part of the path that a swap can still speed up. The functional ECO
+       now gives the launch register's leaf driver SLVT where no data-path
+       swap reaches a setup miss, kept only if setup into and hold out of
+       the leaf's registers hold at every corner (93f91f2): +7.5 ps at SS on
+       the flow's extraction, and sign-off passes slack. Open: the path has
+       no margin of its own. A reset buffer tree built for the partition
+       pins at the tree stage would give it one.
+     - ``top-route-14``
+   * - C28
+     - Detailed routing of ``top-route-14`` left two end-of-line keep-out
+       markers on M4 after 20 passes, where one net climbs to M6 at the west
+       edge of ``g_manager[1]``'s descriptor memory between two unused
+       output pins. The top's ECO routes nothing (C19), so no later stage
+       mended them.
+     - medium
+     - A wire patch step ends the top's ECO (``flow/eco_patch.py``, list in
+       ``flow/lire_top/wire_patches.json``, caaa8a6). It moves the listed via
+       stack onto the net's own M5 stub and runs the router's checker around
+       each patch. It stops on a marker there (seen on the four M5 tracks
+       west of the stack), on a patch that no longer applies, and on a route
+       marker outside every patch. The list fits this route only, so a
+       route from changed inputs needs a list of its own or none. Open:
+       keeping the router away from unused memory pins in the route stage.
+     - ``top-route-14``
 
 Review of the insert buffer of two frames
 -----------------------------------------

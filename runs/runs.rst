@@ -392,12 +392,12 @@ standard-cell area of the level.
      - clean (sign-off), 0 router violations
      - 8,757
    * - `top-route-14 <top-route-14.rst>`_
-     - 45049a9 (RTL of 4a7763a), on ``port-route-10``
+     - 45049a9 to the tree, 6c560c1 route, 93f91f2 ECO and final (RTL of 4a7763a), on ``port-route-10``
      - lire_top
-     - route stage, stopped in its hold repair
-     - +25.1 at global route after repair (flow estimate)
-     - not read
-     - not read
+     - sign-off with ``--record``: OPEN on signal slew, levels and the die-area goal
+     - +7.5
      - 0
-     - not routed
-     - not read
+     - +6.1 FF (func), +3.7 FF (shift)
+     - 0
+     - clean (sign-off), 0 router markers after the wire patch
+     - 9,411

@@ -15,19 +15,19 @@ lire_port,setup_slack_ns,0.030242
 lire_port,synth_cells,39755
 lire_port,timed_endpoints,56637
 lire_port,wire_length_um,355924
-lire_top,bench_replay_accesses_per_cycle,3.504
+lire_top,bench_replay_accesses_per_cycle,3.601
 lire_top,bench_unimpaired_latency_cycles,10
 lire_top,bench_unimpaired_latency_spread_cycles,0
-lire_top,cell_area_um2,8884
+lire_top,cell_area_um2,9410.88
 lire_top,core_area_um2,165541
 lire_top,die_area_um2,167076
-lire_top,excepted_endpoints,80
+lire_top,excepted_endpoints,64
 lire_top,exceptions,14
-lire_top,hold_slack_ns,0.00432
+lire_top,hold_slack_ns,0.003651
 lire_top,max_delays_ns,0.941
 lire_top,period_ns,0.941
-lire_top,power_mw,258.07
-lire_top,setup_slack_ns,0.027795
-lire_top,synth_cells,38044
-lire_top,timed_endpoints,49090
-lire_top,wire_length_um,1.70361e+06
+lire_top,power_mw,261.986
+lire_top,setup_slack_ns,0.007531
+lire_top,synth_cells,39232
+lire_top,timed_endpoints,50046
+lire_top,wire_length_um,1.76934e+06

@@ -16,22 +16,21 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 ![Top after routing](runs/img/lire_top_routed_12.png)
 
 **The design is not signed off.** The RTL changed at 844cc87 (five faults
-mended) and 4a7763a (two staged reads per replay bank), so the design was
-laid out again. The partition of the present RTL is `port-route-10`, built
-from an empty folder in a clean clone of 844cc87: it reads SIGNOFF OPEN on
-its die-area goal alone, as before, with setup +30.2 ps at SS and hold met
-in both modes at every corner, and its figures are recorded. The top of the
-present RTL (`top-route-14`, on `port-route-10`) reached the route stage:
-its tree stage cut the spare-flop leaves and fed the far fab_clk branch
-through repeaters, and its global route had no overflow with setup at
-+25.1 ps after repair on the flow's estimate, but the run was stopped in
-the route stage's hold repair and has no sign-off. Until it is routed and
-signed off, the top's layout figures below are those of `clean-signoff-2`
-(f44d68b, the RTL before both changes), which read **SIGNOFF FAIL** on
-clock-pin slew at a leaf of two spare flops (70.1 ps at TT) and on the
-record check (cell area), with slack passing at every corner in both modes.
-Release 1.0 is not made. Rows that name `clean-signoff-2` or an earlier run
-describe that earlier RTL.
+mended) and 4a7763a (two staged reads per replay bank), and both levels were
+laid out again. The partition is `port-route-10`, built from an empty
+folder in a clean clone of 844cc87: SIGNOFF OPEN on its die-area goal alone,
+with setup +30.2 ps at SS and hold met in both modes at every corner. The
+top is `top-route-14` on that partition: **SIGNOFF OPEN** with 25 checks
+passing, slack among them (setup +7.5 ps at SS, hold met in both modes at
+every corner) and clock-pin slew met, and open on signal slew (10 pins over
+at SS), the partition's verdict and the die-area goal. Its ECO gained two
+steps on the way: a wire patch for two router markers beside a descriptor
+memory, and a launch-clock swap for the core reset path to the partitions
+(design review C27, C28). Flat timing of the same databases reads that core
+reset path into `u_port3` and `u_port0` at -18.4 and -14.7 ps at SS, which
+the partition's timing model does not show, so the layout of the core reset
+mend is not closed. Release 1.0 is not made. Rows that name
+`clean-signoff-2` or an earlier run describe the RTL before 844cc87.
 
 ## Targets and measured results
 
@@ -58,35 +57,35 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Partition static IR drop | 1.0% | 0.27% VDD | `port-route-10` sign-off |
 | Partition power | | 23.78 mW on the workload (23.45 mW in `clean-signoff-2`) | `port-route-10` sign-off |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass; the die-area goal pending); run with `--record`, so the record check wrote the figures and compared none | `port-route-10` (`clean-signoff-2` the same, its record check passing) |
-| Top detailed route | 0 violations | 0 on twelve threads (route stage 7,374 s with global route and an hour of hold repair, peak 35.4 GB) | `clean-signoff-2` |
-| Top setup, func | 0 ps | +23.4 ps at SS, +120.6 ps TT, +117.7 ps FF (`top-route-12`: +27.8 ps at SS) | `clean-signoff-2` sign-off |
-| Top output setup, func | 0 ps | met at SS, TT and FF (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-12` sign-off |
-| Top hold, func | 0 ps | +36.2 ps SS, +25.3 ps TT, +5.7 ps FF (`clean-signoff-1`: -12.2 ps at FF at `g_manager[0]`'s register file; `top-route-12`: +29.4, +21.1 and +6.7 ps) | `clean-signoff-2` sign-off |
-| Top hold, shift | 0 ps | +21.1 ps SS, +15.0 ps TT, +5.7 ps FF (`clean-signoff-1`: -27.5 ps at FF at the fabric inputs; `top-route-12`: +11.9, +19.0 and +4.3 ps) | `clean-signoff-2` sign-off |
-| Top tap distance | 30 um | met | `top-route-12` sign-off |
-| Top static IR drop | 2.0% | 1.84% (`top-route-9`: 2.0009% VDD) | `clean-signoff-2` sign-off |
-| Top clock-pin slew | 60 ps at TT | **70.1 ps at 2 of 9,268 pins, missed**: `spare_43_sdfh_0/CLK` on a leaf of two spare flops 72 um apart that the leaf split no longer cuts (`top-route-12`: 56.5 ps, 0 pins over); port skew met for core_clk and fab_clk | `clean-signoff-2` sign-off |
-| Top signal slew | 320 ps | **8 pins over at SS, 4 at TT, 4 at FF, worst 0.462 ns, missed** (`top-route-12`: 27, 8 and 5) | `clean-signoff-2` sign-off |
-| Top DRC, LVS, routing | clean | drc, lvs and routing checks pass, 0 router violations | `clean-signoff-2` sign-off |
-| Top power | | 259.1 mW on the workload at TT (`top-route-12`: 258.1 mW) | `clean-signoff-2` sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 checks pass, slack among them; failed: clock-pin slew, record on the cell area; open: signal slew, levels, goals). `top-route-12` read OPEN | `clean-signoff-2` |
+| Top detailed route | 0 violations | 0 after the ECO's wire patch; the router left 2 end-of-line keep-out markers on M4 after 20 passes on twelve threads (route stage 13,744 s with global route and 85 minutes of hold repair, peak 35.7 GB); `clean-signoff-2`: 0 | `top-route-14` sign-off |
+| Top setup, func | 0 ps | +7.5 ps at SS, +116.3 ps TT, +114.7 ps FF, the worst the core reset into the partitions (before the launch-clock swap -5.4 ps; `clean-signoff-2`: +23.4 ps at SS) | `top-route-14` sign-off |
+| Top output setup, func | 0 ps | met at SS, TT and FF (`top-route-9`: -32.5 ps at fab_out[79]) | `top-route-14` sign-off |
+| Top hold, func | 0 ps | +28.5 ps SS, +18.7 ps TT, +6.1 ps FF (`clean-signoff-2`: +36.2, +25.3 and +5.7 ps; `clean-signoff-1`: -12.2 ps at FF) | `top-route-14` sign-off |
+| Top hold, shift | 0 ps | +14.1 ps SS, +9.0 ps TT, +3.7 ps FF (`clean-signoff-2`: +21.1, +15.0 and +5.7 ps; `clean-signoff-1`: -27.5 ps at FF) | `top-route-14` sign-off |
+| Top tap distance | 30 um | met | `top-route-14` sign-off |
+| Top static IR drop | 2.0% | 1.86% (`clean-signoff-2`: 1.84%) | `top-route-14` sign-off |
+| Top clock-pin slew | 60 ps at TT | 53.1 ps, met (`clean-signoff-2`: 70.1 ps at two spare flops of one leaf, which the tree stage now cuts); port skew met for core_clk and fab_clk | `top-route-14` sign-off |
+| Top signal slew | 320 ps | **10 pins over at SS, 3 at TT, 10 at FF, worst 0.407 ns, missed** (`clean-signoff-2`: 8, 4 and 4, worst 0.462 ns) | `top-route-14` sign-off |
+| Top DRC, LVS, routing | clean | drc, lvs and routing checks pass, 0 router markers after the wire patch | `top-route-14` sign-off |
+| Top power | | 262.0 mW on the workload at TT (`clean-signoff-2`: 259.1 mW) | `top-route-14` sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass, slack and clocks among them; open: signal slew, levels, the die-area goal); run with `--record`, so the record check wrote the figures and compared none. The same layout before the two new ECO steps read FAIL on setup (-5.36 ps at SS) | `top-route-14` |
 | Top timing model | within 10 ps of flat timing | within 2.88 ps at 6,786 port checks at each of SS, TT and FF, the worst the hold check of `s_axi_araddr[5]` at FF; 0.44 ps or less on the setup checks at every corner and on the hold checks at SS and TT (`top-route-11`: 0.28 ps); the rise at FF was not traced | `make handoff`, `top-route-12` with `port-route-9` |
-| Scan shift | every chain | partition 8 chains of 13,782 flops (`port-route-9`), top 40 chains of 64,316 flops (`top-route-12`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
-| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 275.1 to 277.9 ps, spread 10.1 ps at each instance at SS (`top-route-12`: 268.8 to 272.5 ps, 7.7 ps) | `make flat-timing`, `clean-signoff-2` |
+| Scan shift | every chain | partition 8 chains of 13,782 flops (`port-route-9`), top 40 chains of 64,664 flops (`top-route-14`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 269.0 to 271.5 ps, spread 8.1 ps at each instance at SS (`clean-signoff-2`: 275.1 to 277.9 ps, 10.1 ps) | `make flat-timing`, `top-route-14` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +291.3 ps SS, hold +54.3 ps SS and +51.2 ps FF or more at each instance | same |
-| Transmit window (req. 3) | 80 ps | 61.3 to 62.3 ps at SS (`top-route-12`: 61.8 to 63.1 ps) | `make flat-timing`, `clean-signoff-2` |
-| tx_fclk from the eye centre | +/-10 ps (specification) | +1.5 to +6.6 ps at SS, -5.7 to -3.0 ps TT, -9.8 to -5.1 ps FF: met, `u_port1` with 0.2 ps to spare at FF, which nothing in the flow holds (`top-route-12`: -10.6 ps at FF, a miss) | `make flat-timing`, `clean-signoff-2` |
-| core_clk insertion and skew (flat) | 595 ps, 100 ps | **705.8 ps and 183.6 ps at SS, missed** (`top-route-12`: 707.3 and 217.6 ps); inside the partitions 604.2 to 625.1 ps with 67.5 ps skew, each over 595 ps; TT 537.6 and 150.5 ps, FF 442.1 and 131.4 ps | `make flat-timing`, `clean-signoff-2` |
-| fab_clk insertion and skew | 350 ps, 80 ps | **463.7 ps at SS, missed**, skew 25.7 ps met (`top-route-12`: 462.6 and 103.9 ps); TT 370.3 and 31.2 ps, FF 326.2 and 55.3 ps | `make flat-timing`, `clean-signoff-2` |
-| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +360.4 ps TT, rx hold +51.2 ps FF or more) | `make flat-timing` at SS, TT and FF, same runs |
-| Partition north crossings in place | 0 ps | setup +63.2 ps or more at SS; hold +23.7 ps SS, +23.5 ps TT, +19.5 ps FF or more (`top-route-11`: -11.0 and -2.2 ps at SS and TT at `u_port3`) | same |
-| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +259.3 ps at SS, AXI4-Lite input hold +117.4 ps, fabric input hold +39.8 ps at SS | same |
+| Transmit window (req. 3) | 80 ps | 62.1 to 62.8 ps at SS (`clean-signoff-2`: 61.3 to 62.3 ps) | `make flat-timing`, `top-route-14` |
+| tx_fclk from the eye centre | +/-10 ps (specification) | -2.3 to +2.3 ps at SS, -7.0 to -5.4 ps TT, -9.9 to -6.3 ps FF: met, `u_port1` and `u_port2` with 0.1 ps to spare at FF, which nothing in the flow holds (`clean-signoff-2`: -9.8 ps at FF) | `make flat-timing`, `top-route-14` |
+| core_clk insertion and skew (flat) | 595 ps, 100 ps | **702.8 ps and 171.0 ps at SS, missed** (`clean-signoff-2`: 705.8 and 183.6 ps); inside the partitions 584.5 to 597.0 ps with 49.2 ps skew, `u_port3` 2 ps over 595 ps; TT 531.8 and 140.8 ps, FF 439.0 and 128.7 ps | `make flat-timing`, `top-route-14` |
+| fab_clk insertion and skew | 350 ps, 80 ps | **490.0 ps at SS, missed**, skew 64.6 ps met (`clean-signoff-2`: 463.7 and 25.7 ps); TT 385.4 and 69.4 ps, FF 324.4 and 72.0 ps | `make flat-timing`, `top-route-14` |
+| Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +370.8 ps TT, rx hold +48.8 ps FF or more) | `make flat-timing` at SS, TT and FF, `top-route-14` |
+| Partition north crossings in place | 0 ps | **setup -18.4 ps at `u_port3` and -14.7 ps at `u_port0` at SS, missed**, both the core reset from the top's synchronizer (`core_reset_n`), through BUFx2 repair buffers at 124 ps of slew; the other ports +54.2 ps or more. Hold +27.3 ps SS, +18.9 ps TT, +9.2 ps FF or more; TT and FF setup +182.4 ps or more | `make flat-timing`, `top-route-14` |
+| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +118.2 ps at SS, AXI4-Lite input hold +42.5 ps at FF, fabric input hold +73.1 ps at FF | same |
 | Starting utilization | 58% and 52% | 58.0% and 52.0% (final 64.7% and 53.8%) | `make targets`, `clean-signoff-2` |
 | SLVT share | at most 25% | 0.3% (partition), 0.8% (top), 0.5% overall of 262,888 cells | `make targets`, `clean-signoff-2` |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the synthesized netlists of both levels, unchanged since `top-route-11` and `port-route-9` |
 | Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`, `top-route-11` after 9 extra iterations, `top-route-12` after 10) | see records |
 | Rebuild from a clean checkout | `make signoff` reproduces the figures | a second build of f44d68b in another folder gave byte-equal files at every stage of both levels up to the route stage; route, ECO and final were run once, so the README's figures are one build's (`clean-signoff-1` on 181350e did not reproduce `top-route-12`) | `clean-signoff-2`, f44d68b |
-| Size | about 114,000 cells | **about 198,300 synthesized** (4 x 39,755 + 39,256 at 844cc87 and 4a7763a); placed, `clean-signoff-2`'s 263,577 on the earlier RTL | synthesis of `port-route-10` and `top-route-14` |
+| Size | about 114,000 cells | **about 198,300 synthesized** (4 x 39,755 + 39,232) and **267,751 placed** (4 x 48,821 + 72,467) | `port-route-10`, `top-route-14` sign-off |
 
 ## Documents
 
@@ -171,16 +170,25 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 ## What is open
 
 `signoff/pending` lists every check that does not pass, with its figure.
-The last sign-off of the partition is `port-route-10` on the present RTL
-(SIGNOFF OPEN, the die-area goal its one pending row). The top of the
-present RTL has no sign-off yet (`top-route-14` was stopped in its route
-stage), so the top's rows give `clean-signoff-2`'s figures, on the RTL
-before 844cc87, and the causes read from its reports:
+The last sign-offs are `port-route-10` (partition, SIGNOFF OPEN on its
+die-area goal) and `top-route-14` (top, SIGNOFF OPEN on signal slew, the
+partition's verdict and its die-area goal), both on the present RTL.
 
-- The top of the present RTL is to be routed and signed off, with the own
-  checks that read it (flat timing, port margins, targets, the top's
-  four-state and scan shift checks). The route stage restarts from the
-  saved tree-stage databases of `top-route-14`.
+- The core reset release (the mend of fault 5) is a timed path from the
+  top's synchronizer to the four partitions' `core_reset_n` pins. The top's
+  sign-off passes it on the partition's timing model, at +7.5 ps at SS after
+  the functional ECO gave the launch register's clock leaf SLVT (design
+  review C27). Flat timing of the same databases reads -18.4 ps at
+  `u_port3` and -14.7 ps at `u_port0` at SS: the pins are driven through
+  BUFx2 repair buffers at 124 ps of slew, and the model's arc holds one
+  value at the constraints' slew. A reset buffer tree built for the
+  partition pins at the tree stage, which needs a new route of the top, is
+  the next step.
+- Router markers: the top's route left two end-of-line keep-out markers on
+  M4 at unused pins of a descriptor memory after 20 passes. The ECO's wire
+  patch step, run from caaa8a6 on, clears them (C28). Its list
+  (`flow/lire_top/wire_patches.json`) fits `top-route-14`'s route only, so a
+  build whose route differs stops at that step and needs a list of its own.
 
 - Repeatability: `clean-signoff-1` (181350e) parted from `port-route-9` at
   the partition's repair stage. The cause was `optimize_mirroring`, which
@@ -196,21 +204,22 @@ before 844cc87, and the causes read from its reports:
   read again with scan_en free, and scan_clk's nets to the clock selects
   routed as clock nets; `clean-signoff-2` meets hold in both modes at every
   corner.
-- Clock-pin slew at the top (`clean-signoff-2`): 70.1 ps at TT at two pins
-  of one leaf that holds two spare flops 72 um apart, which the leaf split
-  that keeps three registers to a part (C24) did not cut. The tree stage now
-  cuts a leaf of spare flops only to one register a part; in `top-route-14`
-  it cut three such leaves of two flops about 71 um apart (`FLW-0150`). Not
-  yet routed or signed off.
-- Signal slew: 8 pins over at SS, 4 at TT and 4 at FF in `clean-signoff-2`,
+- Clock-pin slew at the top is met in `top-route-14` (53.1 ps at TT): the
+  tree stage cut the three leaves of spare flops that the leaf split of C24
+  had left whole (`clean-signoff-2`: 70.1 ps at one of them).
+- Signal slew: 10 pins over at SS, 3 at TT and 10 at FF in `top-route-14`,
+  worst 0.407 ns at a scan input in `u_axi_slave` at SS. At FF most are
+  scan_en's fanout at flop SE pins, which case analysis hides from the
+  repairs, so scan_en still needs a buffer tree of its own. The fab_clk
+  branch inputs of `clean-signoff-2` are no longer among them. Before: 8
+  pins over at SS, 4 at TT and 4 at FF in `clean-signoff-2`,
   worst 0.462 ns at the inputs of one fab_clk branch's level-1 buffers, fed
   over a 280 um wire since the tree stage moved the branch's root buffer to
   the select when it merged the tree builder's clone of it back; the other
   six are single pins, one of them a clock gate's test enable on scan_en.
   The tree stage now leaves the root at its level-1 buffers and feeds it
   from the select through a repeater every 100 um (`top-route-14`: 281.0 um
-  through three buffers, `FLW-0058`), not yet routed or signed off.
-  Before: 27 pins over at SS, 8 at TT and 5 at FF, worst 0.444 ns in
+  through three buffers, `FLW-0058`). Earlier: 27 pins over at SS, 8 at TT and 5 at FF, worst 0.444 ns in
   `top-route-12` (13, 2 and 1 in `top-route-11`). `top-route-12` tried a wire limit of 150 um in
   the tree stage's repair (design review C22); the misses sit on nets of 63
   to 150 um from weak drivers (BUFx2 and BUFx3 repair buffers, flop
