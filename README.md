@@ -80,8 +80,8 @@ named, with extracted parasitics, 5% OCV derate and the locked uncertainties.
 | Receive and transmit budgets at TT and FF | met | met at every instance (rx setup +370.8 ps TT, rx hold +48.8 ps FF or more) | `make flat-timing` at SS, TT and FF, `top-route-14` |
 | Partition north crossings in place | 0 ps | **setup -18.4 ps at `u_port3` and -14.7 ps at `u_port0` at SS, missed**, both the core reset from the top's synchronizer (`core_reset_n`), through BUFx2 repair buffers at 124 ps of slew; the other ports +54.2 ps or more. Hold +27.3 ps SS, +18.9 ps TT, +9.2 ps FF or more; TT and FF setup +182.4 ps or more | `make flat-timing`, `top-route-14` |
 | AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +118.2 ps at SS, AXI4-Lite input hold +42.5 ps at FF, fabric input hold +73.1 ps at FF | same |
-| Starting utilization | 58% and 52% | 58.0% and 52.0% (final 64.7% and 53.8%) | `make targets`, `clean-signoff-2` |
-| SLVT share | at most 25% | 0.3% (partition), 0.8% (top), 0.5% overall of 262,888 cells | `make targets`, `clean-signoff-2` |
+| Starting utilization | 58% and 52% | 58.1% and 52.2% (final 64.7% and 54.0%) | `make targets`, `top-route-14` with `port-route-10` |
+| SLVT share | at most 25% | 0.8% (partition), 0.6% (top), 0.7% overall of 267,082 cells | `make targets`, `top-route-14` with `port-route-10` |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck`, on the synthesized netlists of both levels, unchanged since `top-route-11` and `port-route-9` |
 | Top global route overflow | 0 | 0 at placement (`top-route-1`); 1,252 after the first tree (`top-route-2`); 0 after the tree and repair with a 10% reserve on M6 and M7 (`top-route-3`, `top-route-4`); 60 with leaf buffers on the tree, then 0 with 5% on M6 and 20 iterations (`top-route-6`); 0 with M7 straps at twice the density (`top-route-7`); 0 on the present outline (`top-route-9`, `top-route-10`, `top-route-11` after 9 extra iterations, `top-route-12` after 10) | see records |
 | Rebuild from a clean checkout | `make signoff` reproduces the figures | a second build of f44d68b in another folder gave byte-equal files at every stage of both levels up to the route stage; route, ECO and final were run once, so the README's figures are one build's (`clean-signoff-1` on 181350e did not reproduce `top-route-12`) | `clean-signoff-2`, f44d68b |
