@@ -724,9 +724,12 @@ made yet, the last column says so.
        now gives the launch register's leaf driver SLVT where no data-path
        swap reaches a setup miss, kept only if setup into and hold out of
        the leaf's registers hold at every corner (93f91f2): +7.5 ps at SS on
-       the flow's extraction, and sign-off passes slack. Open: the path has
-       no margin of its own. A reset buffer tree built for the partition
-       pins at the tree stage would give it one.
+       the flow's extraction, and sign-off passes slack. Flat timing of the
+       same databases still misses at SS (-18.4 ps at ``u_port3``, -14.7 ps
+       at ``u_port0``): the pins see 124 ps of slew from BUFx2 repair
+       buffers, and the partition's timing model keeps one arc at the
+       constraints' slew. Open: a reset buffer tree built for the partition
+       pins at the tree stage, and a new route of the top.
      - ``top-route-14``
    * - C28
      - Detailed routing of ``top-route-14`` left two end-of-line keep-out

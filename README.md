@@ -235,19 +235,23 @@ partition's verdict and its die-area goal), both on the present RTL.
   walked the whole die. Before routing the estimate does not single the
   nets out (9,632 nets of 60 um or more at the tree stage).
 - tx_fclk centring met +/-10 ps at every instance and corner in
-  `clean-signoff-2`, with `u_port1` at -9.8 ps at FF, a margin that nothing
-  in the flow holds (`top-route-12`: -10.6 ps, a miss). Flavour trims of
+  `top-route-14`, with `u_port1` and `u_port2` at -9.9 ps at FF, a margin
+  that nothing in the flow holds (`clean-signoff-2`: -9.8 ps; `top-route-12`:
+  -10.6 ps, a miss). Flavour trims of
   `u_port1`'s 273 port buffers, timed flat (`tx-trim-1`), move the offset at
   SS about three times as far as at FF (C25).
-- Clock targets, flat at SS: core_clk insertion 707.3 ps against 595 with
-  217.6 ps of skew (641.9 and 150.2 ps in `top-route-11`), fab_clk 462.6 ps
-  with 103.9 ps of skew. The leaf split that met clock-pin slew (C21) also
+- Clock targets, flat at SS: core_clk insertion 702.8 ps against 595 with
+  171.0 ps of skew in `top-route-14` (`top-route-12`: 707.3 and 217.6 ps;
+  `top-route-11`: 641.9 and 150.2 ps), fab_clk 490.0 ps with 64.6 ps of
+  skew (`top-route-12`: 462.6 ps). Why fab_clk rose with the repeaters on
+  its far branch was not traced. In `top-route-12` the leaf split that met
+  clock-pin slew (C21) also
   turned three core_clk leaves of two registers 71 um apart into leaves of
   one register each, two of them on the level-4 net that already carried
   the latest leaves: those registers read 678.8 to 707.3 ps. A split that
   keeps three registers to a part took the top's latest register from 693.0
-  to 671.7 ps on the tree stage's estimate (`tree-trial-13`, C24), not yet
-  routed. The spread of the top's own tree was there at the tree stage
+  to 671.7 ps on the tree stage's estimate (`tree-trial-13`, C24), and it
+  is in the flow since `clean-signoff-2`. The spread of the top's own tree was there at the tree stage
   already (C15).
 - The north output hold that flat timing missed at `u_port3` in
   `top-route-11` is met: the flow's stages after the tree give the
@@ -269,9 +273,9 @@ partition's verdict and its die-area goal), both on the present RTL.
   change. Both goals read as misses until they are revised.
 - Clock targets: the partition's tree is padded to 250 ps from its pin and
   the top's trunks are balanced to the four partition pins, one delay
-  buffer at a time. Flat at SS (`top-route-12`), core_clk insertion is
-  707.3 ps against 595 with 217.6 ps of skew (`top-route-11`: 641.9 and
-  150.2 ps), and fab_clk 462.6 ps with 103.9 ps of skew. Attempts on record:
+  buffer at a time. Flat at SS (`top-route-14`), core_clk insertion is
+  702.8 ps against 595 with 171.0 ps of skew, and fab_clk 490.0 ps with
+  64.6 ps of skew. Attempts on record:
   `clock-tree-1` to `clock-tree-4`, the stepped balance with the branch
   balance of `top-route-10`, the port-register balance by swaps after
   routing of `top-route-11`, and the leaf split of `top-route-12`, which
@@ -279,7 +283,8 @@ partition's verdict and its die-area goal), both on the present RTL.
   spread at the tree stage is next.
 - Static drop at the top: the register files carry 6.85 mW each in
   sign-off, their kit view's own 5.85 mW with the specification's 1.0 mW
-  added by the locked `macro_mw`. `top-route-12` reads 1.79% on VDD, worst
+  added by the locked `macro_mw`. `top-route-14` reads 1.86% at worst;
+  `top-route-12` read 1.79% on VDD, worst
   at a register file, and 1.84% on VSS, as `top-route-11` did
   (`top-route-9`: 2.0009% at a clock leaf buffer that now stands
   elsewhere).
