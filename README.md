@@ -322,10 +322,11 @@ partition's verdict and its die-area goal), both on the present RTL.
   frames. An exhaustive search of both counters from zero over all their
   inputs (257 state pairs) found no difference in bit 8; sign-off's own
   proof did not finish in its time. Both bars pass.
-- `make ci` passed on a clean clone of ade45a5 with an empty HOME in
-  2,117 s, beside the top's detailed route on twelve threads (1,712 s on
-  183c2f6 beside the top's tree stage), against the 20 minutes it aims at;
-  most of it is the top's mutants and coverage. `make flat-timing-fails` last passed on 388d902.
+- `make ci` passed on a clean clone of 032a627 with an empty HOME in
+  2,088 s, beside the top's port margin runs (2,117 s on ade45a5 beside the
+  top's detailed route), against the 20 minutes it aims at; most of it is
+  the top's mutants and coverage. The commits after 032a627 change
+  documents and pending rows only. `make flat-timing-fails` last passed on 388d902.
 
 ## RTL freeze
 
