@@ -305,7 +305,7 @@ slew-drivers:
 	LEVEL=lire_top BUILD_DIR=$(BUILD)/lire_top SDC=constraints/lire_top.sdc \
 	  SLEW_REPORTS="$(foreach corner,SS TT FF,$(BUILD)/signoff/lire_top/timing/func/$(corner)/max_slew.rpt)" \
 	  SLEW_DB=$(BUILD)/lire_top/final.odb SLEW_SPEF=$(BUILD)/lire_top/final.spef \
-	  SLEW_OUT=flow/lire_top/cts/driver_sizes_list.tcl SLEW_RUN=$(RUN_lire_top) \
+	  SLEW_OUT=flow/lire_top/cts/driver_sizes_list.tcl SLEW_KEEP=flow/lire_top/cts/driver_sizes_list.tcl SLEW_RUN=$(RUN_lire_top) \
 	  $(OPENROAD) scripts/slew_drivers.tcl
 
 ci: ci-place ci-floorplan check-floorplan-fails ci-signoff xcheck-lire_port xcheck-fails reset-skew

@@ -133,8 +133,18 @@ set cts_cluster_diameter 25
 # the tree and fed from the register tree's leaves afterwards arrived up to
 # 560 ps late (run top-route-3), so they stay on the net. The partitions'
 # clock pins leave it before the tree and get trunks of their own after it.
-set cts_steps_before {partition_pins driver_sizes}
+set cts_steps_before {partition_pins driver_sizes reset_drivers}
 set cts_steps_after {leaf_recentre leaf_split clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
+# The core reset's release to the partitions' core_reset_n pins
+# (flow/lire_top/cts/reset_drivers.tcl): the buffers of its chains, the
+# size of the synchronizer's output gate, and a buffer at each pin whose
+# driver is further than the distance from it.
+set reset_partition_pin core_reset_n
+set reset_chain_buffer BUFx12f
+set reset_root_size 2
+set reset_pin_buffer BUFx6f_ASAP7_75t_SL
+set reset_pin_distance 20   ;# um, from the driver's output to the pin
+set reset_chain_limit 8
 # Trunks from the core_clk select to the partitions' clock pins and from the
 # fab_clk pin to its selects (flow/lire_top/cts/clock_trunk.tcl). Stretches
 # of up to 120 um let the spine cross the memory row (84 um) without a buffer
