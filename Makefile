@@ -155,8 +155,10 @@ ECO_FUNC_lire_top ?= 1
 ECO_FUNC_lire_port ?=
 # Levels whose ECO ends with wire patches from flow/LEVEL/wire_patches.json,
 # for router markers that the route stage left (flow/eco_patch.py). The list
-# is tied to one route: a patch that no longer applies stops the stage.
-ECO_PATCH_lire_top ?= 1
+# is tied to one route: a patch that no longer applies stops the stage. The
+# top's list fits the route of top-route-14 and runs at 032a627; the present
+# route leaves no marker, so no level takes the step.
+ECO_PATCH_lire_top ?=
 ECO_PATCH_lire_port ?=
 $(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/$(PORT_VIEW_STAGE).sha FORCE
 	@flow/stamp.sh $@ $< flow/abstract.tcl
@@ -210,7 +212,7 @@ STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_CORNERS := slow typical fast
 # The runs that made the databases in the build folder, named in the documents.
 RUN_lire_port ?= port-route-10
-RUN_lire_top ?= top-route-14
+RUN_lire_top ?= top-route-15
 export FLAT_RUNS = $(RUN_lire_top) with $(RUN_lire_port)
 FLAT_CASES := flat_spef_wrong_instance flat_spef_missing flat_partition_missing flat_rx_budget_late flat_north_budget_short
 MARGIN_CASES := margins_rx_window_early
