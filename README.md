@@ -32,6 +32,15 @@ the partition's timing model does not show, so the layout of the core reset
 mend is not closed. Release 1.0 is not made. Rows that name
 `clean-signoff-2` or an earlier run describe the RTL before 844cc87.
 
+The flow at 57bf7d6 builds `top-route-15`, the same top with the core reset
+chains to the partitions sized and buffered at each pin at the tree stage
+(`flow/lire_top/cts/reset_drivers.tcl`), and without the wire patch, since
+its route leaves no router marker. On the flow's extraction its ECO ends at
++28.5 ps of setup at SS, but with 97 signal pins over the slew limit and a
+shift hold of -5.2 ps at fabric input registers (`runs/top-route-15.rst`).
+Its sign-off and flat timing were not read when this was written, so the
+figures below are still `top-route-14`'s.
+
 ## Targets and measured results
 
 Figures are from the runs named, with the commit each was made on. Sign-off
