@@ -728,9 +728,18 @@ made yet, the last column says so.
        same databases still misses at SS (-18.4 ps at ``u_port3``, -14.7 ps
        at ``u_port0``): the pins see 124 ps of slew from BUFx2 repair
        buffers, and the partition's timing model keeps one arc at the
-       constraints' slew. Open: a reset buffer tree built for the partition
-       pins at the tree stage, and a new route of the top.
-     - ``top-route-14``
+       constraints' slew. The tree stage now sizes the chains from the
+       synchronizer's gate to the four pins (BUFx12f, the gate a NAND2x2)
+       and puts a BUFx6f at each pin whose driver is more than 20 um away
+       (``flow/lire_top/cts/reset_drivers.tcl``, e67b09e). In
+       ``top-route-15`` ``u_port0``'s pin sees 14.4 ps of slew at SS and flat
+       timing meets north input setup at every partition (+7.4 ps at
+       ``u_port0`` and +29.4 ps at ``u_port3`` at SS, the least margins);
+       the launch-clock step found no miss to act on. The top's own wire
+       from the synchronizer to the partition row is still about 300 um
+       long, and ``u_port0``'s pin is reached about as late as in
+       ``top-route-14``; the gain there is the partition's input slew.
+     - ``top-route-14``, ``top-route-15``
    * - C28
      - Detailed routing of ``top-route-14`` left two end-of-line keep-out
        markers on M4 after 20 passes, where one net climbs to M6 at the west
@@ -744,9 +753,32 @@ made yet, the last column says so.
        each patch. It stops on a marker there (seen on the four M5 tracks
        west of the stack), on a patch that no longer applies, and on a route
        marker outside every patch. The list fits this route only, so a
-       route from changed inputs needs a list of its own or none. Open:
-       keeping the router away from unused memory pins in the route stage.
-     - ``top-route-14``
+       route from changed inputs needs a list of its own or none. The route
+       of ``top-route-15`` ends with no marker, so the build takes no patch
+       (57bf7d6); the step and its list stay in the tree and run at 032a627.
+       Open: keeping the router away from unused memory pins in the route
+       stage.
+     - ``top-route-14``, ``top-route-15``
+   * - C29
+     - The route stage of ``top-route-15`` inserted 258 hold buffers where
+       ``top-route-14``'s inserted 3,577 on nearly the same tree, with a
+       warning that not every hold check met the repair's margin. Sign-off
+       then read 92 signal pins over 0.32 ns at SS (``top-route-14``: 10),
+       the worst 0.612 ns at a hold buffer's input on a single-load net from
+       a BUFx3, and 0.572 ns on a single-load net from a BUFx16f. The route
+       stage repairs slew before it repairs hold, and the ECO's SLVT swaps
+       reach no further than a driver's flavour. Shift hold at the first
+       fabric register behind ``fab_in[367]`` read -1.4 ps at TT and
+       -3.9 ps at FF: the ECO's shift hold step mends scan inputs only, and
+       leaves a data pin behind an input port to sign-off.
+     - high
+     - Open. Why the hold repair stopped at 258 buffers, and how its
+       buffers came to stand so far from their drivers, was not traced. The
+       next steps are a slew repair after the hold repair in the route
+       stage, and a shift hold step for data pins behind input ports that
+       swaps the port's own buffers to a slower flavour and checks the
+       functional mode at the same ends.
+     - ``top-route-15``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -1,7 +1,12 @@
 Release 1.0 notes (candidate)
 =============================
 
-This is the candidate for release 1.0 of Halmahera-LIRE: the four-port
+These notes describe the release candidate of ``port-route-9`` and
+``top-route-12``, on the RTL before 844cc87. There is no candidate of the
+present RTL: its layouts (``port-route-10`` and ``top-route-15``) and their
+misses are in the README and the run records.
+
+This was the candidate for release 1.0 of Halmahera-LIRE: the four-port
 link-retry impairment engine, with four hardened ``lire_port`` partitions
 and the top ``lire_top``, in ASAP7 at a 941 ps core clock (1.0625 GHz). It
 is not release 1.0. The release asks that ``make signoff`` from a clean

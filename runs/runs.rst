@@ -401,3 +401,13 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router markers after the wire patch
      - 9,411
+   * - `top-route-15 <top-route-15.rst>`_
+     - e67b09e from the tree, 57bf7d6 ECO and final (RTL of 4a7763a), on ``port-route-10``
+     - lire_top
+     - sign-off with ``--record``: FAIL on shift hold and clock-pin slew, open on signal slew, levels and the die-area goal
+     - +28.5
+     - 0
+     - +6.4 FF (func), -3.9 FF (shift)
+     - 0
+     - clean (sign-off), 0 router markers
+     - 9,363

@@ -113,9 +113,85 @@ stand so far from their drivers was not traced.
 Sign-off
 --------
 
-Sign-off of this layout was started at 57bf7d6; its result is not read in this record yet.
+Signed off with ``--record`` at 57bf7d6 in the build folder, once the
+final stage had written the layout::
+
+    SIGNOFF FAIL lire_top (not signed off): 24 passed; failed: slack, clocks; open: electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  slack        40 of 42 items passed
+            fail hold/shift/TT: -0.001365 ns (at least 0), fab_in[367] to u_fabric_pipe/stage[367]$_DFF_P_/D; 1 of 22793 endpoints miss
+            fail hold/shift/FF: -0.00388 ns (at least 0), fab_in[367] to u_fabric_pipe/stage[367]$_DFF_P_/D; 2 of 22793 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 67.792 ps (at most 60), g_bank[0].u_bank/out_data[187]$_DFF_P_/CLK; 1 of 9500 pins over
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 92 pins over; worst g_bank[2].u_bank/hold47824/A 0.6118 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``top-route-15``
+     - ``top-route-14``
+   * - Setup at SS / TT / FF
+     - +28.5 / +117.3 / +116.0 ps
+     - +7.5 / +116.3 / +114.7 ps
+   * - Hold, func, SS / TT / FF
+     - +32.8 / +21.9 / +6.4 ps
+     - +28.5 / +18.7 / +6.1 ps
+   * - Hold, shift, SS / TT / FF
+     - +1.0 / -1.4 / -3.9 ps
+     - +14.1 / +9.0 / +3.7 ps
+   * - Clock-pin slew at TT
+     - 67.8 ps, 1 pin over 60 ps
+     - 53.1 ps
+   * - Signal pins over 0.32 ns, SS / TT / FF
+     - 92 / 76 / 68, worst 0.612 ns
+     - 10 / 3 / 10, worst 0.407 ns
+   * - Router markers, DRC, LVS
+     - 0; drc and lvs pass
+     - 0 after the patch; drc and lvs pass
+   * - Static drop, power at TT
+     - 1.86%, 261.8 mW
+     - 1.86%, 262.0 mW
+   * - Placed cells, cell area
+     - 72,287; 9,363.5 um2
+     - 72,467; 9,410.9 um2
+
+The shift hold misses are the fabric inputs' first registers: ``fab_in[367]``
+reaches ``u_fabric_pipe/stage[367]`` through its hold buffer (BUFx2 R), its
+port buffer (BUFx2 L) and a repair buffer (BUFx3 L), and the ECO's shift
+hold step mends scan inputs only (design review C29). In this session the
+reference register that the shift constraints take for the mean scan_clk
+arrival was ``g_manager[3].u_manager/load_half``, where ``top-route-14``'s
+was a register of ``u_page_list``.
 
 Flat timing and own checks
 --------------------------
 
-Flat timing, port margins, targets and scan shift were not yet run on this layout.
+``make flat-timing`` on both levels' sign-off extraction passes at TT and FF
+and misses at SS on the clock targets alone::
+
+    MISS design core_insertion: core_clk insertion at SS: 710.2 ps against 595 ps
+    MISS design core_skew: core_clk skew at SS: 172.2 ps against 100 ps
+    MISS clocks fab_insertion: fab_clk insertion at SS: 503.2 ps against 350 ps
+    MISS clocks fab_skew: fab_clk skew at SS: 80.7 ps against 80 ps
+
+(and each partition's core_clk insertion, 596.2 to 612.6 ps against 595 ps).
+North input setup, which missed at ``u_port3`` and ``u_port0`` in
+``top-route-14``, reads +7.4 ps at ``u_port0``, +29.4 ps at ``u_port3`` and
++72.2 ps or more elsewhere at SS, all on the core reset. At ``u_port0`` the
+path leaves the synchronizer at 678.0 ps (the ECO's launch-clock step found
+no miss, so the launch leaf keeps its tree-stage cell; 663.6 ps in
+``top-route-14``), reaches the pin at 1,064.8 ps at 14.4 ps of slew, about as
+late as in ``top-route-14``, and the partition's input buffer then takes
+23.6 ps, against 59.7 ps at 104 ps of slew in ``top-route-14``. The top's
+wire from the synchronizer to the partition row is still about 300 um, so
+the gain is the partitions' input slew. tx_fclk centring reads -1.4 to +3.0 ps at SS, -5.9 to
+-3.5 ps at TT and -8.6 to -4.3 ps at FF.
+
+Own checks: scan shift passes on 40 chains of 64,664 flops
+(``make scan-shift-lire_top``); ``make targets`` passes (starting
+utilization 58.1% and 52.2%, SLVT 0.7% of 266,902 cells). ``make
+flat-timing-fails`` ran at e67b09e on ``top-route-14``'s databases and each
+bad input failed for its own reason. @@MARGINS@@ Not run on this layout:
+``make handoff`` and its model check, and a second build of the route, ECO
+and final stages.
