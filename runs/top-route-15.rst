@@ -192,6 +192,6 @@ Own checks: scan shift passes on 40 chains of 64,664 flops
 (``make scan-shift-lire_top``); ``make targets`` passes (starting
 utilization 58.1% and 52.2%, SLVT 0.7% of 266,902 cells). ``make
 flat-timing-fails`` ran at e67b09e on ``top-route-14``'s databases and each
-bad input failed for its own reason. @@MARGINS@@ Not run on this layout:
+bad input failed for its own reason. `make port-margins` passes at SS, TT and FF. Not run on this layout:
 ``make handoff`` and its model check, and a second build of the route, ECO
 and final stages.
