@@ -255,8 +255,11 @@ SIGNOFF OPEN on its die-area goal) and `top-route-15` (top, SIGNOFF FAIL on shif
   counters from zero over all their inputs (257 state pairs) found no
   difference in bit 8; sign-off's own proof did not finish in its time.
   Both bars pass.
-- `make ci` passed on a clean clone of e67b09e with an empty HOME in 2,231 s, against the 20 minutes it aims at; most of it is
-  the top's mutants and coverage.
+- `make ci` passed on a clean clone of eccfbc8 with an empty HOME in
+  2,265 s (and of e67b09e in 2,231 s), against the 20 minutes it aims at;
+  most of it is the top's mutants and coverage. The commit after eccfbc8
+  changes a document and a run record only. `make flat-timing-fails`
+  passed at e67b09e.
 
 ## RTL freeze
 
