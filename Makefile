@@ -104,6 +104,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/eco_extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl $(if $(ECO_CLOCK_$(1)),flow/eco_clock.tcl) \
 	  $(if $(ECO_FUNC_$(1)),flow/eco_func.tcl) \
+	  $(if $(ECO_SHIFT_INPUTS_$(1)),flow/eco_shift_inputs.tcl "value:ECO_SHIFT_INPUTS=$(ECO_SHIFT_INPUTS_$(1))") \
 	  $(if $(ECO_PATCH_$(1)),flow/eco_patch.py flow/$(1)/wire_patches.json) \
 	  ECO@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
@@ -112,7 +113,8 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha | $(BUILD)/$(1)/route.odb
 	$$(call run,$(1),eco_hold_extract,ECO_INPUT=eco_setup.odb ECO_SPEF=eco_hold.spef $(OPENROAD) flow/eco_extract.tcl)
 	$$(call run,$(1),eco_hold,$(OPENROAD) flow/eco_hold.tcl)
 	$(if $(ECO_CLOCK_$(1)),$$(call run,$(1),eco_clock,$(OPENROAD) flow/eco_clock.tcl))
-	$(if $(ECO_FUNC_$(1)),$$(call run,$(1),eco_func,$(OPENROAD) flow/eco_func.tcl))
+	$(if $(ECO_SHIFT_INPUTS_$(1)),$$(call run,$(1),eco_shift_inputs,$(OPENROAD) flow/eco_shift_inputs.tcl))
+	$(if $(ECO_FUNC_$(1)),$$(call run,$(1),eco_func,ECO_SHIFT_INPUTS=$(if $(ECO_SHIFT_INPUTS_$(1)),1,0) $(OPENROAD) flow/eco_func.tcl))
 	$(if $(ECO_PATCH_$(1)),$$(call run,$(1),eco_patch,$(OPENROAD_PYTHON) flow/eco_patch.py))
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.sha FORCE
@@ -153,6 +155,11 @@ ECO_CLOCK_lire_top ?= 1
 ECO_CLOCK_lire_port ?=
 ECO_FUNC_lire_top ?= 1
 ECO_FUNC_lire_port ?=
+# Levels whose ECO slows the buffers in front of data pins behind input
+# ports for shift hold, before the functional step checks setup through them
+# (flow/eco_shift_inputs.tcl). It needs the functional step after it.
+ECO_SHIFT_INPUTS_lire_top ?= 1
+ECO_SHIFT_INPUTS_lire_port ?=
 # Levels whose ECO ends with wire patches from flow/LEVEL/wire_patches.json,
 # for router markers that the route stage left (flow/eco_patch.py). The list
 # is tied to one route: a patch that no longer applies stops the stage. The
@@ -212,7 +219,7 @@ STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_CORNERS := slow typical fast
 # The runs that made the databases in the build folder, named in the documents.
 RUN_lire_port ?= port-route-10
-RUN_lire_top ?= top-route-15
+RUN_lire_top ?= top-route-15b
 export FLAT_RUNS = $(RUN_lire_top) with $(RUN_lire_port)
 FLAT_CASES := flat_spef_wrong_instance flat_spef_missing flat_partition_missing flat_rx_budget_late flat_north_budget_short
 MARGIN_CASES := margins_rx_window_early

@@ -118,6 +118,51 @@ proc hold_through {inst} {
   return [worst_over_corners min -through [outputs_of $inst]]
 }
 
+# SHIFT-MODE SWAPS AT DATA PINS BEHIND INPUT PORTS
+# flow/eco_shift_inputs.tcl made cells slower on such paths for shift hold,
+# in a session that cannot time this mode. Each swapped cell keeps its new
+# flavour only if the functional setup through it stays at or above
+# eco_func_setup_margin at every corner; otherwise it goes back to the
+# flavour that it had before that step.
+if {[info exists ::env(ECO_SHIFT_INPUTS)] && $::env(ECO_SHIFT_INPUTS)} {
+  set swaps_file $build/eco_shift_inputs_swaps.txt
+  if {![file exists $swaps_file]} {
+    utl::error FLW 226 "$swaps_file is missing: flow/eco_shift_inputs.tcl did not run"
+  }
+  set shift_swaps [dict create]
+  set file [open $swaps_file]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      utl::error FLW 227 "unparsed line in $swaps_file: $line"
+    }
+    lassign $line name from to endpoint
+    if {![dict exists $shift_swaps $name]} {
+      dict set shift_swaps $name [list $from $endpoint]
+    }
+  }
+  close $file
+  set shift_kept 0
+  dict for {name entry} $shift_swaps {
+    lassign $entry from endpoint
+    set inst [get_cells $name]
+    set setup [setup_through $inst]
+    if {$setup < $eco_func_setup_margin} {
+      set cell [get_property $inst ref_name]
+      replace_cell $inst $from
+      utl::warn FLW 228 [format "%s back from %s to %s: functional setup through it %.1f ps, under %.1f ps; shift hold at %s loses its swap" \
+        $name $cell $from $setup $eco_func_setup_margin $endpoint]
+    } else {
+      utl::info FLW 229 [format "%s keeps [get_property $inst ref_name] for shift hold at %s: functional setup through it %.1f ps" \
+        $name $endpoint $setup]
+      incr shift_kept
+    }
+  }
+  utl::info FLW 230 "shift hold swaps at data pins: $shift_kept of [dict size $shift_swaps] cells kept"
+}
+
 set file [open $build/eco_func_swaps.txt w]
 set before_hold [hold_by_corner]
 utl::info FLW 131 "functional hold before the swaps, worst at the ends this step judges: [join [lmap c $corners s $before_hold {format {%s %.1f ps} $c $s}] {, }]"
