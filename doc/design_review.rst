@@ -772,13 +772,39 @@ made yet, the last column says so.
        -3.9 ps at FF: the ECO's shift hold step mends scan inputs only, and
        leaves a data pin behind an input port to sign-off.
      - high
-     - Open. Why the hold repair stopped at 258 buffers, and how its
-       buffers came to stand so far from their drivers, was not traced. The
-       next steps are a slew repair after the hold repair in the route
-       stage, and a shift hold step for data pins behind input ports that
-       swaps the port's own buffers to a slower flavour and checks the
-       functional mode at the same ends.
-     - ``top-route-15``
+     - Shift hold: mended. A top-only ECO step
+       (``flow/eco_shift_inputs.tcl``, cab43a6) slows the single-load
+       buffers on the worst path of each data pin behind an input port one
+       flavour at a time in the shift mode, and the functional step keeps
+       each swap only if functional setup through the cell stays at its
+       20 ps margin at every corner (32 swaps kept, 265 ps or more of
+       setup through each). Sign-off of ``top-route-15b`` reads shift hold
+       +6.4, +9.0 and +2.9 ps at SS, TT and FF. Signal slew: open. The
+       worst nets are router detours, not long hold-buffer wires: of the
+       15 most detoured two-pin nets, 10 end inside the 10 um channel
+       between ``g_bank[2]``'s first two memories, where the route stage
+       put hold buffers and repeaters with drivers 25 to 50 um south of the
+       memory row, and the worst, 47.8 um of half perimeter, is routed over
+       328.9 um (``scripts/route_detours.py``). Next: no repair cells in
+       the channels between memories, and a slew repair after the hold
+       repair. The hold repair went from -41.2 to +18.7 ps with 258 buffers
+       and stopped 6.3 ps under its margin; why was not traced.
+     - ``top-route-15``; ``top-route-15b``
+   * - C30
+     - The one clock pin over the slew limit in ``top-route-15``,
+       ``g_bank[0].u_bank/out_data[187]`` at 67.8 ps at TT against 60, is
+       a register that the tree stage's leaf split left in a part of three
+       with two registers 47 um east of it (53 um of half perimeter): the
+       median cuts keep parts of three registers or more, and the split
+       of ``clknet_leaf_4`` of ``g_bank[0]``'s ``out_clk`` (14 registers
+       over 84.8 um) ended there. ``top-route-14``'s route of the same tree
+       read 53.1 ps at that pin, so the route decides whether it passes.
+     - medium
+     - Open. The leaf buffer and its parent in SLVT read 65.7 and 65.6 ps
+       on the signed-off database (``scripts/clock_pin_whatif.tcl``), so no
+       flavour swap mends it; the tree stage must cut such a part at its
+       widest gap, which needs a new route.
+     - ``top-route-15b``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -411,3 +411,13 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router markers
      - 9,363
+   * - `top-route-15b <top-route-15b.rst>`_
+     - route of ``top-route-15``, ECO and final at cab43a6 (RTL of 4a7763a), on ``port-route-10``
+     - lire_top
+     - sign-off with ``--record``: FAIL on the stale pending row for shift hold alone, open on clock-pin slew, signal slew, levels and the die-area goal
+     - +28.5
+     - 0
+     - +6.4 FF (func), +2.9 FF (shift)
+     - 0
+     - clean (sign-off), 0 router markers
+     - 9,363

@@ -23,7 +23,7 @@ lire_top,core_area_um2,165541
 lire_top,die_area_um2,167076
 lire_top,excepted_endpoints,64
 lire_top,exceptions,14
-lire_top,hold_slack_ns,-0.00388
+lire_top,hold_slack_ns,0.002942
 lire_top,max_delays_ns,0.941
 lire_top,period_ns,0.941
 lire_top,power_mw,261.794

@@ -18,13 +18,16 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 **The design is not signed off.** The partition is `port-route-10`, built
 from an empty folder in a clean clone of 844cc87: SIGNOFF OPEN on its
 die-area goal alone, with setup +30.2 ps at SS and hold met in both modes at
-every corner. The top is `top-route-15` on that partition, on the RTL of
-4a7763a: **SIGNOFF FAIL**. Setup is met at every corner (+28.5 ps at SS) and
-functional hold too, but shift hold misses at two fabric input registers
-(-3.9 ps at FF), one clock pin reads 67.8 ps of slew at TT against 60, and 92
-signal pins are over the slew limit at SS. The core reset release to the
-partitions (the mend of fault 5) meets flat timing of both levels at every
-corner. Release 1.0 is not made.
+every corner. The top is `top-route-15b` (the route of `top-route-15` with
+the ECO of cab43a6) on that partition, on the RTL of 4a7763a: its recorded
+sign-off reads **SIGNOFF FAIL** on one item, the pending row for shift hold,
+which that run showed to be stale (shift hold is met at every corner, +2.9 ps
+at FF at worst); the row is removed, and no sign-off has yet run without it.
+Setup and hold are met in both modes at every corner (setup +28.5 ps at SS).
+Still open: one clock pin reads 67.8 ps of slew at TT against 60, 92 signal
+pins are over the slew limit at SS, and the die-area goals of both levels.
+The core reset release to the partitions (the mend of fault 5) meets flat
+timing of both levels at every corner. Release 1.0 is not made.
 
 ## Targets and measured results
 
@@ -53,28 +56,28 @@ commits and how each figure moved from run to run are in `runs/`.
 | Partition power | | 23.78 mW on the workload | `port-route-10` sign-off |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass; the die-area goal pending); run with `--record`, so the record check wrote the figures and compared none | `port-route-10` |
 | Top detailed route | 0 violations | 0 after 8 passes on twelve threads (route stage 14,655 s with global route and its repairs, peak 35.8 GB) | `top-route-15` route stage |
-| Top setup, func | 0 ps | +28.5 ps at SS, +117.3 ps TT, +116.0 ps FF | `top-route-15` sign-off |
-| Top output setup, func | 0 ps | met at SS, TT and FF | `top-route-15` sign-off |
-| Top hold, func | 0 ps | +32.8 ps SS, +21.9 ps TT, +6.4 ps FF | `top-route-15` sign-off |
-| Top hold, shift | 0 ps | **+1.0 ps SS, -1.4 ps TT, -3.9 ps FF, missed** at the first fabric register behind `fab_in[367]` (1 endpoint at TT, 2 at FF) | `top-route-15` sign-off |
-| Top tap distance | 30 um | met | `top-route-15` sign-off |
-| Top static IR drop | 2.0% | 1.86% on VSS at `u_port3`, 1.82% on VDD | `top-route-15` sign-off |
-| Top clock-pin slew | 60 ps at TT | **67.8 ps at `g_bank[0].u_bank/out_data[187]`, 1 of 9,500 clock pins over, missed**; port skew met for core_clk and fab_clk | `top-route-15` sign-off |
-| Top signal slew | 320 ps | **92 pins over at SS, 76 at TT, 68 at FF, worst 0.612 ns, missed** | `top-route-15` sign-off |
-| Top DRC, LVS, routing | clean | drc, lvs and routing checks pass | `top-route-15` sign-off |
-| Top power | | 261.8 mW on the workload at TT | `top-route-15` sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 checks pass; failed: slack, on shift hold at TT and FF, and clocks, on one clock pin's slew at TT; open: signal slew, levels, the die-area goal); run with `--record`, so the record check wrote the figures and compared none | `top-route-15` |
-| Top timing model | within 10 ps of flat timing | not made on `top-route-15` (`make handoff` last ran on `top-route-12` with `port-route-9`, a layout of the RTL before 844cc87: within 2.88 ps at 6,786 port checks at each corner) | `make handoff` |
-| Scan shift | every chain | partition 8 chains of 13,811 flops (`port-route-10`), top 40 chains of 64,664 flops (`top-route-15`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
-| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 270.4 to 272.1 ps, spread 8.1 ps at each instance at SS | `make flat-timing`, `top-route-15` |
+| Top setup, func | 0 ps | +28.5 ps at SS, +117.3 ps TT, +116.0 ps FF | `top-route-15b` sign-off |
+| Top output setup, func | 0 ps | met at SS, TT and FF | `top-route-15b` sign-off |
+| Top hold, func | 0 ps | +32.8 ps SS, +21.9 ps TT, +6.4 ps FF | `top-route-15b` sign-off |
+| Top hold, shift | 0 ps | +6.4 ps SS, +9.0 ps TT, +2.9 ps FF (the first fabric registers behind `fab_in[159]` and `fab_in[367]`; `top-route-15` read -1.4 ps at TT and -3.9 ps at FF) | `top-route-15b` sign-off |
+| Top tap distance | 30 um | met | `top-route-15b` sign-off |
+| Top static IR drop | 2.0% | 1.86% on VSS at `u_port3`, 1.82% on VDD | `top-route-15b` sign-off |
+| Top clock-pin slew | 60 ps at TT | **67.8 ps at `g_bank[0].u_bank/out_data[187]`, 1 of 9,500 clock pins over, missed** (pending row); port skew met for core_clk and fab_clk | `top-route-15b` sign-off |
+| Top signal slew | 320 ps | **92 pins over at SS, 76 at TT, 68 at FF, worst 0.612 ns, missed** (pending row) | `top-route-15b` sign-off |
+| Top DRC, LVS, routing | clean | drc, lvs and routing checks pass | `top-route-15b` sign-off |
+| Top power | | 261.8 mW on the workload at TT | `top-route-15b` sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 checks pass; failed: slack, on its stale pending row for shift hold alone, every slack item passing; open: clock-pin slew, signal slew, levels, the die-area goal); run with `--record`, so the record check wrote the figures and compared none | `top-route-15b` |
+| Top timing model | within 10 ps of flat timing | not made on `top-route-15b` (`make handoff` last ran on `top-route-12` with `port-route-9`, a layout of the RTL before 844cc87: within 2.88 ps at 6,786 port checks at each corner) | `make handoff` |
+| Scan shift | every chain | partition 8 chains of 13,811 flops (`port-route-10`), top 40 chains of 64,664 flops (`top-route-15b`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
+| rx_fclk insertion and spread, flat | 350 ps, 80 ps | 270.4 to 272.1 ps, spread 8.1 ps at each instance at SS | `make flat-timing`, `top-route-15b` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +306.6 ps SS, hold +49.7 ps SS and +48.5 ps FF or more at each instance | same |
 | Transmit window (req. 3) | 80 ps | 62.5 to 62.7 ps at SS | same |
 | tx_fclk from the eye centre | +/-10 ps (specification) | -1.4 to +3.0 ps at SS, -5.9 to -3.5 ps TT, -8.6 to -4.3 ps FF: met | same |
 | core_clk insertion and skew (flat) | 595 ps, 100 ps | **710.2 ps and 172.2 ps at SS, missed**; inside the partitions 596.2 to 612.6 ps with 49.2 ps skew, all four over 595 ps | same |
 | fab_clk insertion and skew | 350 ps, 80 ps | **503.2 ps and 80.7 ps at SS, missed** | same |
-| Receive and transmit budgets at TT and FF | met | met at every instance | `make flat-timing` at SS, TT and FF, `top-route-15` |
+| Receive and transmit budgets at TT and FF | met | met at every instance | `make flat-timing` at SS, TT and FF, `top-route-15b` |
 | Partition north crossings in place | 0 ps | met: input setup +7.4 ps at `u_port0`, +29.4 ps at `u_port3`, +72.2 ps or more at the others at SS, each the core reset from the top's synchronizer (`core_reset_n`); input hold +162.2 ps or more, output setup +143.4 ps or more and output hold +24.8 ps or more at SS; every north check met at TT and FF, the least margin the output hold of `u_port3` at FF, +9.8 ps | same |
-| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +146.1 ps, AXI4-Lite input hold +102.0 ps and fabric input hold +102.7 ps at SS; AXI4-Lite input hold +30.5 ps and fabric input hold +82.9 ps at FF | same |
+| AXI4-Lite and fabric ports in place | 0 ps | met: fab_out setup +146.1 ps, AXI4-Lite input hold +102.0 ps and fabric input hold +108.0 ps at SS; AXI4-Lite input hold +30.5 ps and fabric input hold +89.7 ps at FF | same |
 | Starting utilization | 58% and 52% | 58.1% and 52.2% (final 64.7% and 54.0%) | `make targets`, `top-route-15` with `port-route-10` |
 | SLVT share | at most 25% | 0.8% (partition), 0.6% (top), 0.7% overall of 266,902 cells | same |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck` on the synthesized netlists of both levels |
@@ -96,7 +99,7 @@ The documents are in `doc/` (reStructuredText) and the run records in `runs/`.
 | Runs | The run table and a record of each run that decided something |
 | Release 1.0 notes (candidate) | The release candidate of `port-route-9` and `top-route-12`, on the RTL before 844cc87: its runs, figures and known misses; there is no candidate of the present RTL |
 | Sign-off timing by mode and corner | Setup and hold of both levels in both modes at SS, TT and FF, written by `scripts/timing_table.py` from the sign-off reports |
-| Port budgets in place | The per-instance table of requirements 2 and 3 at SS, TT and FF, with the transmit window's parts, the register, fabric and partition budgets and every clock tree, written by `scripts/flat_timing.tcl` from `top-route-15` and `port-route-10` |
+| Port budgets in place | The per-instance table of requirements 2 and 3 at SS, TT and FF, with the transmit window's parts, the register, fabric and partition budgets and every clock tree, written by `scripts/flat_timing.tcl` from `top-route-15b` and `port-route-10` |
 | Port margins in place | How far each placed port's forwarded clocks, the board and the chip may move before a budget fails, written by `scripts/port_margins.tcl` from the same runs |
 | lire_top pins and outline | The top's pins by edge and bus, its partitions and supply straps, written by `scripts/chip_pins.tcl` from `top-route-11` |
 
@@ -161,17 +164,28 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 | `scripts/model_check.tcl` | the top's timing model against flat timing of the same database, port by port at each corner |
 | `scripts/spare_cells.tcl` | the spare-cell list of each level, which must not be empty |
 
+Two scripts are analyses for the run records, not checks:
+`scripts/route_detours.py` lists the two-pin nets whose routed wire is
+several times their half perimeter, and `scripts/clock_pin_whatif.tcl`
+reads one clock pin's slew with its leaf buffer and that buffer's parent
+swapped to SLVT.
+
 ## What is open
 
 `signoff/pending` lists every check that does not pass, with its figure.
 The sign-offs of the present layouts are `port-route-10` (partition,
-SIGNOFF OPEN on its die-area goal) and `top-route-15` (top, SIGNOFF FAIL on shift hold and clock-pin slew, and open on signal slew, the partition's verdict and the die-area goal).
+SIGNOFF OPEN on its die-area goal) and `top-route-15b` (top, SIGNOFF FAIL on
+its stale pending row for shift hold alone, and open on clock-pin slew,
+signal slew, the partition's verdict and the die-area goal). The layout of
+`top-route-15b` is `top-route-15`'s route with flavour swaps only, so its
+flat timing of the core reset, its router markers and its clock targets
+below are those of the same wires.
 
 - The core reset release is a timed path from the top's synchronizer to
   the four partitions' `core_reset_n` pins. The tree stage sizes its chains
   and buffers each pin whose driver is far from it
   (`flow/lire_top/cts/reset_drivers.tcl`, design review C27); flat timing
-  of `top-route-15` meets it at every corner, with +7.4 ps at `u_port0` at
+  of `top-route-15b` meets it at every corner, with +7.4 ps at `u_port0` at
   SS the least margin. The partition's timing model keeps one arc per pin
   at the constraints' slew, so the top's sign-off reads this path at the
   model's value, and only flat timing reads it at the pins' real slew.
@@ -180,30 +194,37 @@ SIGNOFF OPEN on its die-area goal) and `top-route-15` (top, SIGNOFF FAIL on shif
   stays in the tree outside the build: its list fits `top-route-14`'s
   route, where it cleared two end-of-line keep-out markers on M4 beside a
   descriptor memory, and it runs at 032a627 (design review C28).
-- Shift hold: -1.4 ps at TT and -3.9 ps at FF at the first fabric register
-  behind `fab_in[367]` (and `fab_in[501]` at FF). The ECO's shift hold step
-  mends scan inputs only; a data pin behind an input port needs a step
-  that also times the functional mode (design review C29).
-- Clock-pin slew: 67.8 ps at TT at one register of `g_bank[0]`, not traced.
+- Shift hold at the data pins behind input ports is mended by the ECO step
+  `flow/eco_shift_inputs.tcl` (cab43a6), whose swaps the functional step
+  keeps only where functional setup through the cell stays at its margin;
+  `top-route-15b` reads +2.9 ps at FF at worst. The sign-off with the stale
+  pending row removed has not been run.
+- Clock-pin slew: 67.8 ps at TT at `g_bank[0].u_bank/out_data[187]`. The
+  tree stage's leaf split, whose median cuts keep parts of three registers
+  or more, left it with two registers 47 um east of it; the leaf buffer and
+  its parent in SLVT would read 65.7 and 65.6 ps, so no flavour swap mends
+  it (design review C30). The tree stage must cut such a part at its widest
+  gap, which needs a new route.
 - Signal slew at the top: 92 pins over 0.32 ns at SS, 76 at TT and 68 at
-  FF in `top-route-15`, worst 0.612 ns at the input of a hold buffer on a
-  single-load net from a BUFx3 repair buffer. The route stage's hold repair
-  inserted 258 buffers on this route and warned that it could not meet its
-  margin everywhere, and the route stage repairs slew before it repairs
-  hold (design review C29). The ECO's SLVT swaps reach no further than a
-  driver's flavour, and an ECO that adds or resizes cells routes every net
-  again (C19). A slew repair after the hold repair is the next step. The
-  scan input of `u_axi_slave/request_address[5]`, behind the stitch stage's
-  BUFx2 port buffer, and scan_en's fanout at flop SE pins at FF, which case
-  analysis hides from the repairs, are among the misses too.
-- Clock targets, flat at SS (`top-route-15`): core_clk insertion 710.2 ps against 595 with 172.2 ps of skew, the partitions' registers at 596.2 to 612.6 ps, and fab_clk 503.2 ps with 80.7 ps of skew against 80. The partition's
+  FF in `top-route-15b`, worst 0.612 ns. The worst nets are router detours:
+  of the 15 most detoured two-pin nets, 10 end inside the 10 um channel
+  between `g_bank[2]`'s first two memories, where the route stage put hold
+  buffers and repeaters whose drivers stand south of the memory row, and
+  the worst, 47.8 um of half perimeter, is routed over 328.9 um
+  (`scripts/route_detours.py`, design review C29). The ECO's SLVT swaps
+  reach no further than a driver's flavour, and an ECO that adds or resizes
+  cells routes every net again (C19). Keeping repair cells out of the
+  channels between memories, and a slew repair after the hold repair, are
+  the next steps. The route stage's hold repair stopped at +18.7 ps, 6.3 ps
+  under its margin, after 258 buffers; why was not traced.
+- Clock targets, flat at SS (`top-route-15b`): core_clk insertion 710.2 ps against 595 with 172.2 ps of skew, the partitions' registers at 596.2 to 612.6 ps, and fab_clk 503.2 ps with 80.7 ps of skew against 80. The partition's
   tree is padded to 250 ps from its pin and the top's trunks are balanced to
   the four partition pins one delay buffer at a time, at the tree stage's
   estimate, where the top's registers averaged 605.1 ps; flat after
   routing the latest of them reads 710.2 ps, and its leaves spread (design
   review C15, C24). A shorter trunk
   to the partitions and a bound on the top's leaf spread are the next steps.
-- tx_fclk centring: met at every instance and corner in `top-route-15`, from -8.6 to +3.0 ps, the least margin 1.4 ps at `u_port2` at FF. Nothing in the flow aims at the centre,
+- tx_fclk centring: met at every instance and corner in `top-route-15b`, from -8.6 to +3.0 ps, the least margin 1.4 ps at `u_port2` at FF. Nothing in the flow aims at the centre,
   and flavour trims of a port's port buffers move the offset at SS about
   three times as far as at FF (design review C25).
 - Die area: the insert buffer of two frames took the partition to 39,755
@@ -224,7 +245,7 @@ SIGNOFF OPEN on its die-area goal) and `top-route-15` (top, SIGNOFF FAIL on shif
 - The top's hand-off views and its timing model check (`make handoff`)
   were last made on `top-route-12` with `port-route-9`, a layout of the RTL
   before 844cc87, where the model agreed with flat timing within 2.88 ps at
-  6,786 port checks at each corner. They were not made on `top-route-15`. The
+  6,786 port checks at each corner. They were not made on `top-route-15b`. The
   model's arcs are single values at the constraints' loads and slews, and
   the partition's views, from `write_timing_model`, keep one arc per pin,
   the latest path; flat timing (`make flat-timing`) is what times the
@@ -232,7 +253,7 @@ SIGNOFF OPEN on its die-area goal) and `top-route-15` (top, SIGNOFF FAIL on shif
 - ECOs after routing take swaps between the flavours of one layout only: a
   detailed route on the routed top routes every net again whatever the ECO
   touched (design review C19), about two hours at the top.
-- Static drop at the top: `top-route-15` reads 1.86% at worst, on VSS at `u_port3` (1.82% on VDD at a descriptor memory). The register files carry 6.85 mW
+- Static drop at the top: `top-route-15b` reads 1.86% at worst, on VSS at `u_port3` (1.82% on VDD at a descriptor memory). The register files carry 6.85 mW
   each in sign-off, their kit view's own 5.85 mW with the specification's
   1.0 mW added by the locked `macro_mw`.
 - Replay throughput meets 3.5 over the sweep with a margin of 0.057 at
