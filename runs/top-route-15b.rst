@@ -135,3 +135,15 @@ Own checks
 
 - ``make scan-shift-lire_top`` passes: 40 chains, 64,664 flops, each
   shifted 1,759 cycles.
+- ``make flat-timing`` on both levels' sign-off extraction passes at TT and
+  FF and misses at SS on the clock targets alone, with the same figures as
+  ``top-route-15`` (core_clk 710.2 ps with 172.2 ps of skew, fab_clk
+  503.2 ps with 80.7 ps, each partition 596.2 to 612.6 ps). The only figures
+  that moved are the fabric inputs' hold in place: +108.0, +101.3 and
+  +89.7 ps at SS, TT and FF (``top-route-15``: +102.7, +90.9 and +82.9).
+  North input setup still reads +7.4 ps at ``u_port0`` at SS.
+- ``make port-margins`` passes at SS, TT and FF.
+- ``make targets`` passes: starting utilization 58.1% and 52.2%, SLVT 0.6%
+  at the top and 0.7% of 266,902 cells overall.
+- Not run on this layout: ``make handoff`` and its model check, and a
+  second build of the ECO and final stages.
