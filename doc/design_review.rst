@@ -802,9 +802,13 @@ made yet, the last column says so.
      - medium
      - Open. The leaf buffer and its parent in SLVT read 65.7 and 65.6 ps
        on the signed-off database (``scripts/clock_pin_whatif.tcl``), so no
-       flavour swap mends it; the tree stage must cut such a part at its
-       widest gap, which needs a new route.
-     - ``top-route-15b``
+       flavour swap mends it. A trial that cuts such a part at its widest
+       gap (``top-route-16``, branch ``r16``) cut that leaf into four
+       groups, but its route stage left setup at -77.0 ps at
+       ``g_bank[3]``'s access gate enable after a hold repair of 2,394
+       buffers, and was stopped before detailed routing; the gap cut is
+       untested after routing.
+     - ``top-route-15b``; ``top-route-16``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -421,3 +421,13 @@ standard-cell area of the level.
      - 0
      - clean (sign-off), 0 router markers
      - 9,363
+   * - `top-route-16 <top-route-16.rst>`_
+     - c00bf58 (branch ``r16``, not merged) from the tree
+     - lire_top
+     - trial: route stage's repairs, stopped before detailed routing
+     - -77.0 on the global-route estimate
+     - not read
+     - +25.0 on the estimate
+     - 0
+     - not run
+     - not read

@@ -203,8 +203,10 @@ below are those of the same wires.
   tree stage's leaf split, whose median cuts keep parts of three registers
   or more, left it with two registers 47 um east of it; the leaf buffer and
   its parent in SLVT would read 65.7 and 65.6 ps, so no flavour swap mends
-  it (design review C30). The tree stage must cut such a part at its widest
-  gap, which needs a new route.
+  it (design review C30). A trial that cuts such a part at its widest gap
+  in the tree stage (`top-route-16`, branch `r16`, not merged) left setup
+  at -77.0 ps on the route stage's estimate and was stopped before
+  detailed routing.
 - Signal slew at the top: 92 pins over 0.32 ns at SS, 76 at TT and 68 at
   FF in `top-route-15b`, worst 0.612 ns. The worst nets are router detours:
   of the 15 most detoured two-pin nets, 10 end inside the 10 um channel
