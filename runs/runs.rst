@@ -414,7 +414,7 @@ standard-cell area of the level.
    * - `top-route-15b <top-route-15b.rst>`_
      - route of ``top-route-15``, ECO and final at cab43a6 (RTL of 4a7763a), on ``port-route-10``
      - lire_top
-     - sign-off with ``--record``: FAIL on the stale pending row for shift hold alone, open on clock-pin slew, signal slew, levels and the die-area goal
+     - sign-off with ``--record``: OPEN on clock-pin slew, signal slew, levels and the die-area goal (a first run read FAIL on the stale pending row for shift hold alone)
      - +28.5
      - 0
      - +6.4 FF (func), +2.9 FF (shift)

@@ -57,9 +57,15 @@ Signed off with ``--record`` at cab43a6 in the build folder::
             fail pending/hold/shift/*: nothing fails under the pending row lire_top:slack:hold/shift/*: remove the row
 
 Every slack item passes; the one failed item is the pending row for shift
-hold, which this run made stale. The row is removed in the commit after
-the run, so this run's verdict is that of the pending list it was run
-with. No sign-off has yet been run with the row removed.
+hold, which this run made stale. The row was removed at 28e4a6d, and the
+top was signed off again with ``--record`` at ae0fe4e, on the same
+databases (41 min)::
+
+    SIGNOFF OPEN lire_top (not signed off): 25 passed; open: clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        42 of 42 items passed
+
+It wrote the same figures to ``runs/signoff.csv``. The table below holds
+for both runs.
 
 .. list-table::
    :header-rows: 1

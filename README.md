@@ -19,13 +19,12 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 from an empty folder in a clean clone of 844cc87: SIGNOFF OPEN on its
 die-area goal alone, with setup +30.2 ps at SS and hold met in both modes at
 every corner. The top is `top-route-15b` (the route of `top-route-15` with
-the ECO of cab43a6) on that partition, on the RTL of 4a7763a: its recorded
-sign-off reads **SIGNOFF FAIL** on one item, the pending row for shift hold,
-which that run showed to be stale (shift hold is met at every corner, +2.9 ps
-at FF at worst); the row is removed, and no sign-off has yet run without it.
-Setup and hold are met in both modes at every corner (setup +28.5 ps at SS).
-Still open: one clock pin reads 67.8 ps of slew at TT against 60, 92 signal
-pins are over the slew limit at SS, and the die-area goals of both levels.
+the ECO of cab43a6) on that partition, on the RTL of 4a7763a: **SIGNOFF
+OPEN**, 25 checks passing and none failed. Setup and hold are met in both
+modes at every corner (setup +28.5 ps at SS, shift hold +2.9 ps at FF at
+worst). Open, each with a pending row: one clock pin reads 67.8 ps of slew
+at TT against 60, 92 signal pins are over the slew limit at SS, the
+partition's verdict, and the die-area goals of both levels.
 The core reset release to the partitions (the mend of fault 5) meets flat
 timing of both levels at every corner. Release 1.0 is not made.
 
@@ -66,7 +65,7 @@ commits and how each figure moved from run to run are in `runs/`.
 | Top signal slew | 320 ps | **92 pins over at SS, 76 at TT, 68 at FF, worst 0.612 ns, missed** (pending row) | `top-route-15b` sign-off |
 | Top DRC, LVS, routing | clean | drc, lvs and routing checks pass | `top-route-15b` sign-off |
 | Top power | | 261.8 mW on the workload at TT | `top-route-15b` sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 checks pass; failed: slack, on its stale pending row for shift hold alone, every slack item passing; open: clock-pin slew, signal slew, levels, the die-area goal); run with `--record`, so the record check wrote the figures and compared none | `top-route-15b` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass, none fails; open: clocks on one pin's slew, electrical on signal slew, levels, the die-area goal); run with `--record` after the stale pending row for shift hold was removed (the first run, with it, read FAIL on that row alone), so the record check wrote the figures and compared none | `top-route-15b` |
 | Top timing model | within 10 ps of flat timing | not made on `top-route-15b` (`make handoff` last ran on `top-route-12` with `port-route-9`, a layout of the RTL before 844cc87: within 2.88 ps at 6,786 port checks at each corner) | `make handoff` |
 | Scan shift | every chain | partition 8 chains of 13,811 flops (`port-route-10`), top 40 chains of 64,664 flops (`top-route-15b`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
 | rx_fclk insertion and spread, flat | 350 ps, 80 ps | 270.4 to 272.1 ps, spread 8.1 ps at each instance at SS | `make flat-timing`, `top-route-15b` |
@@ -174,9 +173,9 @@ swapped to SLVT.
 
 `signoff/pending` lists every check that does not pass, with its figure.
 The sign-offs of the present layouts are `port-route-10` (partition,
-SIGNOFF OPEN on its die-area goal) and `top-route-15b` (top, SIGNOFF FAIL on
-its stale pending row for shift hold alone, and open on clock-pin slew,
-signal slew, the partition's verdict and the die-area goal). The layout of
+SIGNOFF OPEN on its die-area goal) and `top-route-15b` (top, SIGNOFF OPEN
+on clock-pin slew, signal slew, the partition's verdict and the die-area
+goal). The layout of
 `top-route-15b` is `top-route-15`'s route with flavour swaps only, so its
 flat timing of the core reset, its router markers and its clock targets
 below are those of the same wires.
@@ -197,8 +196,7 @@ below are those of the same wires.
 - Shift hold at the data pins behind input ports is mended by the ECO step
   `flow/eco_shift_inputs.tcl` (cab43a6), whose swaps the functional step
   keeps only where functional setup through the cell stays at its margin;
-  `top-route-15b` reads +2.9 ps at FF at worst. The sign-off with the stale
-  pending row removed has not been run.
+  `top-route-15b` reads +2.9 ps at FF at worst.
 - Clock-pin slew: 67.8 ps at TT at `g_bank[0].u_bank/out_data[187]`. The
   tree stage's leaf split, whose median cuts keep parts of three registers
   or more, left it with two registers 47 um east of it; the leaf buffer and
@@ -278,11 +276,11 @@ below are those of the same wires.
   counters from zero over all their inputs (257 state pairs) found no
   difference in bit 8; sign-off's own proof did not finish in its time.
   Both bars pass.
-- `make ci` passed on a clean clone of eccfbc8 with an empty HOME in
-  2,265 s (and of e67b09e in 2,231 s), against the 20 minutes it aims at;
-  most of it is the top's mutants and coverage. The commit after eccfbc8
-  changes a document and a run record only. `make flat-timing-fails`
-  passed at e67b09e.
+- `make ci` passed on a clean clone of 28e4a6d with an empty HOME in
+  1,676 s (and of eccfbc8 in 2,265 s), against the 20 minutes it aims at;
+  most of it is the top's mutants and coverage. The commits after 28e4a6d
+  change documents, run records and the pending list only. `make
+  flat-timing-fails` passed at e67b09e.
 
 ## RTL freeze
 
