@@ -151,5 +151,44 @@ Own checks
 - ``make port-margins`` passes at SS, TT and FF.
 - ``make targets`` passes: starting utilization 58.1% and 52.2%, SLVT 0.6%
   at the top and 0.7% of 266,902 cells overall.
-- Not run on this layout: ``make handoff`` and its model check, and a
-  second build of the ECO and final stages.
+- ``make handoff`` and its model check: see below.
+
+Hand-off
+--------
+
+``make -j3 handoff`` at f1f569d, on this run's databases and its second
+sign-off, with ``port-route-10``: 39 files in the manifest, 504 and 522
+spare cells listed, 261.8 mW and 5,229 bump feed points for the top. The
+top's timing model against flat timing of the same database::
+
+    MODEL CHECK SS max: worst error +0.15 ps at rx0_data[74]
+    MODEL CHECK SS min: worst error +0.24 ps at s_axi_bready
+    MODEL CHECK PASS SS: 6786 port checks within 10.0 ps
+    MODEL CHECK PASS TT: 6786 port checks within 10.0 ps
+    MODEL CHECK PASS FF: 6786 port checks within 10.0 ps
+
+The hand-off's own failing cases ran after it: ``make model-check-fails``
+and ``make timing-table-fails`` stopped for their own reasons, and ``make
+spares-fails`` first failed itself, since its case could not remove the
+spare cells, which the database now holds as dont_touch with dont_touch tie
+nets (``ODB-0362``, ``ODB-0372``). The case now clears those flags before
+it removes the cells, and the check then stopped as intended::
+
+    ERROR lire_port has no spare cells: no instance name begins with spare_
+
+Second build of the ECO and final stages
+----------------------------------------
+
+The top's ECO, final and GDS stages were built again at f1f569d in another
+folder, from a copy of this run's route database and the partition's
+views (``make build/lire_top/final.gds``, about 15 minutes). ``eco.odb``,
+``final.odb``, ``final.def``, ``final.v`` and every swap list came out
+byte-equal; ``final.spef`` differs only in its ``*DATE`` line, and
+``final.gds`` only in the dates of its BGNLIB and BGNSTR records::
+
+    $ scripts/gds_digest.py lire-build/lire_top/final.gds rep-build/lire_top/final.gds
+    3dcfa722e0ae6b8a03912b7d2cc2e66329dda251edac9e0e31c26238b4c8fb48 216 lire-build/lire_top/final.gds
+    3dcfa722e0ae6b8a03912b7d2cc2e66329dda251edac9e0e31c26238b4c8fb48 216 rep-build/lire_top/final.gds
+
+The script stops on a file cut short (``ERROR /tmp/cut.gds: record of 44
+bytes at byte 99984 does not fit``).

@@ -66,7 +66,7 @@ commits and how each figure moved from run to run are in `runs/`.
 | Top DRC, LVS, routing | clean | drc, lvs and routing checks pass | `top-route-15b` sign-off |
 | Top power | | 261.8 mW on the workload at TT | `top-route-15b` sign-off |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass, none fails; open: clocks on one pin's slew, electrical on signal slew, levels, the die-area goal); run with `--record` after the stale pending row for shift hold was removed (the first run, with it, read FAIL on that row alone), so the record check wrote the figures and compared none | `top-route-15b` |
-| Top timing model | within 10 ps of flat timing | not made on `top-route-15b` (`make handoff` last ran on `top-route-12` with `port-route-9`, a layout of the RTL before 844cc87: within 2.88 ps at 6,786 port checks at each corner) | `make handoff` |
+| Top timing model | within 10 ps of flat timing | within 0.24 ps at 6,786 port checks at each of SS, TT and FF (worst +0.24 ps at the hold check of `s_axi_bready` at SS) | `make -j3 handoff` at f1f569d, `top-route-15b` with `port-route-10` |
 | Scan shift | every chain | partition 8 chains of 13,811 flops (`port-route-10`), top 40 chains of 64,664 flops (`top-route-15b`), pass (`scripts/scan_shift.py`) | `make scan-shift` |
 | rx_fclk insertion and spread, flat | 350 ps, 80 ps | 270.4 to 272.1 ps, spread 8.1 ps at each instance at SS | `make flat-timing`, `top-route-15b` |
 | Receive budgets in place (req. 2) | setup and hold met | setup +306.6 ps SS, hold +49.7 ps SS and +48.5 ps FF or more at each instance | same |
@@ -81,7 +81,7 @@ commits and how each figure moved from run to run are in `runs/`.
 | SLVT share | at most 25% | 0.8% (partition), 0.6% (top), 0.7% overall of 266,902 cells | same |
 | Reset to known control outputs (four-state) | no X | partition 15 and top 25 control outputs known | `make xcheck` on the synthesized netlists of both levels |
 | Top global route overflow | 0 | 0 after 11 extra iterations | `top-route-15` route stage |
-| Rebuild from a clean checkout | `make signoff` reproduces the figures | a second build of f44d68b in another folder gave byte-equal files at every stage of both levels up to the route stage; the route, ECO and final stages of the present layouts were run once, so their figures are one build's | `clean-signoff-2`, f44d68b |
+| Rebuild from a clean checkout | `make signoff` reproduces the figures | a second build of f44d68b in another folder gave byte-equal files at every stage of both levels up to the route stage (`clean-signoff-2`); a second build of the top's ECO, final and GDS stages from `top-route-15b`'s route gave byte-equal databases and netlist, and SPEF and GDS equal but for their dates; the route stages of the present layouts were run once | `clean-signoff-2`, f44d68b; `top-route-15b`, f1f569d |
 | Size | about 114,000 cells | **about 198,300 synthesized** (4 x 39,755 + 39,232) and **267,571 placed** (4 x 48,821 + 72,287) | `port-route-10`, `top-route-15` sign-off |
 
 ## Documents
@@ -163,11 +163,12 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 | `scripts/model_check.tcl` | the top's timing model against flat timing of the same database, port by port at each corner |
 | `scripts/spare_cells.tcl` | the spare-cell list of each level, which must not be empty |
 
-Two scripts are analyses for the run records, not checks:
+Three scripts are analyses for the run records, not checks:
 `scripts/route_detours.py` lists the two-pin nets whose routed wire is
-several times their half perimeter, and `scripts/clock_pin_whatif.tcl`
+several times their half perimeter, `scripts/clock_pin_whatif.tcl`
 reads one clock pin's slew with its leaf buffer and that buffer's parent
-swapped to SLVT.
+swapped to SLVT, and `scripts/gds_digest.py` gives a GDS file's digest
+with its dates masked, to compare two builds.
 
 ## What is open
 
@@ -238,14 +239,18 @@ below are those of the same wires.
 - Spare cells are placed at both levels but none has been used in a
   metal-only change here.
 - Repeatability: two builds of f44d68b in two folders gave byte-equal files
-  at every stage of both levels up to the route stage. The route, ECO and
-  final stages of the present layouts ran in one build only, so a second
+  at every stage of both levels up to the route stage. The top's ECO, final
+  and GDS stages of `top-route-15b` were built a second time from its route
+  database in another folder at f1f569d: the databases, DEF and netlist
+  came out byte-equal, the SPEF equal but for its date line, and the GDS
+  equal with its structure dates masked (`scripts/gds_digest.py`). The
+  route stages of the present layouts ran in one build only, so a second
   whole `make signoff` of one commit, compared figure by figure, is still
   to be run.
-- The top's hand-off views and its timing model check (`make handoff`)
-  were last made on `top-route-12` with `port-route-9`, a layout of the RTL
-  before 844cc87, where the model agreed with flat timing within 2.88 ps at
-  6,786 port checks at each corner. They were not made on `top-route-15b`. The
+- The hand-off views of `top-route-15b` and `port-route-10` were made by
+  `make -j3 handoff` at f1f569d (39 files; 504 and 522 spare cells listed),
+  and the top's timing model agrees with flat timing of the same database
+  within 0.24 ps at 6,786 port checks at each corner. The
   model's arcs are single values at the constraints' loads and slews, and
   the partition's views, from `write_timing_model`, keep one arc per pin,
   the latest path; flat timing (`make flat-timing`) is what times the
