@@ -806,8 +806,10 @@ made yet, the last column says so.
        gap (``top-route-16``, branch ``r16``) cut that leaf into four
        groups, but its route stage left setup at -77.0 ps at
        ``g_bank[3]``'s access gate enable after a hold repair of 2,394
-       buffers, and was stopped before detailed routing; the gap cut is
-       untested after routing.
+       buffers, and was stopped before detailed routing. On the tree
+       stage's estimate that enable read +16.5 ps there and +15.3 ps in
+       ``top-route-15``, so the loss came in the route stage; the gap cut
+       is untested after routing.
      - ``top-route-15b``; ``top-route-16``
 
 Review of the insert buffer of two frames

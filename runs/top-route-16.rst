@@ -63,9 +63,18 @@ Reading
 -------
 
 The setup misses after the hold repair sit at the banks' access-gate
-enables, the same endpoints that the setup repair had worked on. The hold
-repair of this run inserted 2,394 buffers, where ``top-route-15``'s stopped
-after 258, and setup after legalization fell by 64 ps. How the extra
-leaves changed the clock arrival at those gates, and whether the hold
-buffers or the legalization cost the setup, was not traced. The gap cut
-itself is untested after routing.
+enables, the same endpoints that the setup repair had worked on. On the
+tree stage's own databases the worst of them does not differ between the
+two runs (``scripts/tree_endpoint.tcl``, SS, placement estimate)::
+
+    top-route-16: PROBE g_bank[3].u_bank/u_access_gate/ENA setup 16.5 ps from g_manager[3].u_manager/store_write$_SDFF_PP0_/QN
+    top-route-16: PROBE g_bank[3].u_bank/u_access_gate/CLK clock arrival 529.4 ps
+    top-route-15: PROBE g_bank[3].u_bank/u_access_gate/ENA setup 15.3 ps from g_manager[3].u_manager/store_write$_SDFF_PP0_/QN
+    top-route-15: PROBE g_bank[3].u_bank/u_access_gate/CLK clock arrival 529.5 ps
+
+so the gap cut did not move that gate's clock or its enable; the loss came
+in the route stage. Its hold repair inserted 2,394 buffers, where
+``top-route-15``'s stopped after 258, and setup after legalization and the
+incremental global route fell by 64 ps. Whether the hold buffers or the
+legalization cost the setup was not traced. The gap cut itself is untested
+after routing.

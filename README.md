@@ -163,12 +163,14 @@ measure, and each is seen to fail on a bad input kept in `tests/cases/`
 | `scripts/model_check.tcl` | the top's timing model against flat timing of the same database, port by port at each corner |
 | `scripts/spare_cells.tcl` | the spare-cell list of each level, which must not be empty |
 
-Three scripts are analyses for the run records, not checks:
+Four scripts are analyses for the run records, not checks:
 `scripts/route_detours.py` lists the two-pin nets whose routed wire is
 several times their half perimeter, `scripts/clock_pin_whatif.tcl`
 reads one clock pin's slew with its leaf buffer and that buffer's parent
-swapped to SLVT, and `scripts/gds_digest.py` gives a GDS file's digest
-with its dates masked, to compare two builds.
+swapped to SLVT, `scripts/tree_endpoint.tcl` reads one endpoint's setup
+and its cell's clock arrival on a tree-stage database, and
+`scripts/gds_digest.py` gives a GDS file's digest with its dates masked, to
+compare two builds.
 
 ## What is open
 
