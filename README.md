@@ -283,11 +283,11 @@ below are those of the same wires.
   counters from zero over all their inputs (257 state pairs) found no
   difference in bit 8; sign-off's own proof did not finish in its time.
   Both bars pass.
-- `make ci` passed on a clean clone of 28e4a6d with an empty HOME in
-  1,676 s (and of eccfbc8 in 2,265 s), against the 20 minutes it aims at;
-  most of it is the top's mutants and coverage. The commits after 28e4a6d
-  change documents, run records and the pending list only. `make
-  flat-timing-fails` passed at e67b09e.
+- `make ci` passed on a clean clone of f126f93 with an empty HOME in
+  1,505 s (and of 28e4a6d in 1,676 s), against the 20 minutes it aims at;
+  most of it is the top's mutants and coverage. The commits after f126f93
+  change documents and run records, and add an analysis script that
+  `make ci` does not run. `make flat-timing-fails` passed at e67b09e.
 
 ## RTL freeze
 
