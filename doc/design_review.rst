@@ -785,11 +785,16 @@ made yet, the last column says so.
        between ``g_bank[2]``'s first two memories, where the route stage
        put hold buffers and repeaters with drivers 25 to 50 um south of the
        memory row, and the worst, 47.8 um of half perimeter, is routed over
-       328.9 um (``scripts/route_detours.py``). Next: no repair cells in
-       the channels between memories, and a slew repair after the hold
-       repair. The hold repair went from -41.2 to +18.7 ps with 258 buffers
-       and stopped 6.3 ps under its margin; why was not traced.
-     - ``top-route-15``; ``top-route-15b``
+       328.9 um (``scripts/route_detours.py``). A trial that blocked the
+       eight channels for standard cells (``channel-trial-17``) moved the
+       5,317 cells there out, and the memory inputs' hold then missed by
+       -13,306 ps in total (``top-route-15``: -3,750), which the hold
+       repair had not worked through after 100 minutes. Next: a wider
+       channel in the floorplan, or a partial blockage that keeps the
+       memory-facing registers, and a slew repair after the hold repair.
+       The hold repair went from -41.2 to +18.7 ps with 258 buffers and
+       stopped 6.3 ps under its margin; why was not traced.
+     - ``top-route-15``; ``top-route-15b``; ``channel-trial-17``
    * - C30
      - The one clock pin over the slew limit in ``top-route-15``,
        ``g_bank[0].u_bank/out_data[187]`` at 67.8 ps at TT against 60, is

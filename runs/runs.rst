@@ -431,3 +431,13 @@ standard-cell area of the level.
      - 0
      - not run
      - not read
+   * - `channel-trial-17 <channel-trial-17.rst>`_
+     - b26e6d7 (branch ``channel-trial``, not merged), on ``top-route-15``'s tree
+     - lire_top
+     - trial: route stage to its hold repair with the memory-pair channels blocked; stopped by its 100-minute bound in the hold repair
+     - +20.6 after the setup repair, on the estimate
+     - not read
+     - -47.3 before the hold repair (TNS -13,306)
+     - 0
+     - not run
+     - not read

@@ -216,9 +216,12 @@ below are those of the same wires.
   the worst, 47.8 um of half perimeter, is routed over 328.9 um
   (`scripts/route_detours.py`, design review C29). The ECO's SLVT swaps
   reach no further than a driver's flavour, and an ECO that adds or resizes
-  cells routes every net again (C19). Keeping repair cells out of the
-  channels between memories, and a slew repair after the hold repair, are
-  the next steps. The route stage's hold repair stopped at +18.7 ps, 6.3 ps
+  cells routes every net again (C19). A trial that blocked those channels
+  for every standard cell (`channel-trial-17`) made the memory inputs' hold
+  far worse (-13,306 ps in total against -3,750) and its hold repair did
+  not finish in 100 minutes; a wider memory-pair channel in the floorplan,
+  or a partial blockage, and a slew repair after the hold repair are the
+  next steps. The route stage's hold repair stopped at +18.7 ps, 6.3 ps
   under its margin, after 258 buffers; why was not traced.
 - Clock targets, flat at SS (`top-route-15b`): core_clk insertion 710.2 ps against 595 with 172.2 ps of skew, the partitions' registers at 596.2 to 612.6 ps, and fab_clk 503.2 ps with 80.7 ps of skew against 80. The partition's
   tree is padded to 250 ps from its pin and the top's trunks are balanced to
