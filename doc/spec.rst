@@ -1287,7 +1287,9 @@ four partitions where they stand.
    * - ``credit``
      - the 65th store passes unimpaired, then every held frame is released
    * - ``resets``
-     - each reset alone in mid-traffic and an access right after it
+     - each reset alone in mid-traffic and an access right after it; every
+       field of every rule reads its reset value after the core reset, with
+       values other than zero stored in it before
    * - ``axi``
      - register map, strobes, SLVERR, write before read
    * - ``workload``

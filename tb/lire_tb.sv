@@ -1934,7 +1934,16 @@ module lire_tb;
     check_all_ports();
 
     // Core reset in mid-traffic and in mid-access. The held frames wait for 200 later frames and are lost.
+    // Before it, the rules that no frame uses hold a one in every stored bit, enable aside, and rule 1's
+    // range starts at 8000, so that each rule register that the reset misses reads other than zero.
     note("core reset");
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      for (int r = 2; r < RULE_COUNT; r++) begin
+        reg_write(rule_addr(p, r, 0), 32'hFFFF_FFFE);
+        for (int f = 1; f < 5; f++) reg_write(rule_addr(p, r, f), 32'hFFFF_FFFF);
+        for (int f = 0; f < 5; f++) reg_read(rule_addr(p, r, f));
+      end
+    end
     for (int p = 0; p < PORT_COUNT; p++) send_frame(p, make_frame(80, 3'd6, 16'h9000), 1);
     wait_core(60);
     start_background();
@@ -1971,9 +1980,11 @@ module lire_tb;
     end
     drain();
     check_time();
+    // Every field of every rule reads its reset value.
     for (int p = 0; p < PORT_COUNT; p++) begin
-      reg_read(rule_addr(p, 0, 0));
-      reg_read(rule_addr(p, 1, 2));
+      for (int r = 0; r < RULE_COUNT; r++) begin
+        for (int f = 0; f < 5; f++) reg_read(rule_addr(p, r, f));
+      end
     end
     reg_read(ADDR_SCRATCH);
     check_all_ports();
@@ -2501,7 +2512,7 @@ module lire_tb;
       "rules": limit_cycles = 36000;
       "workload": limit_cycles = 30000;
       "hold_dup": limit_cycles = 56000;
-      "resets": limit_cycles = 24000;
+      "resets": limit_cycles = 26000;
       "hold_wrap", "hold_wrap_queue": limit_cycles = 300000;
       default: limit_cycles = 16000;
     endcase
