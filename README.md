@@ -39,9 +39,9 @@ commits and how each figure moved from run to run are in `runs/`.
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
 | Replay buffer throughput | at least 3.5 accesses per cycle on every seed, within +/-200 ppm | 3.557 worst of 576 workload runs, mean 3.596, none under 3.5 (seed 1 at +200 ppm on every port); the sign-off run 3.601 | `make replay-sweep`, 4a7763a |
-| Bench runs | all pass | 12 of 12 pass (13.6 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on ade45a5; `port-route-10` sign-off |
-| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | `port-route-10` sign-off; `make ci` on ade45a5 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on ade45a5; `port-route-10` sign-off |
+| Bench runs | all pass | 12 of 12 pass (13.5 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on f3e3c4a; `port-route-10` sign-off |
+| Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | `port-route-10` sign-off; `make ci` on f3e3c4a |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on f3e3c4a; `port-route-10` sign-off |
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 4.1 M and 0.66 M states in two cut-down runs, with two staged reads per bank, the slot start's wait behind gap words and the sent count's stop; the second staged read is never filled in these runs) | `make model` on three threads, ade45a5 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
@@ -274,7 +274,7 @@ below are those of the same wires.
   it cannot reach the design-scale wait of design review T4, because it
   assumes the FIFO always has room for a gap; `make bench-long` covers that
   wait at design scale.
-- Four mutants survive in the top's draw (`make ci` on ade45a5):
+- Four mutants survive in the top's draw (`make ci` on f3e3c4a):
   `ack_ahead[8]` in the retry window is redundant when the acknowledgement
   equals the next sequence number, the descriptor register file's write
   enable stuck at 1 writes only free slots while at most 62 descriptors are
@@ -286,11 +286,14 @@ below are those of the same wires.
   counters from zero over all their inputs (257 state pairs) found no
   difference in bit 8; sign-off's own proof did not finish in its time.
   Both bars pass.
-- `make ci` passed on a clean clone of f126f93 with an empty HOME in
-  1,505 s (and of 28e4a6d in 1,676 s), against the 20 minutes it aims at;
-  most of it is the top's mutants and coverage. The commits after f126f93
-  change documents and run records, and add an analysis script that
-  `make ci` does not run. `make flat-timing-fails` passed at e67b09e.
+- `make ci` passed on a clean clone of f3e3c4a with an empty HOME in
+  2,221 s (and of f126f93 in 1,505 s), against the 20 minutes it aims at;
+  most of it is the top's mutants, coverage and bench builds. The commits
+  after f126f93 change documents, run records and the bench's `resets` run,
+  and add an analysis script that `make ci` does not run. The partition's
+  draw and gate-level runs come from the `port-route-10` sign-off, made
+  before the `resets` run read every rule field after the core reset; they
+  were not run again with it. `make flat-timing-fails` passed at e67b09e.
 
 ## RTL freeze
 
