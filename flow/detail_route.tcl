@@ -84,13 +84,34 @@ if {[info exists route_memory_hold_uncertainty]} {
   utl::info FLW 173 "hold repaired against $route_memory_hold_uncertainty ps of uncertainty at [llength $memory_hold_pins] clock pins of [dict size $memory_cells] memories"
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+
+# SLEW AFTER HOLD
+# The repair above fixes slew before the hold buffers go in and before
+# legalisation moves them and the repeaters, so a net that either lengthens
+# keeps its slew. A level that sets route_slew_after_hold repairs slew and
+# capacitance once more on the legal placement's global route, then hold
+# again against the same margins, and legalises what both added.
+if {[info exists route_slew_after_hold] && $route_slew_after_hold} {
+  estimate_parasitics -global_routing
+  set slew_before [sta::max_slew_violation_count]
+  set cap_before [sta::max_capacitance_violation_count]
+  global_route -start_incremental
+  repair_design {*}$margins
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 211 "slew after hold: [set slew_before] slew and [set cap_before] capacitance violations before, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
+}
 if {[llength $memory_hold_pins] > 0} {
   unset_clock_uncertainty -hold $memory_hold_pins
   unset_clock_uncertainty -setup $memory_hold_pins
 }
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max

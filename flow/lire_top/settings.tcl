@@ -305,4 +305,11 @@ set route_cap_margin 10    ;# percent
 # 13 such misses up to -12.2 ps in that run (design review C26), which no
 # flavour swap of the ECO stage could mend.
 set route_memory_hold_uncertainty 28    ;# ps, at memory clock pins, hold repair at global routing only
+# Slew and capacitance repaired again after the hold repair and its
+# legalisation (flow/detail_route.tcl). Sign-off of top-route-15 read 92 signal
+# pins over the limit at SS, against 10 in top-route-14, most on nets into
+# hold buffers and repeaters that stood 25 to 50 um from their drivers in the
+# 10 um channel between g_bank[2]'s first two memories: the slew repair had
+# run before those buffers went in and were legalised.
+set route_slew_after_hold 1
 set route_memory_setup_uncertainty 28.3 ;# ps, the constraints' own setup uncertainty on core_clk

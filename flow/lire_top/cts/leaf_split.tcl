@@ -11,13 +11,24 @@
 #
 # Each tree buffer that drives only register and clock-gate clock pins (and
 # the tree builder's dummy loads), whose pins span more than
-# clock_leaf_split_span as half perimeter, gets its registers split in two at
-# the median along the box's longer side, again and again until each group
-# spans no more than that. The first group stays on the buffer, which moves to
-# its centre with its dummy loads; each other group gets a copy of the buffer
-# at its centre, driven from the buffer's own input net. Every register keeps
-# the depth of its tree, and the long wire moves to the net above, which
-# reaches only buffers and keeps to the clock layers.
+# clock_leaf_split_span as half perimeter, gets its registers split in two
+# along the box's longer side, again and again until each group spans no more
+# than that. The cut falls in the widest gap between neighbouring registers
+# along that side that leaves each part its least number of registers, the
+# one nearest the median where gaps tie. The first group stays on the buffer,
+# which moves to the centre of its group's box with its dummy loads; each
+# other group gets a copy of the buffer at the centre of its box, driven from
+# the buffer's own input net. Every register keeps the depth of its tree, and
+# the long wire moves to the net above, which reaches only buffers and keeps
+# to the clock layers.
+#
+# In top-route-15 a cut at the median left g_bank[0]'s register out_data[187]
+# in a part with two registers 47 um east of it, and its buffer at the mean
+# of the three, about 31 um from it: 67.8 ps of clock slew at TT over 21.4 fF
+# of wire behind a BUFx8, where no flavour of the buffer or its parent reached
+# 60 ps. The worst pin of a leaf is its furthest one, so the buffer stands at
+# the centre of the box, where the furthest pin is nearest, and the cut keeps
+# a wide gap out of the parts.
 #
 # A part keeps at least clock_leaf_split_min_group registers, so a leaf of
 # fewer than twice that is not cut. In top-route-12 the split made three
@@ -79,7 +90,25 @@ proc split_spares_only {sinks} {
   return 1
 }
 
-# Groups of at most limit database units each, by median cuts
+# Index of the cut in a list of coordinates sorted in ascending order: the
+# widest gap with at least min_group on each side, the one nearest the median
+# where gaps tie
+proc split_cut {coords min_group} {
+  set count [llength $coords]
+  set half [expr {$count / 2}]
+  set best -1
+  set best_gap -1
+  for {set cut $min_group} {$cut <= $count - $min_group} {incr cut} {
+    set gap [expr {[lindex $coords $cut] - [lindex $coords [expr {$cut - 1}]]}]
+    if {$gap > $best_gap || ($gap == $best_gap && abs($cut - $half) < abs($best - $half))} {
+      set best $cut
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# Groups of at most limit database units each, by cuts at the widest gap
 proc split_groups {sinks limit min_group} {
   if {[llength $sinks] < 2 * $min_group || [split_span $sinks] <= $limit} {
     return [list $sinks]
@@ -95,21 +124,24 @@ proc split_groups {sinks limit min_group} {
   }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lmap item [lsort -integer -index $axis $keyed] {lindex $item 2}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $min_group] \
-    [split_groups [lrange $sorted $half end] $limit $min_group]]
+  set ordered [lsort -integer -index $axis $keyed]
+  set sorted [lmap item $ordered {lindex $item 2}]
+  set cut [split_cut [lmap item $ordered {lindex $item $axis}] $min_group]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit $min_group] \
+    [split_groups [lrange $sorted $cut end] $limit $min_group]]
 }
 
+# Centre of the box of a group's clock pins
 proc split_group_centre {sinks} {
-  set sum_x 0
-  set sum_y 0
+  set xs {}
+  set ys {}
   foreach iterm $sinks {
     lassign [split_centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+    lappend xs $x
+    lappend ys $y
   }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
 # Places an instance with its centre at the point, on the manufacturing grid
