@@ -533,19 +533,19 @@ Port ``p``'s registers lie at 0x1000 + 0x400 p.
    * - 0x104 + 0x20 r
      - ``RULE_SEQ[r]``
      - RW
-     - [15:0] ``seq_low``, [31:16] ``seq_high``.
+     - [15:0] ``seq_low``, [31:16] ``seq_high``. Reset 0.
    * - 0x108 + 0x20 r
      - ``RULE_NTH[r]``
      - RW
-     - [15:0] ``nth``, [23:16] ``release``.
+     - [15:0] ``nth``, [23:16] ``release``. Reset 0.
    * - 0x10C + 0x20 r
      - ``RULE_CORRUPT[r]``
      - RW
-     - [10:0] ``word``, [18:16] ``lane``.
+     - [10:0] ``word``, [18:16] ``lane``. Reset 0.
    * - 0x110 + 0x20 r
      - ``RULE_MASK[r]``
      - RW
-     - XOR mask.
+     - XOR mask. Reset 0.
 
 Time stamps
 -----------
