@@ -923,7 +923,8 @@ it. The synchronizer is two flops with an asynchronous clear, released on the
 clock and forced inactive by ``scan_mode``. These are the only flops with an
 asynchronous reset. All other control flops take the synchronized reset
 synchronously. The rule registers are control registers and take it: every
-field of every rule resets to 0. Wide datapath registers have no reset. The pass-through has no reset.
+field of every rule resets to 0. Wide datapath registers have no reset. The
+pass-through has no reset.
 
 ``core_rst_n`` is synchronized on ``core_clk`` once, in the top
 (``u_core_reset_sync``). The output of its second flop resets the top's core
