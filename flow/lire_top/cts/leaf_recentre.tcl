@@ -15,6 +15,16 @@
 # at y = 240.6 um with its 16 register clock pins at y = 166 to 195 um and a
 # dummy load beside itself: 118.0 ps of clock slew at TT in sign-off. A
 # dummy load is now left out of the box and moves with its driver.
+#
+# A driver that stands inside or near its box can still be far from its
+# furthest pin. On the tree of the trial top-trial-18, clknet_leaf_3 of
+# g_bank[0].u_bank's out_clk drove three registers with its BUFx8 41.2 um from
+# the furthest, a leaf of the kind that read 67.8 ps of clock slew at TT in
+# sign-off of top-route-15 (g_bank[0].u_bank/out_data[187], 21.4 fF of wire).
+# A driver whose furthest clock pin is further than clock_leaf_reach also
+# moves, when the centre of the box brings that pin at least 1 um nearer. Any
+# move goes to the centre of the pins' box, where the furthest pin is
+# nearest, since the leaf's worst clock slew is at its furthest pin.
 
 # The register and clock-gate clock pins of a net, and its dummy loads, or
 # two empty lists if any other load is on it
@@ -74,26 +84,25 @@ foreach inst [$block getInsts] {
   set cy [expr {([$box yMin] + [$box yMax]) / 2}]
   set dx [expr {max(0, max($x0 - $cx, $cx - $x1))}]
   set dy [expr {max(0, max($y0 - $cy, $cy - $y1))}]
-  set distance [expr {($dx + $dy) / 1000.0}]
-  if {$distance <= $clock_leaf_recentre_distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {($dx + $dy) / double($dbu)}]
+  # The furthest pin from where the driver stands, and from the box's centre
+  set reach [expr {(max($cx - $x0, $x1 - $cx) + max($cy - $y0, $y1 - $cy)) / double($dbu)}]
+  set centre_reach [expr {(($x1 - $x0) / 2 + ($y1 - $y0) / 2) / double($dbu)}]
+  if {$distance <= $clock_leaf_recentre_distance
+      && ($reach <= $clock_leaf_reach || $reach - $centre_reach < 1.0)} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach x $xs y $ys {
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set nx [expr {$sum_x / [llength $xs]}]
-  set ny [expr {$sum_y / [llength $ys]}]
+  set nx [expr {($x0 + $x1) / 2}]
+  set ny [expr {($y0 + $y1) / 2}]
   $inst setLocation [expr {$nx - [[$inst getMaster] getWidth] / 2}] [expr {$ny - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
   foreach dummy $dummies {
     $dummy setLocation [expr {$nx - [[$dummy getMaster] getWidth] / 2}] [expr {$ny - [[$dummy getMaster] getHeight] / 2}]
     $dummy setPlacementStatus PLACED
   }
-  utl::info FLW 64 [format "%s moved %.1f um to the centre of its %d clock pins, with %d dummy loads" \
-    [$inst getName] $distance [llength $sinks] [llength $dummies]]
+  utl::info FLW 64 [format "%s moved to the centre of the box of its %d clock pins, with %d dummy loads: %.1f um from the box, furthest pin %.1f um before and %.1f um after" \
+    [$inst getName] [llength $sinks] [llength $dummies] $distance $reach $centre_reach]
   incr moved
 }
 utl::info FLW 65 "$moved leaf drivers moved to their clock pins"
