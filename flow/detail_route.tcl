@@ -106,7 +106,7 @@ if {[info exists route_slew_after_hold] && $route_slew_after_hold} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  utl::info FLW 245 "slew after hold: [set slew_before] slew and [set cap_before] capacitance violations before, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
+  utl::info FLW 211 "slew after hold: [set slew_before] slew and [set cap_before] capacitance violations before, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
 }
 if {[llength $memory_hold_pins] > 0} {
   unset_clock_uncertainty -hold $memory_hold_pins

@@ -158,14 +158,14 @@ dict for {name net} $nets {
 set kept 0
 if {[info exists ::env(SLEW_KEEP)] && $::env(SLEW_KEEP) ne ""} {
   if {![file readable $::env(SLEW_KEEP)]} {
-    utl::error FLW 211 "cannot read $::env(SLEW_KEEP)"
+    utl::error FLW 249 "cannot read $::env(SLEW_KEEP)"
   }
   set driver_sizes {}
   source $::env(SLEW_KEEP)
   set earlier [dict create]
   foreach item $driver_sizes {
     if {[llength $item] != 5} {
-      utl::error FLW 212 "unparsed entry in $::env(SLEW_KEEP): $item"
+      utl::error FLW 250 "unparsed entry in $::env(SLEW_KEEP): $item"
     }
     dict set earlier [lindex $item 0] $item
   }
