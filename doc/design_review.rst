@@ -791,10 +791,15 @@ made yet, the last column says so.
        -13,306 ps in total (``top-route-15``: -3,750), which the hold
        repair had not worked through after 100 minutes. Next: a wider
        channel in the floorplan, or a partial blockage that keeps the
-       memory-facing registers, and a slew repair after the hold repair.
-       The hold repair went from -41.2 to +18.7 ps with 258 buffers and
-       stopped 6.3 ps under its margin; why was not traced.
-     - ``top-route-15``; ``top-route-15b``; ``channel-trial-17``
+       memory-facing registers. The hold repair went from -41.2 to
+       +18.7 ps with 258 buffers and stopped 6.3 ps under its margin; why
+       was not traced. Since a65af69 the top's route stage repairs slew
+       and capacitance again after its hold repair and legalisation, then
+       hold again, and legalises again (``route_slew_after_hold``,
+       ``FLW-0211``); no route of the top with this step has reached
+       sign-off yet (``top-route-18``).
+     - ``top-route-15``; ``top-route-15b``; ``channel-trial-17``;
+       ``top-route-18``
    * - C30
      - The one clock pin over the slew limit in ``top-route-15``,
        ``g_bank[0].u_bank/out_data[187]`` at 67.8 ps at TT against 60, is
@@ -813,9 +818,20 @@ made yet, the last column says so.
        ``g_bank[3]``'s access gate enable after a hold repair of 2,394
        buffers, and was stopped before detailed routing. On the tree
        stage's estimate that enable read +16.5 ps there and +15.3 ps in
-       ``top-route-15``, so the loss came in the route stage; the gap cut
-       is untested after routing.
-     - ``top-route-15b``; ``top-route-16``
+       ``top-route-15``, so the loss came in the route stage. Since
+       01e6cb1 the tree stage cuts at the widest gap, puts every leaf
+       buffer that is moved or split at the centre of its registers' box,
+       moves a buffer whose furthest register is over 25 um away, and
+       moves a register over 25 um from its buffer to the nearest leaf of
+       its tree and depth (``flow/lire_top/cts/leaf_outliers.tcl``). On
+       the tree of ``top-route-18`` this register was left 31.2 um from
+       its BUFx8 with one other register 47 um east (no leaf of its depth
+       within 25 um, ``FLW-0246``): the buffer went to the centre of the
+       two registers' box, and legalisation moved it 9.7 um south, out of
+       the memory row, so the pin stands as far from it as in
+       ``top-route-15`` (about 31 um). Its routed slew is not yet read.
+     - ``top-route-15b``; ``top-route-16``; ``top-trial-18``;
+       ``top-route-18``
 
 Review of the insert buffer of two frames
 -----------------------------------------

@@ -441,3 +441,13 @@ standard-cell area of the level.
      - 0
      - not run
      - not read
+   * - `top-trial-18 <top-trial-18.rst>`_
+     - a65af69 and 01e6cb1, on the partition's post-tree views, in a folder of its own
+     - lire_top
+     - trial: tree stage three times on one placement, not routed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read

@@ -16,16 +16,22 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 ![Top after routing](runs/img/lire_top_routed_15.png)
 
 **The design is not signed off.** The partition is `port-route-10`, built
-from an empty folder in a clean clone of 844cc87: SIGNOFF OPEN on its
-die-area goal alone, with setup +30.2 ps at SS and hold met in both modes at
-every corner. The top is `top-route-15b` (the route of `top-route-15` with
+from an empty folder in a clean clone of 844cc87 and again from an empty
+folder at 5ef3b80, whose sign-off gave the same 18 recorded figures:
+SIGNOFF OPEN on its die-area goal alone, with setup +30.2 ps at SS and hold
+met in both modes at every corner. The top is `top-route-15b` (the route of `top-route-15` with
 the ECO of cab43a6) on that partition, on the RTL of 4a7763a: **SIGNOFF
 OPEN**, 25 checks passing and none failed. Setup and hold are met in both
 modes at every corner (setup +28.5 ps at SS, shift hold +2.9 ps at FF at
 worst). Open, each with a pending row: one clock pin reads 67.8 ps of slew
 at TT against 60, 92 signal pins are over the slew limit at SS, the
 partition's verdict, and the die-area goals of both levels.
-The core reset release to the partitions (the mend of fault 5) meets flat
+The flow at this commit is not the one that built `top-route-15b`: its
+top tree stage and route stage were changed for the clock-pin and signal
+slew misses (01e6cb1, a65af69), and no top built by it has reached sign-off
+yet (`top-route-18`, see *What is open*); `top-route-15b`'s ECO and final
+stages run at cab43a6 on the route of `top-route-15`, whose route stage ran
+at e67b09e. The core reset release to the partitions (the mend of fault 5) meets flat
 timing of both levels at every corner. Release 1.0 is not made.
 
 ## Targets and measured results
@@ -39,9 +45,9 @@ commits and how each figure moved from run to run are in `runs/`.
 |---|---|---|---|
 | Fixed latency of an unimpaired word | at most 10 cycles, spread 0 | 10 cycles, spread 0 | bench `workload`, 92ffb30 |
 | Replay buffer throughput | at least 3.5 accesses per cycle on every seed, within +/-200 ppm | 3.557 worst of 576 workload runs, mean 3.596, none under 3.5 (seed 1 at +200 ppm on every port); the sign-off run 3.601 | `make replay-sweep`, 4a7763a |
-| Bench runs | all pass | 12 of 12 pass (13.5 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on f3e3c4a; `port-route-10` sign-off |
+| Bench runs | all pass | 12 of 12 pass (13.5 s of simulation); gate-level runs 24 of 24 on the partition's netlists | `make ci` on f3e3c4a; `port-route-10` sign-off at 5ef3b80 |
 | Line and branch coverage | 90% each | 99.9% and 99.7% (partition), 99.9% and 99.8% (top) | `port-route-10` sign-off; `make ci` on f3e3c4a |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on f3e3c4a; `port-route-10` sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (top draw); 28 of 30, 17 of 20 (partition draw) | `make ci` on f3e3c4a; `port-route-10` sign-off at 5ef3b80 |
 | Protocol models | no error, no deadlock | pass (retry 3.5 M states; replay 4.1 M and 0.66 M states in two cut-down runs, with two staged reads per bank, the slot start's wait behind gap words and the sent count's stop; the second staged read is never filled in these runs) | `make model` on three threads, ade45a5 |
 | Partition setup at placement, ideal clocks | WNS no worse than -47 ps | 0 ps (worst +11.1 ps) | lead placement, 92ffb30 |
 | Top setup at placement, ideal clocks | WNS no worse than -47 ps | -0.09 ps, TNS -0.19 ps | `top-place-3`, 7b8680b |
@@ -53,7 +59,7 @@ commits and how each figure moved from run to run are in `runs/`.
 | Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-10` sign-off |
 | Partition static IR drop | 1.0% | 0.27% VDD | `port-route-10` sign-off |
 | Partition power | | 23.78 mW on the workload | `port-route-10` sign-off |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (25 checks pass; the die-area goal pending); run with `--record`, so the record check wrote the figures and compared none | `port-route-10` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (27 checks pass; the die-area goal pending); the record check compared its 18 figures with those that `port-route-10`'s first sign-off recorded, and all passed | `port-route-10`, built and signed off again at 5ef3b80 |
 | Top detailed route | 0 violations | 0 after 8 passes on twelve threads (route stage 14,655 s with global route and its repairs, peak 35.8 GB) | `top-route-15` route stage |
 | Top setup, func | 0 ps | +28.5 ps at SS, +117.3 ps TT, +116.0 ps FF | `top-route-15b` sign-off |
 | Top output setup, func | 0 ps | met at SS, TT and FF | `top-route-15b` sign-off |
@@ -200,14 +206,20 @@ below are those of the same wires.
   `flow/eco_shift_inputs.tcl` (cab43a6), whose swaps the functional step
   keeps only where functional setup through the cell stays at its margin;
   `top-route-15b` reads +2.9 ps at FF at worst.
-- Clock-pin slew: 67.8 ps at TT at `g_bank[0].u_bank/out_data[187]`. The
-  tree stage's leaf split, whose median cuts keep parts of three registers
-  or more, left it with two registers 47 um east of it; the leaf buffer and
-  its parent in SLVT would read 65.7 and 65.6 ps, so no flavour swap mends
-  it (design review C30). A trial that cuts such a part at its widest gap
-  in the tree stage (`top-route-16`, branch `r16`, not merged) left setup
-  at -77.0 ps on the route stage's estimate and was stopped before
-  detailed routing.
+- Clock-pin slew: 67.8 ps at TT at `g_bank[0].u_bank/out_data[187]` in
+  `top-route-15b`. The tree stage's leaf split, whose median cuts keep
+  parts of three registers or more, left it with two registers 47 um east
+  of it; the leaf buffer and its parent in SLVT would read 65.7 and
+  65.6 ps, so no flavour swap mends it (design review C30). The tree stage
+  now cuts at the widest gap, centres moved and split leaf buffers on their
+  registers' box, moves a buffer whose furthest register is over 25 um
+  away, and moves a register over 25 um from its buffer to the nearest
+  leaf of its tree and depth (01e6cb1). On the trial `top-trial-18` the
+  furthest register of any leaf fell from 42.8 to 30.3 um. On the tree of
+  `top-route-18` this very register still stands about 31 um from its
+  buffer, with one other register 47 um east and no leaf of its depth
+  within 25 um, since legalisation moved the buffer out of the memory row;
+  its routed slew is not yet read.
 - Signal slew at the top: 92 pins over 0.32 ns at SS, 76 at TT and 68 at
   FF in `top-route-15b`, worst 0.612 ns. The worst nets are router detours:
   of the 15 most detoured two-pin nets, 10 end inside the 10 um channel
@@ -219,10 +231,13 @@ below are those of the same wires.
   cells routes every net again (C19). A trial that blocked those channels
   for every standard cell (`channel-trial-17`) made the memory inputs' hold
   far worse (-13,306 ps in total against -3,750) and its hold repair did
-  not finish in 100 minutes; a wider memory-pair channel in the floorplan,
-  or a partial blockage, and a slew repair after the hold repair are the
-  next steps. The route stage's hold repair stopped at +18.7 ps, 6.3 ps
-  under its margin, after 258 buffers; why was not traced.
+  not finish in 100 minutes. The route stage of the top now repairs slew
+  and capacitance again after its hold repair and legalisation, then hold
+  again (a65af69, `route_slew_after_hold`); no route with this step has
+  reached sign-off yet. A wider memory-pair channel in the floorplan, or a
+  partial blockage, is the next step if it does not suffice. The route
+  stage's hold repair of `top-route-15` stopped at +18.7 ps, 6.3 ps under
+  its margin, after 258 buffers; why was not traced.
 - Clock targets, flat at SS (`top-route-15b`): core_clk insertion 710.2 ps against 595 with 172.2 ps of skew, the partitions' registers at 596.2 to 612.6 ps, and fab_clk 503.2 ps with 80.7 ps of skew against 80. The partition's
   tree is padded to 250 ps from its pin and the top's trunks are balanced to
   the four partition pins one delay buffer at a time, at the tree stage's
@@ -249,9 +264,12 @@ below are those of the same wires.
   database in another folder at f1f569d: the databases, DEF and netlist
   came out byte-equal, the SPEF equal but for its date line, and the GDS
   equal with its structure dates masked (`scripts/gds_digest.py`). The
-  route stages of the present layouts ran in one build only, so a second
-  whole `make signoff` of one commit, compared figure by figure, is still
-  to be run.
+  partition was built a second time from an empty folder at 5ef3b80 on a
+  new machine (the route stage's new step is off for the partition): its
+  detailed route read
+  21,822 violations after the first pass as in `port-route-10`, and its
+  sign-off gave the 18 recorded figures again. The top's route stage of
+  `top-route-15` ran in one build only.
 - The hand-off views of `top-route-15b` and `port-route-10` were made by
   `make -j3 handoff` at f1f569d (39 files; 504 and 522 spare cells listed),
   and the top's timing model agrees with flat timing of the same database
@@ -286,14 +304,12 @@ below are those of the same wires.
   counters from zero over all their inputs (257 state pairs) found no
   difference in bit 8; sign-off's own proof did not finish in its time.
   Both bars pass.
-- `make ci` passed on a clean clone of f3e3c4a with an empty HOME in
-  2,221 s (and of f126f93 in 1,505 s), against the 20 minutes it aims at;
-  most of it is the top's mutants, coverage and bench builds. The commits
-  after f126f93 change documents, run records and the bench's `resets` run,
-  and add an analysis script that `make ci` does not run. The partition's
-  draw and gate-level runs come from the `port-route-10` sign-off, made
-  before the `resets` run read every rule field after the core reset; they
-  were not run again with it. `make flat-timing-fails` passed at e67b09e.
+- `make ci` passed on a clean clone of 5ef3b80 with an empty HOME in
+  1,809 s (and of f3e3c4a in 2,221 s), against the 20 minutes it aims at;
+  most of it is the top's mutants, coverage and bench builds. The
+  partition's draw and gate-level runs come from its sign-off at 5ef3b80,
+  which ran them with the `resets` run that reads every rule field after
+  the core reset. `make flat-timing-fails` passed at e67b09e.
 
 ## RTL freeze
 
