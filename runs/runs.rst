@@ -451,3 +451,13 @@ standard-cell area of the level.
      - not run
      - not run
      - not read
+   * - `top-route-18 <top-route-18.rst>`_
+     - 5ef3b80 from the floorplan, on ``port-route-10``
+     - lire_top
+     - route stage: detailed routing running when recorded
+     - -52.2 on the global-route estimate after the repairs
+     - not read
+     - +24.7 on the estimate
+     - 0
+     - not run
+     - not read
