@@ -234,7 +234,11 @@ below are those of the same wires.
   not finish in 100 minutes. The route stage of the top now repairs slew
   and capacitance again after its hold repair and legalisation, then hold
   again (a65af69, `route_slew_after_hold`); no route with this step has
-  reached sign-off yet. A wider memory-pair channel in the floorplan, or a
+  reached sign-off yet. In `top-route-18` it took the global-route
+  estimate's slew misses from 52 to 2, but setup on that estimate read
+  -52.2 ps at `g_bank[3].u_bank/u_access_gate/ENA` after the route stage's
+  repairs (its setup repair had left -15.7 ps there), which sign-off
+  would fail unless routing and the ECO recover it. A wider memory-pair channel in the floorplan, or a
   partial blockage, is the next step if it does not suffice. The route
   stage's hold repair of `top-route-15` stopped at +18.7 ps, 6.3 ps under
   its margin, after 258 buffers; why was not traced.
