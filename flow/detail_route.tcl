@@ -7,6 +7,22 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
+# STEP LOG
+# Each repair step logs its run time and the worst setup and hold slack that
+# the timer holds after it, with the three worst setup endpoints, so that a
+# slack lost between steps can be placed. It reads timing only, and changes
+# nothing that a later step sees.
+set route_clock [clock seconds]
+proc route_step {name} {
+  set paths [find_timing_paths -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+  set worst [lmap path $paths {
+    format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+  utl::info FLW 251 [format "step %s after %d s: setup %s; hold %.1f ps" $name \
+    [expr {[clock seconds] - $::route_clock}] [join $worst ", "] $hold]
+}
+
 # FORWARDED CLOCK OUTPUTS
 # With two corners loaded, the forwarded clock's latency mixes them, so the
 # transmit outputs read slow data against a fast strobe. Repair leaves them
@@ -25,6 +41,7 @@ global_route -congestion_iterations $route_iterations -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+route_step global_route
 
 # TIMING REPAIR
 global_route -start_incremental
@@ -33,7 +50,9 @@ if {[info exists route_slew_margin]} {
   lappend margins -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 }
 repair_design {*}$margins
+route_step slew_repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+route_step setup_repair
 unset_case_analysis [get_ports scan_en]
 # Memory inputs: a level that names route_memory_hold_uncertainty repairs
 # hold at its memories' clocked pins against that uncertainty in place of
@@ -85,8 +104,11 @@ if {[info exists route_memory_hold_uncertainty]} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
+route_step hold_repair
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+route_step legalised
 
 # SLEW AFTER HOLD
 # The repair above fixes slew before the hold buffers go in and before
@@ -100,13 +122,36 @@ if {[info exists route_slew_after_hold] && $route_slew_after_hold} {
   set cap_before [sta::max_capacitance_violation_count]
   global_route -start_incremental
   repair_design {*}$margins
+  route_step slew_after_hold
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   set_case_analysis 0 [get_ports scan_en]
+  route_step hold_after_slew
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+  route_step legalised_after_slew
   utl::info FLW 211 "slew after hold: [set slew_before] slew and [set cap_before] capacitance violations before, [sta::max_slew_violation_count] and [sta::max_capacitance_violation_count] after"
+}
+
+# SETUP AFTER HOLD
+# A level that sets route_setup_after_hold repairs setup once more on the
+# legal placement's global route, after every hold and slew repair, then
+# hold again with setup kept above its margin, and legalises what both
+# added. The repairs before it run on a placement that the legalisation
+# after them changes.
+if {[info exists route_setup_after_hold] && $route_setup_after_hold} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  route_step setup_after_hold
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_case_analysis 0 [get_ports scan_en]
+  route_step hold_after_setup
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  route_step legalised_after_setup
 }
 if {[llength $memory_hold_pins] > 0} {
   unset_clock_uncertainty -hold $memory_hold_pins
@@ -129,6 +174,9 @@ foreach corner $corners {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+# The placed and globally routed database, from which detailed routing can be
+# run again or the repairs above read.
+write_db $build/route_placed.odb
 
 # DETAILED ROUTE
 set_thread_count $route_threads

@@ -321,4 +321,10 @@ set route_memory_hold_uncertainty 28    ;# ps, at memory clock pins, hold repair
 # 10 um channel between g_bank[2]'s first two memories: the slew repair had
 # run before those buffers went in and were legalised.
 set route_slew_after_hold 1
+# Setup repaired once more after every hold and slew repair, then hold again
+# (flow/detail_route.tcl). In top-route-18 the setup repair left -15.7 ps at
+# g_bank[3]'s access gate enable and the route stage ended at -52.2 ps there
+# on the same estimate, after the hold repair, the slew repair after it and
+# two legalisations.
+set route_setup_after_hold 1
 set route_memory_setup_uncertainty 28.3 ;# ps, the constraints' own setup uncertainty on core_clk
