@@ -134,7 +134,7 @@ set cts_cluster_diameter 25
 # 560 ps late (run top-route-3), so they stay on the net. The partitions'
 # clock pins leave it before the tree and get trunks of their own after it.
 set cts_steps_before {partition_pins driver_sizes reset_drivers}
-set cts_steps_after {leaf_recentre leaf_split leaf_outliers clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay}
+set cts_steps_after {leaf_recentre leaf_split leaf_outliers clock_trunk forwarded_ports clock_leaf_buffers trunk_balance related_clock_delay electrical_repair shift_clock_delay leaf_reach}
 # The core reset's release to the partitions' core_reset_n pins
 # (flow/lire_top/cts/reset_drivers.tcl): the buffers of its chains, the
 # size of the synchronizer's output gate, and a buffer at each pin whose
@@ -182,6 +182,9 @@ set clock_leaf_recentre_distance 20   ;# um
 # A leaf driver whose furthest register clock pin is further than this also
 # moves to the centre of their box: half the split span below, so that any
 # part that the split leaves is within reach of its centre.
+# After the other steps and a legalisation, a clock pin further than it from
+# its buffer moves to a leaf of its depth within reach, or to a copy of its
+# buffer (flow/lire_top/cts/leaf_reach.tcl).
 set clock_leaf_reach 25   ;# um, Manhattan
 # A register further than that from its leaf buffer moves to the leaf of its
 # depth whose buffer is nearest, if within reach and driving fewer pins than
