@@ -60,45 +60,53 @@ $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.sha $(2) FORCE
 	  FLOORPLAN@flow/$(1)/settings.tcl PINS@flow/$(1)/settings.tcl MACROS@flow/$(1)/settings.tcl \
 	  REGIONS@flow/$(1)/settings.tcl "POWER GRID@flow/$(1)/settings.tcl"
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha | $(BUILD)/$(1)/synth.v $(3)
-	$$(call run,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$$(call run,$(1),floorplan,$(EARLY_$(1)) $(OPENROAD) flow/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place.sha: $(BUILD)/$(1)/floorplan.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/place.tcl PLACEMENT@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.sha | $(BUILD)/$(1)/floorplan.odb
-	$$(call run,$(1),global_place,$(OPENROAD) flow/place.tcl)
+	$$(call run,$(1),global_place,$(EARLY_$(1)) $(OPENROAD) flow/place.tcl)
 
 $(BUILD)/$(1)/placed.sha: $(BUILD)/$(1)/global_place.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/repair.tcl flow/spares.tcl SPARES@flow/$(1)/settings.tcl REPAIR@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/placed.sha | $(BUILD)/$(1)/global_place.odb
-	$$(call run,$(1),repair,$(OPENROAD) flow/repair.tcl)
+	$$(call run,$(1),repair,$(EARLY_$(1)) $(OPENROAD) flow/repair.tcl)
 
 $(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/placed.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/route.tcl ROUTING@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha | $(BUILD)/$(1)/placed.odb
-	$$(call run,$(1),global_route,$(OPENROAD) flow/route.tcl)
+	$$(call run,$(1),global_route,$(EARLY_$(1)) $(OPENROAD) flow/route.tcl)
 
 $(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/placed.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/cts.tcl $(wildcard flow/$(1)/cts/*.tcl) "CLOCK TREE@flow/$(1)/settings.tcl"
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha | $(BUILD)/$(1)/placed.odb
-	$$(call run,$(1),cts,$(OPENROAD) flow/cts.tcl)
+	$$(call run,$(1),cts,$(EARLY_$(1)) $(OPENROAD) flow/cts.tcl)
 
 $(BUILD)/$(1)/stitched.sha: $(BUILD)/$(1)/cts.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/stitch.tcl SCAN@flow/$(1)/settings.tcl
 $(BUILD)/$(1)/stitched.odb: $(BUILD)/$(1)/stitched.sha | $(BUILD)/$(1)/cts.odb
-	$$(call run,$(1),stitch,$(OPENROAD) flow/stitch.tcl)
+	$$(call run,$(1),stitch,$(EARLY_$(1)) $(OPENROAD) flow/stitch.tcl)
 
 $(BUILD)/$(1)/post_cts.sha: $(BUILD)/$(1)/stitched.sha FORCE
 	@flow/stamp.sh $$@ $$< flow/post_cts.tcl flow/shift_hold.tcl $(if $(SHIFT_HOLD_CORNERS_$(1)),flow/shift_hold_corner.tcl "value:SHIFT_HOLD_CORNERS=$(SHIFT_HOLD_CORNERS_$(1))") \
 	  "CLOCK TREE@flow/$(1)/settings.tcl"
 $(BUILD)/$(1)/post_cts.odb: $(BUILD)/$(1)/post_cts.sha | $(BUILD)/$(1)/stitched.odb
-	$$(call run,$(1),post_cts,$(OPENROAD) flow/post_cts.tcl)
-	$$(call run,$(1),shift_hold,$(OPENROAD) flow/shift_hold.tcl)
-	$(foreach corner,$(SHIFT_HOLD_CORNERS_$(1)),$$(call run,$(1),shift_hold_$(corner),CORNER=$(corner) $(OPENROAD) flow/shift_hold_corner.tcl)
+	$$(call run,$(1),post_cts,$(EARLY_$(1)) $(OPENROAD) flow/post_cts.tcl)
+	$$(call run,$(1),shift_hold,$(EARLY_$(1)) $(OPENROAD) flow/shift_hold.tcl)
+	$(foreach corner,$(SHIFT_HOLD_CORNERS_$(1)),$$(call run,$(1),shift_hold_$(corner),CORNER=$(corner) $(EARLY_$(1)) $(OPENROAD) flow/shift_hold_corner.tcl)
 	)
 
-$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/post_cts.sha FORCE
-	@flow/stamp.sh $$@ $$< flow/detail_route.tcl ROUTING@flow/$(1)/settings.tcl
-$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/post_cts.odb
+# Global routing and its repairs, then detailed routing in a stage of its
+# own, so that a build stopped during detailed routing keeps the repairs.
+$(BUILD)/$(1)/route_placed.sha: $(BUILD)/$(1)/post_cts.sha FORCE
+	@flow/stamp.sh $$@ $$< flow/route_repair.tcl ROUTING@flow/$(1)/settings.tcl
+$(BUILD)/$(1)/route_placed.odb: $(BUILD)/$(1)/route_placed.sha | $(BUILD)/$(1)/post_cts.odb
+	$$(call run,$(1),route_repair,$(EARLY_$(1)) $(OPENROAD) flow/route_repair.tcl)
+
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/route_placed.sha $(5) FORCE
+	@flow/stamp.sh $$@ $(BUILD)/$(1)/route_placed.sha $(5) flow/detail_route.tcl
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/route_placed.odb $(6)
+	$(if $(6),@cmp -s $(BUILD)/lire_port/early/lire_port.lef $(6) || { echo "$(1): the partition's early abstract differs from its routed one: the top must be built again from its floorplan"; exit 1; })
 	$$(call run,$(1),route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
@@ -134,14 +142,18 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 place-$(1): $(BUILD)/$(1)/global_route.odb check-floorplan-$(1)
 check-floorplan-$(1): $(BUILD)/$(1)/placed.odb
 	LEVEL=$(1) SETTINGS=flow/$(1)/settings.tcl DATABASE=$$< SYNCHRONIZERS=$(BUILD)/$(1)/synchronizers.txt \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(EARLY_$(1)) $(OPENROAD) scripts/check_floorplan.tcl
 endef
 
-# The top is placed with the partition's abstract and its timing views, each
-# written from the routed partition in a session of one corner.
-# PORT_VIEW_STAGE=post_cts writes them from the partition's tree instead, so
-# that the top can start while the partition routes.
-PORT_VIEW_STAGE ?= final
+# The top is built up to the route stage's repairs on the partition's early
+# views, its abstract and timing views written from the partition's tree
+# (post_cts) into build/lire_port/early, so that the top does not wait for
+# the partition's route. Its detailed routing, ECO and everything after read
+# the views written from the routed partition, and detailed routing stops if
+# the two abstracts differ, since the top's placement and global route were
+# made on the early one. Each view is written in a session of one corner.
+EARLY_lire_top := PORT_VIEWS=early
+EARLY_lire_port :=
 
 # Corners whose shift hold gets a repair session of its own after the tree
 # stage's two-corner one (flow/shift_hold_corner.tcl). The partition's
@@ -167,18 +179,18 @@ ECO_SHIFT_INPUTS_lire_port ?=
 # route leaves no marker, so no level takes the step.
 ECO_PATCH_lire_top ?=
 ECO_PATCH_lire_port ?=
-$(BUILD)/lire_port/abstract.sha: $(BUILD)/lire_port/$(PORT_VIEW_STAGE).sha FORCE
-	@flow/stamp.sh $@ $< flow/abstract.tcl
-$(BUILD)/lire_port/lire_port.lef: $(BUILD)/lire_port/abstract.sha | $(BUILD)/lire_port/$(PORT_VIEW_STAGE).odb
-	$(call run,lire_port,abstract_slow_model,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=slow VIEW_PART=model $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_slow_forward,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=slow VIEW_PART=forward $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_typical_model,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=typical VIEW_PART=model $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_typical_forward,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=typical VIEW_PART=forward $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_fast_model,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=fast VIEW_PART=model $(OPENROAD) flow/abstract.tcl)
-	$(call run,lire_port,abstract_fast_forward,VIEW_STAGE=$(PORT_VIEW_STAGE) CORNER=fast VIEW_PART=forward $(OPENROAD) flow/abstract.tcl)
+define abstract_rules
+$(BUILD)/lire_port/$(2)abstract.sha: $(BUILD)/lire_port/$(1).sha FORCE
+	@flow/stamp.sh $$@ $$< flow/abstract.tcl
+$(BUILD)/lire_port/$(2)lire_port.lef: $(BUILD)/lire_port/$(2)abstract.sha | $(BUILD)/lire_port/$(1).odb
+	$(foreach corner,slow typical fast,$(foreach part,model forward,$$(call run,lire_port,$(2:/=_)abstract_$(corner)_$(part),VIEW_STAGE=$(1) VIEW_DIR=$(BUILD)/lire_port/$(2:/=) CORNER=$(corner) VIEW_PART=$(part) $(OPENROAD) flow/abstract.tcl)
+	))
+endef
+$(eval $(call abstract_rules,post_cts,early/))
+$(eval $(call abstract_rules,final,))
 
 $(eval $(call level_rules,lire_port,,,))
-$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef,$(BUILD)/lire_port/final.gds))
+$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/early/abstract.sha,$(BUILD)/lire_port/early/lire_port.lef,$(BUILD)/lire_port/final.gds,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef))
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and

@@ -17,6 +17,10 @@ set view_stage $::env(VIEW_STAGE)
 # changed the forwarded clock's measurement after it instead (by 0.8 ps).
 set view_part $::env(VIEW_PART)
 set input $::env(BUILD_DIR)/$view_stage.odb
+# Views go to VIEW_DIR when it is given (the early views from the tree, in a
+# folder of their own), else beside the database.
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::env(BUILD_DIR)}]
+file mkdir $view_dir
 set stage final
 source flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -37,18 +41,18 @@ if {$view_part eq "model"} {
   # Written in a session of one corner, so that no arc takes another corner's
   # delay.
   set_clock_latency -source 0 [all_clocks]
-  set model $build/${top}_$view_corner.lib
+  set model $view_dir/${top}_$view_corner.lib
   write_timing_model -library_name ${top}_$view_corner -cell_name $top $model
 
   # ABSTRACT
   if {$view_corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/$top.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
   }
   exit
 } elseif {$view_part ne "forward"} {
   utl::error FLW 95 "VIEW_PART is $view_part, neither model nor forward"
 }
-set model $build/${top}_$view_corner.lib
+set model $view_dir/${top}_$view_corner.lib
 
 # FORWARDED CLOCK
 # The model cannot carry tx_fclk as a clock that passes through, so its path

@@ -3,10 +3,19 @@ set top lire_top
 set black_boxes {lire_port}
 set synth_period 941   ;# ps, core_clk
 # The partition's views come from its own folder beside this level's, so a
-# build folder other than build/ reads its own partition.
+# build folder other than build/ reads its own partition. With PORT_VIEWS set
+# to early, as the build sets it for the stages up to the route stage's
+# repairs, they are the early views, written from the partition's tree so
+# that the top can be built while the partition routes; detailed routing, the
+# ECO and every later step read the views of the routed partition.
 set partition_build "[expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : {build}}]/lire_port"
-set block_lefs [list $partition_build/lire_port.lef]
-set block_libs [list $partition_build/lire_port_slow.lib]
+set port_views [expr {[info exists ::env(PORT_VIEWS)] ? $::env(PORT_VIEWS) : {final}}]
+if {$port_views ni {early final}} {
+  error "PORT_VIEWS is $port_views, neither early nor final"
+}
+set port_view_dir [expr {$port_views eq "early" ? "$partition_build/early" : $partition_build}]
+set block_lefs [list $port_view_dir/lire_port.lef]
+set block_libs [list $port_view_dir/lire_port_slow.lib]
 
 # FLOORPLAN
 # Utilisation counts standard cells, memories and partitions over the core.
