@@ -296,10 +296,11 @@ set eco_clock_swaps 40   ;# at most, per clock
 # on M6 at 32% use, with M7 at 3% (run top-route-6): M6 keeps 5%, and global
 # routing gets 20 iterations.
 set layer_adjustments {M6 0.05 M7 0.1}
-# Twelve threads: the route stage of top-route-9 took about 2 hours at
-# eight, global route and repair included, and held 32 GB; the machine has
-# 15 cores and 48 GB.
-set route_threads 12
+# Detailed routing, in a stage of its own, on fourteen threads of the
+# machine's 15 cores: it took 1 hour 44 minutes on twelve in top-route-15
+# and held 35.8 GB of the 48 GB; the global route and its repairs, which
+# run on four, took the rest of that route stage's 14,655 s.
+set route_threads 14
 set route_end_iterations 20   ;# bounded so that a top's route ends within a session
 set route_fanout_limit 1000
 set route_iterations 20
@@ -316,7 +317,7 @@ set route_slew_margin 20   ;# percent
 set route_cap_margin 10    ;# percent
 # Memory inputs: the hold repair at global routing works against 28 ps of
 # uncertainty at the memories' clock pins in place of the constraints' 8 ps
-# (flow/detail_route.tcl; setup keeps the constraints' 28.3 ps there). On the
+# (flow/route_repair.tcl; setup keeps the constraints' 28.3 ps there). On the
 # routed top of clean-signoff-1, hold at g_manager[0]'s register file input
 # wdata_in[25] read +13.1 ps at FF on the placement estimate and -17.2 ps on
 # the extraction: the launching register's clock came 68 ps earlier on the
@@ -327,14 +328,14 @@ set route_cap_margin 10    ;# percent
 # flavour swap of the ECO stage could mend.
 set route_memory_hold_uncertainty 28    ;# ps, at memory clock pins, hold repair at global routing only
 # Slew and capacitance repaired again after the hold repair and its
-# legalisation (flow/detail_route.tcl). Sign-off of top-route-15 read 92 signal
+# legalisation (flow/route_repair.tcl). Sign-off of top-route-15 read 92 signal
 # pins over the limit at SS, against 10 in top-route-14, most on nets into
 # hold buffers and repeaters that stood 25 to 50 um from their drivers in the
 # 10 um channel between g_bank[2]'s first two memories: the slew repair had
 # run before those buffers went in and were legalised.
 set route_slew_after_hold 1
 # Setup repaired once more after every hold and slew repair, then hold again
-# (flow/detail_route.tcl). In top-route-18 the setup repair left -15.7 ps at
+# (flow/route_repair.tcl). In top-route-18 the setup repair left -15.7 ps at
 # g_bank[3]'s access gate enable and the route stage ended at -52.2 ps there
 # on the same estimate, after the hold repair, the slew repair after it and
 # two legalisations.

@@ -137,9 +137,14 @@ package `rumur`.
 Each stage saves a database under `build/LEVEL/` and runs again only when
 the content of its inputs changes, the tools' versions included. Each stage
 runs on the thread count that its section of `flow/LEVEL/settings.tcl`
-gives, or on four. `PORT_VIEW_STAGE=post_cts` writes the
-partition's timing views from its tree, so that the top can start while the
-partition routes.
+gives, or on four. The route stage is two: global routing with its repairs
+(`route_placed.odb`), then detailed routing, so that a build stopped during
+detailed routing starts there again. The top is built up to its route
+stage's repairs on the partition's early views, written from the
+partition's tree into `build/lire_port/early/`, so that it does not wait for
+the partition's route; its detailed routing, ECO and every later step read
+the views of the routed partition, and its detailed routing stops if the two
+abstracts differ.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on
 the top and the coverage check on the partition, the partition's flow
