@@ -461,3 +461,13 @@ standard-cell area of the level.
      - 0
      - not run
      - not read
+   * - `top-trial-19 <top-trial-19.rst>`_
+     - af5fa28, on the partition's post-tree views, in a folder of its own
+     - lire_top
+     - trial: tree stage; cut off in the route stage
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
