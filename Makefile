@@ -106,7 +106,7 @@ $(BUILD)/$(1)/route_placed.odb: $(BUILD)/$(1)/route_placed.sha | $(BUILD)/$(1)/p
 $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/route_placed.sha $(5) FORCE
 	@flow/stamp.sh $$@ $(BUILD)/$(1)/route_placed.sha $(5) flow/detail_route.tcl
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha | $(BUILD)/$(1)/route_placed.odb $(6)
-	$(if $(6),@cmp -s $(BUILD)/lire_port/early/lire_port.lef $(6) || { echo "$(1): the partition's early abstract differs from its routed one: the top must be built again from its floorplan"; exit 1; })
+	$(if $(6),@cmp -s <(flow/lef_pins.sh $(BUILD)/lire_port/early/lire_port.lef) <(flow/lef_pins.sh $(6)) || { echo "$(1): the partition's pins in its early abstract differ from its routed one's: the top must be built again from its floorplan"; exit 1; })
 	$$(call run,$(1),route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.sha FORCE
@@ -150,8 +150,11 @@ endef
 # (post_cts) into build/lire_port/early, so that the top does not wait for
 # the partition's route. Its detailed routing, ECO and everything after read
 # the views written from the routed partition, and detailed routing stops if
-# the two abstracts differ, since the top's placement and global route were
-# made on the early one. Each view is written in a session of one corner.
+# the two abstracts' pins differ, since the top's placement and global route
+# were made on the early one. Their obstructions may differ at the edge
+# (the routed partition's reach 0.427 um from its west edge, the tree's
+# 0.54 um), and detailed routing keeps clear of the routed one's. Each view
+# is written in a session of one corner.
 EARLY_lire_top := PORT_VIEWS=early
 EARLY_lire_port :=
 
