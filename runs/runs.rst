@@ -471,3 +471,13 @@ standard-cell area of the level.
      - not run
      - not run
      - not read
+   * - `port-route-11 <port-route-11.rst>`_
+     - 4215dc2, empty build folder, RTL of 4a7763a
+     - lire_port
+     - sign-off
+     - +30.2
+     - 0
+     - +5.6 FF (func)
+     - 0
+     - 0 router violations
+     - 8,757
