@@ -481,3 +481,13 @@ standard-cell area of the level.
      - 0
      - 0 router violations
      - 8,757
+   * - `top-route-19 <top-route-19.rst>`_
+     - 4215dc2 to 1fa4c2d, empty build folder, on ``port-route-11`` (early views to the route stage's repairs)
+     - lire_top
+     - detailed routing when recorded
+     - +25.9 on the global-route estimate after the repairs
+     - not read
+     - +25.0 on the estimate
+     - 0
+     - see the record
+     - not read

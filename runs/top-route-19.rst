@@ -1,0 +1,119 @@
+top-route-19: the top with the leaf-reach step, built on the partition's early views
+====================================================================================
+
+The top of 4a7763a's RTL, built by ``make build/lire_top/final.gds`` at
+4215dc2 to 1fa4c2d from an empty build folder on a new machine, beside the
+partition of ``port-route-11``: up to the route stage's repairs on the
+partition's early views (written from its tree), detailed routing and
+after on the views of the routed partition.
+
+What changed against ``top-route-18``
+-------------------------------------
+
+- Tree stage (af5fa28): a last step legalises the tree and brings every
+  clock pin over 25 um from its legal leaf buffer to a leaf of its depth
+  within reach, or to a copy of its buffer (``flow/lire_top/cts/leaf_reach.tcl``).
+- Route stage (8aa28cc): setup is repaired once more after the hold and
+  slew repairs (``route_setup_after_hold``); each repair step logs its run
+  time and worst slacks (``FLW-0251``).
+- Build (4215dc2): the route stage is two stages, and the top is built to
+  its route stage's repairs on the partition's early views. Detailed routing
+  on fourteen threads (twelve before).
+
+Tree stage
+----------
+
+Stage run times: synthesis 38 s, floorplan 36 s, global placement 369 s,
+repair 113 s, tree 603 s, stitch and post-tree as before, shift hold
+99 + 50 + 49 s. The tree stage logged the same lines as ``top-trial-19``
+(same early views, same inputs), among them::
+
+    [INFO FLW-0093] core_clk: top registers 505.8 ps before and 599.3 ps after 4 delay buffers, latest partition 595.2 ps
+    [INFO FLW-0094] u_port0 registers at 617.0 ps after 1 delay buffers, top's at 599.3 ps
+    [INFO FLW-0094] u_port1 registers at 598.4 ps after 3 delay buffers, top's at 599.3 ps
+    [INFO FLW-0094] u_port2 registers at 603.7 ps after 3 delay buffers, top's at 599.3 ps
+    [INFO FLW-0094] u_port3 registers at 622.5 ps after 1 delay buffers, top's at 599.3 ps
+    [INFO FLW-0057] fab_clk branch clkbuf_0_fab_clock at 409.9 ps after 7 delay buffers, latest 402.6 ps
+    [INFO FLW-0254] 13 clock pins beyond 25 um of their legal buffer: 0 buffers moved to their pins, 10 pins to a leaf of their depth, the rest to 3 buffer copies
+
+On the tree's database, ``scripts/tree_reach.tcl`` (TT, placement estimate)
+read 9,568 clock pins, 3 over 25 um from their driver (the worst
+``g_bank[0].u_bank/u_access_gate/CLK``, 44.4 um from ``delaybuf_54_core_clk``,
+on a net that also drives buffers), and the worst clock-pin slew 40.7 ps
+at ``u_counters/g_count[24].u_gate/CLK``. ``scripts/clock_spread.tcl`` (SS,
+placement estimate) read fab_clk's 1,024 registers from 428.6 to 442.5 ps,
+a spread of 13.9 ps: the clone's branch (``fab_out``) 428.6 / 431.5 /
+433.9 ps (earliest / mean / latest), the delayed branch (``stage``)
+436.0 / 438.8 / 442.5 ps.
+
+The first delay buffer at ``u_port3``'s clock pin took its registers from
+585.9 to 622.5 ps, 23.2 ps past the top's mean where it had been 13.4 ps
+short of it; ``u_port0`` alike stands 17.7 ps past. A change that takes
+such a buffer out again (not in the flow at this run) was tried on this
+run's placement in a scratch copy: ``u_port3`` then stood at 585.9 ps and
+the latest partition mean fell from 622.5 to 617.0 ps; nothing else in the
+tree stage's log changed.
+
+Route stage: global route and repairs (5,020 s)
+-----------------------------------------------
+
+Global routing had no overflow (1,906,868 um; M6 at 30.0%, M2 at 26.8%).
+Each step on the global-route estimate (``FLW-0251``, seconds from the
+stage's start, worst setup / worst hold in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - What it did
+     - Setup after
+     - Hold after
+   * - global route
+     - 544 s
+     -
+     - -126.5 (``g_bank[0].u_bank/out_data[127]``)
+     - -24.5
+   * - slew repair
+     - 1,832 s
+     - 894 slew and 2 capacitance violations; 1,587 buffers in 841 nets,
+       197 resized
+     - -71.2
+     -
+   * - setup repair
+     - 1,873 s
+     - 12 buffers, 2 pin swaps, 2 clones
+     - +27.1
+     -
+   * - hold repair (28 ps at the memories' clock pins)
+     - 4,529 s
+     - 1,558 endpoints; 1,614 buffers
+     - +25.7
+     -
+   * - legalisation
+     - 4,581 s
+     -
+     - +5.5 (``g_bank[0].u_bank/out_data[240]``)
+     -
+   * - slew after hold
+     - 4,673 s
+     - 49 violations against the 20% margin; 43 buffers in 48 nets
+     - +5.5
+     -
+   * - hold again, legalisation
+     - 4,905 s
+     - 128 endpoints; 153 buffers
+     - +5.5
+     -
+   * - setup after hold, hold again, legalisation
+     - 4,967 s
+     - 5 cells resized (4 flavour swaps) against the setup margin's 2
+       endpoints; no hold violation then
+     - +25.9 (``g_bank[3].u_bank/u_access_gate/ENA``)
+     - +25.0
+
+The legalisation after the hold repair cost 20 ps of setup at
+``g_bank[0].u_bank/out_data[240]`` (+25.7 to +5.5 ps), and the setup repair
+after the hold repair took it back with five resizes; it added no buffer, so
+hold stayed at its margin. ``top-route-18`` ended this stage at -52.2 ps
+with no such step. Of the stage's 5,020 s the hold repair took 2,656 s.
