@@ -1,8 +1,9 @@
 port-route-11: the partition built again with the route stage in two
 ====================================================================
 
-The partition of the RTL of 4a7763a, built by ``make`` at 4215dc2 from an
-empty build folder on a new machine, with the route stage split in two
+The partition of the RTL of 4a7763a, built by ``make`` at 3f7d8ee from an
+empty build folder on a new machine (its stages up to the tree had started
+at ecf2ad3, whose files they read are the same), with the route stage split in two
 (global routing with its repairs, then detailed routing from the saved
 ``route_placed.odb`` in a session of its own), and signed off with
 ``signoff run signoff/lire_port.toml``::

@@ -472,7 +472,7 @@ standard-cell area of the level.
      - not run
      - not read
    * - `port-route-11 <port-route-11.rst>`_
-     - 4215dc2, empty build folder, RTL of 4a7763a
+     - 3f7d8ee, empty build folder, RTL of 4a7763a
      - lire_port
      - sign-off
      - +30.2
@@ -482,7 +482,7 @@ standard-cell area of the level.
      - 0 router violations
      - 8,757
    * - `top-route-19 <top-route-19.rst>`_
-     - 4215dc2 to 1fa4c2d, empty build folder, on ``port-route-11`` (early views to the route stage's repairs)
+     - 3f7d8ee (detailed routing at 3dee3eb), empty build folder, on ``port-route-11`` (early views to the route stage's repairs)
      - lire_top
      - detailed routing when recorded
      - +25.9 on the global-route estimate after the repairs

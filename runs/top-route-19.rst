@@ -2,7 +2,9 @@ top-route-19: the top with the leaf-reach step, built on the partition's early v
 ====================================================================================
 
 The top of 4a7763a's RTL, built by ``make build/lire_top/final.gds`` at
-4215dc2 to 1fa4c2d from an empty build folder on a new machine, beside the
+3f7d8ee from an empty build folder on a new machine (detailed routing and
+after at 3dee3eb, which changed only the abstract comparison before
+detailed routing), beside the
 partition of ``port-route-11``: up to the route stage's repairs on the
 partition's early views (written from its tree), detailed routing and
 after on the views of the routed partition.

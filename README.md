@@ -17,7 +17,7 @@ memories, the AXI4-Lite slave and a 512-bit fabric pass-through.
 
 **The design is not signed off.** The partition is `port-route-10`, built
 from an empty folder in a clean clone of 844cc87, again from an empty
-folder at 5ef3b80, and again at 4215dc2 with the route stage in two
+folder at 5ef3b80, and again at 3f7d8ee with the route stage in two
 (`port-route-11`), each sign-off giving the same recorded figures:
 SIGNOFF OPEN on its die-area goal alone, with setup +30.2 ps at SS and hold
 met in both modes at every corner. The top is `top-route-15b` (the route of `top-route-15` with
@@ -60,7 +60,7 @@ commits and how each figure moved from run to run are in `runs/`.
 | Partition routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean, no antenna rules in the kit | `port-route-10` sign-off |
 | Partition static IR drop | 1.0% | 0.27% VDD | `port-route-10` sign-off |
 | Partition power | | 23.78 mW on the workload | `port-route-10` sign-off |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (27 checks pass; the die-area goal pending); the record check compared its 18 figures with those that `port-route-10`'s first sign-off recorded, and all passed; built again at 4215dc2, its 16 figures in `runs/signoff.csv` came out equal | `port-route-10`, built and signed off again at 5ef3b80; `port-route-11` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (27 checks pass; the die-area goal pending); the record check compared its 18 figures with those that `port-route-10`'s first sign-off recorded, and all passed; built again at 3f7d8ee, its 16 figures in `runs/signoff.csv` came out equal | `port-route-10`, built and signed off again at 5ef3b80; `port-route-11` |
 | Top detailed route | 0 violations | 0 after 8 passes on twelve threads (route stage 14,655 s with global route and its repairs, peak 35.8 GB) | `top-route-15` route stage |
 | Top setup, func | 0 ps | +28.5 ps at SS, +117.3 ps TT, +116.0 ps FF | `top-route-15b` sign-off |
 | Top output setup, func | 0 ps | met at SS, TT and FF | `top-route-15b` sign-off |
