@@ -145,17 +145,26 @@ check-floorplan-$(1): $(BUILD)/$(1)/placed.odb
 	  $(EARLY_$(1)) $(OPENROAD) scripts/check_floorplan.tcl
 endef
 
-# The top is built up to the route stage's repairs on the partition's early
-# views, its abstract and timing views written from the partition's tree
-# (post_cts) into build/lire_port/early, so that the top does not wait for
-# the partition's route. Its detailed routing, ECO and everything after read
-# the views written from the routed partition, and detailed routing stops if
-# the two abstracts' pins differ, since the top's placement and global route
-# were made on the early one. Their obstructions may differ at the edge
-# (the routed partition's reach 0.427 um from its west edge, the tree's
-# 0.54 um), and detailed routing keeps clear of the routed one's. Each view
-# is written in a session of one corner.
+# The top is placed with the partition's abstract and its timing views, each
+# written from the routed partition in a session of one corner. TOP_VIEWS=early
+# builds a trial of the top up to its route stage's repairs on the early
+# views, written from the partition's tree into build/lire_port/early, so
+# that it need not wait for the partition's route; its detailed routing and
+# later stages read the routed partition's views, and detailed routing stops
+# if the two abstracts' pins differ. Such a top is no layout for sign-off:
+# its database keeps the early abstract's obstructions, which stop short of
+# the routed partition's (0.54 against 0.427 um from the west edge), and
+# sign-off's macro check fails on them (top-route-19).
+TOP_VIEWS ?= final
+ifeq ($(TOP_VIEWS),early)
 EARLY_lire_top := PORT_VIEWS=early
+TOP_EARLY := 1
+else ifeq ($(TOP_VIEWS),final)
+EARLY_lire_top :=
+TOP_EARLY :=
+else
+$(error TOP_VIEWS is $(TOP_VIEWS), neither early nor final)
+endif
 EARLY_lire_port :=
 
 # Corners whose shift hold gets a repair session of its own after the tree
@@ -193,7 +202,7 @@ $(eval $(call abstract_rules,post_cts,early/))
 $(eval $(call abstract_rules,final,))
 
 $(eval $(call level_rules,lire_port,,,))
-$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/early/abstract.sha,$(BUILD)/lire_port/early/lire_port.lef,$(BUILD)/lire_port/final.gds,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef))
+$(if $(TOP_EARLY),$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/early/abstract.sha,$(BUILD)/lire_port/early/lire_port.lef,$(BUILD)/lire_port/final.gds,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef)),$(eval $(call level_rules,lire_top,$(BUILD)/lire_port/abstract.sha,$(BUILD)/lire_port/lire_port.lef,$(BUILD)/lire_port/final.gds,,)))
 
 # CONTINUOUS INTEGRATION
 # The partition through global placement, held to its constraints, macros and

@@ -119,3 +119,95 @@ The legalisation after the hold repair cost 20 ps of setup at
 after the hold repair took it back with five resizes; it added no buffer, so
 hold stayed at its margin. ``top-route-18`` ended this stage at -52.2 ps
 with no such step. Of the stage's 5,020 s the hold repair took 2,656 s.
+
+Detailed routing and ECO
+------------------------
+
+Detailed routing on fourteen threads took 4,440 s (``top-route-15``: 1 h
+44 min on twelve) and ended after its 20 passes with 2 markers, both
+``Lef58EolKeepOut`` on M4 at (255.421, 206.4) um between ``out_data[367]``
+and the unused outputs ``descriptor_out[56]`` and ``[57]`` of
+``g_manager[1]``'s descriptor memory: the pattern that the wire patch of
+``top-route-14`` mended beside the same memory. The patch list fits that
+route only, so the ECO took no patch step. Peak memory was under 30 GB.
+
+ECO step times: extraction 62 + 61 s, setup 53 s, shift hold 153 s, clock
+balance 136 s, shift inputs 137 s, functional 141 s; final 129 s, GDS 24 s.
+
+- Shift hold: one endpoint under 5 ps before the ECO, 2.4 ps at
+  ``u_counters/event_pulse[6]`` (not a scan input, left alone); after the
+  shift-input step 18.4 / 13.3 / 2.4 ps at SS / TT / FF (``FLW-0225``), with
+  no data-pin swap needed (``FLW-0221``: 0 pins under 5 ps).
+- Clock balance: core_clk's worst port register 49.9 ps from the mean
+  against 47.0, 39.3 ps after 2 swaps (``FLW-0144``).
+- Functional hold on the flow's extraction (``FLW-0131``, ``FLW-0136``):
+  -1.3 / -1.4 / -9.1 ps at SS / TT / FF before the functional step's swaps,
+  -1.3 / +1.1 / -5.6 ps after 10 swaps. The misses are at
+  ``g_manager[0].u_manager``'s ``descriptor_in`` and ``in_release_at``
+  registers (-1.1 and -1.3 ps, no swap helped), ``partner_in_ack`` and
+  ``u_counters/event_pulse[6]`` (-5.6 ps at FF). The route stage's hold
+  repair had read them at its 25 ps margin on the global-route estimate,
+  with the partition's early views; ``top-route-15b`` met functional hold
+  at every corner. Whether the early views or the estimate lost the
+  margin was not traced.
+- Functional setup after the ECO: +29.9 / +202.2 / +287.5 ps at SS / TT / FF
+  on the flow's extraction (``FLW-0137``).
+
+Flat timing
+-----------
+
+``make flat-timing`` on this run's final database and extraction with the
+partition's sign-off extraction of ``port-route-11`` (run at 3df67db, before
+the top's sign-off had written its own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - Limit
+     - ``top-route-19``
+     - ``top-route-15b``
+   * - fab_clk skew
+     - 80 ps
+     - 57.1 ps, met
+     - 80.7 ps
+   * - fab_clk insertion
+     - 350 ps (no worse than 490.0)
+     - 480.5 ps
+     - 503.2 ps
+   * - core_clk insertion
+     - 595 ps (no worse than 702.8)
+     - 722.7 ps, at the top's own ``g_manager[1].u_manager/frame_word[0]``
+     - 710.2 ps
+   * - core_clk skew
+     - 100 ps
+     - 187.0 ps
+     - 172.2 ps
+   * - Core reset into the partitions (north input setup)
+     - 0 ps
+     - +11.7 ps at ``u_port0``, +80.5 or more at the others; met at TT
+       and FF
+     - +7.4 ps at ``u_port0``
+   * - tx_fclk from the eye centre
+     - +/-10 ps
+     - -10.5 ps at ``u_port2`` at FF, missed; met at SS and TT
+     - -8.6 ps at worst, met
+
+``scripts/clock_spread.tcl`` on the final database and extraction (SS)
+places both clock figures:
+
+- fab_clk, 1,032 registers from 423.5 to 480.5 ps: the clone's branch
+  (``fab_out``, fed over 281.3 um through three buffers) 473.0 / 477.5 /
+  480.5 ps, the branch with seven delay buffers (``stage``) 423.5 / 428.4 /
+  433.6 ps. On the tree's estimate the clone's branch was the earlier one
+  (431.5 ps mean against 438.8): routing made the long feed 46 ps slower
+  than its estimate and the delay-buffer branch 10 ps faster. The feed's
+  wires carry no non-default rule. This is the cause of fab_clk's skew
+  after routing; this route's 57.1 ps meets the limit, but by the luck of
+  the balance's direction, not by design.
+- core_clk, the top's 8,265 registers from 535.7 to 722.7 ps: the branch
+  below ``delaybuf_61_core_clk`` (2,021 registers) 607.5 / 655.9 /
+  722.7 ps, the branch below ``clkbuf_0_clk`` (6,244 registers) 535.7 /
+  613.4 / 721.3 ps. The tree stage balanced the top's mean to 599.3 ps on
+  its estimate; routed, the mean is 623.8 ps and the latest register stands
+  99 ps after it. The partitions' latest registers read 591.3 to 622.2 ps.

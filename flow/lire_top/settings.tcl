@@ -4,10 +4,10 @@ set black_boxes {lire_port}
 set synth_period 941   ;# ps, core_clk
 # The partition's views come from its own folder beside this level's, so a
 # build folder other than build/ reads its own partition. With PORT_VIEWS set
-# to early, as the build sets it for the stages up to the route stage's
-# repairs, they are the early views, written from the partition's tree so
-# that the top can be built while the partition routes; detailed routing, the
-# ECO and every later step read the views of the routed partition.
+# to early, as a trial build (TOP_VIEWS=early) sets it for the stages up to
+# the route stage's repairs, they are the early views, written from the
+# partition's tree; detailed routing, the ECO and every later step read the
+# views of the routed partition.
 set partition_build "[expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : {build}}]/lire_port"
 set port_views [expr {[info exists ::env(PORT_VIEWS)] ? $::env(PORT_VIEWS) : {final}}]
 if {$port_views ni {early final}} {

@@ -140,12 +140,11 @@ the content of its inputs changes, the tools' versions included. Each stage
 runs on the thread count that its section of `flow/LEVEL/settings.tcl`
 gives, or on four. The route stage is two: global routing with its repairs
 (`route_placed.odb`), then detailed routing, so that a build stopped during
-detailed routing starts there again. The top is built up to its route
-stage's repairs on the partition's early views, written from the
-partition's tree into `build/lire_port/early/`, so that it does not wait for
-the partition's route; its detailed routing, ECO and every later step read
-the views of the routed partition, and its detailed routing stops if the two
-abstracts differ.
+detailed routing starts there again. `TOP_VIEWS=early` builds a trial of
+the top up to its route stage's repairs on the partition's early views,
+written from the partition's tree into `build/lire_port/early/`: its database keeps the early abstract's obstructions,
+which sign-off's macro check fails (`top-route-19`), so the top for
+sign-off is built on the routed partition's views.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on
 the top and the coverage check on the partition, the partition's flow
