@@ -211,3 +211,39 @@ places both clock figures:
   613.4 / 721.3 ps. The tree stage balanced the top's mean to 599.3 ps on
   its estimate; routed, the mean is 623.8 ps and the latest register stands
   99 ps after it. The partitions' latest registers read 591.3 to 622.2 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/lire_top.toml`` at 3df67db, started at 02:57 UTC.
+The lines below are those it had printed when this record was written; its
+drc, routing, clocks and levels checks were still running:
+
+::
+
+    PASS  slack        42 of 42 items passed, 600 s
+    PASS  corners      11 of 11 items passed, 600 s
+    OPEN  electrical   9 of 13 items passed, 599 s
+            fail slew/func/SS: 7 pins over; worst u_crossbar/_17688_/A2 0.3524 ns (at most 0.32), u_crossbar/_13642_/A2 0.3523 ns (at most 0.32)
+            fail slew/func/TT: 4 pins over; worst u_crossbar/_17688_/A2 0.3237 ns (at most 0.32), u_crossbar/_13642_/A2 0.3236 ns (at most 0.32)
+            (shift alike)
+    FAIL  macros       14 of 15 items passed, 936 s
+            fail lef/lire_port: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 6 more
+    PASS  lvs, bench, gatesim, power, equiv, parasitics, grid, placement, crossings, structure, size, design, coverage, rtl, lock
+
+The macro check compares the partition's LEF with the one in the top's
+database: the top read the early abstract at its floorplan, and reading the
+routed partition's abstract before detailed routing did not replace the
+master that the database holds, so the top was also routed in detail
+against the early obstructions, which leave 0.113 um more of the
+partition's west edge open on M1 to M5. The early-view build is therefore
+a trial only (913d3e9).
+
+Clock-pin slew, read outside sign-off on the flow's final database and
+extraction at TT (an ``sta`` session of the top with the partition's views,
+``slew_max`` at every register clock pin, 9,524 pins): 65.4 ps at
+``u_crossbar/insert_data[140]``, six pins of ``u_crossbar``'s
+``insert_data`` registers over 60 ps, the tenth worst 58.8 ps. The tree
+stage's estimate had read 40.7 ps at worst. The miss of ``top-route-15b``
+(``g_bank[0].u_bank/out_data[187]``) is not among them. Sign-off's own
+figure was not yet printed.

@@ -194,6 +194,16 @@ goal). The layout of
 flat timing of the core reset, its router markers and its clock targets
 below are those of the same wires.
 
+- `top-route-19` is the top built by this flow's tree and route stages
+  (af5fa28, 8aa28cc) up to the route stage's repairs on the partition's
+  early views, from an empty folder: a trial, whose sign-off fails the
+  macro check because its database keeps the early abstract's obstructions.
+  Its detailed route ended with 2 end-of-line keep-out markers on M4 beside
+  `g_manager[1]`'s descriptor memory, and the ECO's functional hold on the
+  flow's extraction read -1.3 ps at SS and -5.6 ps at FF (sign-off's slack
+  check passed its 42 items). No top built on the routed partition's views by
+  the present flow has been routed.
+
 - The core reset release is a timed path from the top's synchronizer to
   the four partitions' `core_reset_n` pins. The tree stage sizes its chains
   and buffers each pin whose driver is far from it
@@ -223,8 +233,12 @@ below are those of the same wires.
   furthest register of any leaf fell from 42.8 to 30.3 um. On the tree of
   `top-route-18` this very register still stands about 31 um from its
   buffer, with one other register 47 um east and no leaf of its depth
-  within 25 um, since legalisation moved the buffer out of the memory row;
-  its routed slew is not yet read.
+  within 25 um, since legalisation moved the buffer out of the memory row.
+  On the routed trial `top-route-19`, whose tree adds the leaf-reach step
+  (af5fa28), an `sta` session on the flow's extraction at TT read 65.4 ps
+  at `u_crossbar/insert_data[140]`, six of `u_crossbar`'s `insert_data`
+  registers over 60 ps, where the tree stage's estimate read 40.7 ps at
+  worst; why that leaf slows after routing is not traced.
 - Signal slew at the top: 92 pins over 0.32 ns at SS, 76 at TT and 68 at
   FF in `top-route-15b`, worst 0.612 ns. The worst nets are router detours:
   of the 15 most detoured two-pin nets, 10 end inside the 10 um channel
@@ -238,13 +252,13 @@ below are those of the same wires.
   far worse (-13,306 ps in total against -3,750) and its hold repair did
   not finish in 100 minutes. The route stage of the top now repairs slew
   and capacitance again after its hold repair and legalisation, then hold
-  again (a65af69, `route_slew_after_hold`); no route with this step has
-  reached sign-off yet. In `top-route-18` it took the global-route
-  estimate's slew misses from 52 to 2, but setup on that estimate read
-  -52.2 ps at `g_bank[3].u_bank/u_access_gate/ENA` after the route stage's
-  repairs (its setup repair had left -15.7 ps there), which sign-off
-  would fail unless routing and the ECO recover it. A wider memory-pair channel in the floorplan, or a
-  partial blockage, is the next step if it does not suffice. The route
+  again (a65af69, `route_slew_after_hold`), then setup once more
+  (8aa28cc, `route_setup_after_hold`). The sign-off of `top-route-19`, the
+  first route with both steps, read 7 pins over at SS, 4 at TT and none at
+  FF, worst 0.352 ns at `u_crossbar/_17688_/A2`, with setup met at every
+  corner; that layout is a trial on the partition's early views and not
+  for sign-off (below). A wider memory-pair channel in the floorplan, or a
+  partial blockage, is the next step for the pins left. The route
   stage's hold repair of `top-route-15` stopped at +18.7 ps, 6.3 ps under
   its margin, after 258 buffers; why was not traced.
 - Clock targets, flat at SS (`top-route-15b`): core_clk insertion 710.2 ps against 595 with 172.2 ps of skew, the partitions' registers at 596.2 to 612.6 ps, and fab_clk 503.2 ps with 80.7 ps of skew against 80. The partition's
@@ -254,7 +268,20 @@ below are those of the same wires.
   routing the latest of them reads 710.2 ps, and its leaves spread (design
   review C15, C24). A shorter trunk
   to the partitions and a bound on the top's leaf spread are the next steps.
-- tx_fclk centring: met at every instance and corner in `top-route-15b`, from -8.6 to +3.0 ps, the least margin 1.4 ps at `u_port2` at FF. Nothing in the flow aims at the centre,
+  Flat timing of `top-route-19` read fab_clk at 480.5 ps with 57.1 ps of
+  skew (met) and core_clk at 722.7 ps with 187.0 ps of skew, the latest
+  register the top's own `g_manager[1].u_manager/frame_word[0]` behind
+  `delaybuf_61_core_clk`, whose 2,021 registers average 655.9 ps against
+  613.4 ps on the other branch of the top's tree (`scripts/clock_spread.tcl`).
+  Its fab_clk skew meets by the direction of the balance only: the branch
+  fed over 281.3 um through three buffers, on wires with no non-default
+  rule, came out 46 ps later than the tree stage's estimate, the branch of
+  seven delay buffers 10 ps earlier. The first delay buffer at a
+  partition's clock pin overshoots the top's mean by up to 23.2 ps
+  (`u_port3`); taking such a buffer out again lowered the latest
+  partition's mean on the estimate from 622.5 to 617.0 ps in a scratch
+  trial, not in the flow.
+- tx_fclk centring: met at every instance and corner in `top-route-15b`, from -8.6 to +3.0 ps, the least margin 1.4 ps at `u_port2` at FF; `top-route-19` read -10.5 ps at `u_port2` at FF, a miss. Nothing in the flow aims at the centre,
   and flavour trims of a port's port buffers move the offset at SS about
   three times as far as at FF (design review C25).
 - Die area: the insert buffer of two frames took the partition to 39,755
