@@ -29,8 +29,9 @@ at TT against 60, 92 signal pins are over the slew limit at SS, the
 partition's verdict, and the die-area goals of both levels.
 The flow at this commit is not the one that built `top-route-15b`: its
 top tree stage and route stage were changed for the clock-pin and signal
-slew misses (01e6cb1, a65af69), and no top built by it has reached sign-off
-yet (`top-route-18`, see *What is open*); `top-route-15b`'s ECO and final
+slew misses (01e6cb1, a65af69, af5fa28, 8aa28cc), and the only top built by
+it, `top-route-19`, is a trial on the partition's early views whose
+sign-off fails the macro check (see *What is open*); `top-route-15b`'s ECO and final
 stages run at cab43a6 on the route of `top-route-15`, whose route stage ran
 at e67b09e. The core reset release to the partitions (the mend of fault 5) meets flat
 timing of both levels at every corner. Release 1.0 is not made.
