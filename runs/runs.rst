@@ -484,8 +484,8 @@ standard-cell area of the level.
    * - `top-route-19 <top-route-19.rst>`_
      - 3f7d8ee (detailed routing at 3dee3eb), empty build folder, on ``port-route-11`` (early views to the route stage's repairs)
      - lire_top
-     - detailed routing when recorded
-     - +25.9 on the global-route estimate after the repairs
+     - sign-off: FAIL (macros, 2 router markers); clock-pin and signal slew open
+     - met in sign-off; +25.9 on the global-route estimate after the repairs
      - not read
      - +25.0 on the estimate
      - 0

@@ -216,8 +216,18 @@ Sign-off
 --------
 
 ``signoff run signoff/lire_top.toml`` at 3df67db, started at 02:57 UTC.
-The lines below are those it had printed when this record was written; its
-drc, routing, clocks and levels checks were still running:
+It ended after 3,034 s::
+
+    SIGNOFF FAIL lire_top (not signed off): 24 passed; failed: macros, routing; open: clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+    OPEN  clocks       14 of 16 items passed, 2532 s
+            fail slew/func/TT: 65.399 ps (at most 60), u_crossbar/insert_data[140]$_DFF_P_/CLK; 6 of 9500 pins over
+    FAIL  routing      4 of 5 items passed, 2876 s
+            fail rules/Lef58EolKeepOut/M4: 2 ...: g_manager[1].u_manager/descriptor_out[56] and out_data[367] at 255.421 206.388 um, g_manager[1].u_manager/descriptor_out[57] and out_data[367] at 255.421 206.436 um
+    PASS  drc          3 of 3 items passed, 2986 s
+    PASS  mutants      2 of 2 items passed, 2696 s
+    PASS  record       18 of 18 items passed
+
+The other checks:
 
 ::
 
@@ -246,4 +256,4 @@ extraction at TT (an ``sta`` session of the top with the partition's views,
 ``insert_data`` registers over 60 ps, the tenth worst 58.8 ps. The tree
 stage's estimate had read 40.7 ps at worst. The miss of ``top-route-15b``
 (``g_bank[0].u_bank/out_data[187]``) is not among them. Sign-off's own
-figure was not yet printed.
+check read the same pin at the same 65.4 ps.

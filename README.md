@@ -31,7 +31,8 @@ The flow at this commit is not the one that built `top-route-15b`: its
 top tree stage and route stage were changed for the clock-pin and signal
 slew misses (01e6cb1, a65af69, af5fa28, 8aa28cc), and the only top built by
 it, `top-route-19`, is a trial on the partition's early views whose
-sign-off fails the macro check (see *What is open*); `top-route-15b`'s ECO and final
+sign-off reads FAIL on the macro check and on 2 router markers, with
+clock-pin and signal slew still open (see *What is open*); `top-route-15b`'s ECO and final
 stages run at cab43a6 on the route of `top-route-15`, whose route stage ran
 at e67b09e. The core reset release to the partitions (the mend of fault 5) meets flat
 timing of both levels at every corner. Release 1.0 is not made.
@@ -238,7 +239,7 @@ below are those of the same wires.
   On the routed trial `top-route-19`, whose tree adds the leaf-reach step
   (af5fa28), an `sta` session on the flow's extraction at TT read 65.4 ps
   at `u_crossbar/insert_data[140]`, six of `u_crossbar`'s `insert_data`
-  registers over 60 ps, where the tree stage's estimate read 40.7 ps at
+  registers over 60 ps (its sign-off read the same), where the tree stage's estimate read 40.7 ps at
   worst; why that leaf slows after routing is not traced.
 - Signal slew at the top: 92 pins over 0.32 ns at SS, 76 at TT and 68 at
   FF in `top-route-15b`, worst 0.612 ns. The worst nets are router detours:
